@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by
+reading the plan and the requirements. Every finding below held for the plan as
+written. The table gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are tile bench
+runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
+``tests/cases`` and flow runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The shift correction was added to S(r + 1) although the sums of row r
+       were measured with S(r). A constant offset of +10/16 pixel then gives
+       shifts 0, 0, 10, 16, 16, 10, 4, 4, 10 and never settles.
+     - serious
+     - The tile reports S(r) with its sums, and the solver writes
+       S(r + 2) = clamp(S(r) + 32 num / det). Two shift banks per patch by row
+       parity; a late result is dropped and the bank keeps S(r).
+     - top run ``test=offset`` (case ``top_offset``: constant and slowly
+       varying offset, records equal the model's, whose shifts settle by
+       patch row 2); tile run ``test=results``
+   * - DR-02
+     - With 10% defect pixels, own/through alternation leaves tile 15 about
+       1/640 of a word a cycle, and its 12 sum words miss the 4,288-cycle
+       patch row.
+     - serious
+     - Sums have strict priority over records on every hop; records
+       alternate between own and passing words.
+     - top run ``test=storm`` (case ``top_storm``); tile run ``test=link``
+   * - DR-03
+     - A swath's last three lines and last patch row waited for the next
+       swath, and the last swath of a job was never compared.
+     - serious
+     - After ``*_eos`` the last three windows are swept, driven by the next
+       swath's first lines or, with no input waiting, by flush sweeps.
+     - top run ``test=flush`` (case ``top_flush``: one swath, no further
+       input)
+   * - DR-04
+     - Settings applied at a swath start could be caught half written. A core
+       reset alone lost the tiles' settings and indices while the fabric kept
+       them. An early chain source could enumerate tiles still in reset.
+     - serious
+     - Staging copy and one commit with a generation, crossing by a four-phase
+       handshake, applied at a swath start. After every core reset the top
+       enumerates the tiles and replays the committed set before the input
+       ports open. The chain ends share the tiles' reset-tree depth.
+     - top runs ``test=settings`` and ``test=resets``
+   * - DR-05
+     - Gradients and threshold index were taken from the unshifted reference,
+       so at a shift of +16 the pixel beside a vertical edge was judged with
+       the flat threshold (false defect) and the flat pixel with the edge
+       threshold (missed defect).
+     - serious
+     - Gradients and magnitude are taken at the shifted position rounded to
+       whole pixels.
+     - tile run ``test=edges`` (case ``tile_edges``: shifts -16, 0, +16 and a
+       planted defect beside the edge)
+   * - DR-06
+     - Near each of the 48 internal patch seams the horizontal pass mixed
+       vertical results made with two different dy. A horizontal edge with
+       dy 0 and +8 on either side gives 64 instead of 0 at the seam.
+     - serious
+     - A second vertical unit resamples every column with the neighbouring
+       patch's dy, and the horizontal pass takes each tap from the unit made
+       with the output column's own dy.
+     - tile run ``test=seams`` (case ``tile_seams``)
+   * - DR-07
+     - With one read per word, the third and fourth columns of a word reached
+       tile 15 20 and 21 cycles after their read, above the limit of 19.
+     - serious
+     - Each word is read twice (columns 0 and 1, then 2 and 3) and written
+       back after the second read, 102 of 134 SRAM cycles. Every column takes
+       18 or 19 cycles.
+     - assertion in the line buffer on every column's latency from its read
+       to the window bank, active in every top run
+   * - DR-08
+     - With one source point per bump at 50 um, the top's IR drop scales to
+       3.4 to 5.1%, over its share.
+     - serious (estimate)
+     - Each bump is modelled as sources across its pad on the M9 straps at
+       45 um or less a rail; the limit is split 0.4% tile and 2.1% top.
+     - ``signoff run`` check ir at both levels (not run yet)
+   * - DR-09
+     - Two credits per kind cannot keep a hop busy over a three- to
+       four-cycle credit loop.
+     - minor
+     - Four-entry record buffers, two-entry sum buffers, registered credits.
+     - tile run ``test=link``; top run ``test=storm`` (records at one a
+       cycle with ``rec_ready`` high)
+   * - DR-10
+     - 134 cycles at exactly 1.40 GHz take 95.714 ns against a 95.694 ns
+       line.
+     - minor
+     - The core clock must be at least 1.4003 GHz; the signed-off 0.714 ns
+       leaves 186 ppm, stated in the integration notes.
+     - timing at 0.714 ns in every flow run and ``signoff run``
+   * - DR-11
+     - A tile of 38 x 96 um at 62% leaves 0.119 um2 a cell while scan flops
+       alone take about 43% of the area.
+     - minor
+     - The tile is sized from the scan-inserted netlist, about 40 x 101 um.
+     - tile placement run, utilization measured by the floorplan check
+   * - DR-12
+     - From the leg's far corner the tree reaches 570 to 695 ps against
+       650 ps, and the window bank to tile 0 crossing shares only the port.
+     - minor
+     - ``core_clk`` enters on the leg's east edge beside the strip, with a
+       trunk on M6 and M7 and a tile tree of about 200 ps; about 1,000 hold
+       buffers budgeted at that crossing.
+     - clock-tree runs at both levels and the flat array timing at SS and FF
+       (not run yet)
+   * - R2-1
+     - The solver's results for a swath's last patch row arrive during the
+       next swath's first rows and are written into banks that the new swath
+       uses, so rows that must have zero shift get the old swath's shift.
+     - serious
+     - Sums and results carry the swath parity. Tiles clear both banks at a
+       swath's first line and drop results of another swath.
+     - top run ``test=swaths`` (case ``top_swaths``); tile run
+       ``test=results``
+   * - R2-2
+     - After a core reset in mid-line the two streams continue at different
+       beats, and die column c + 1 is compared with reference column c from
+       then on.
+     - serious
+     - After a core reset each port discards beats until its own ``*_sof``;
+       both sources must resume with the same swath.
+     - top run ``test=resets`` (reset in mid-line, then records equal the
+       model's)
+   * - R2-3
+     - Three flush sweeps after ``*_eos`` take 402 cycles without input, so a
+       swath that follows directly loses three lines of rate, which 186 ppm
+       cannot recover.
+     - serious
+     - The next swath's first three lines drive those sweeps; flush sweeps
+       run only with no input waiting.
+     - top run ``test=workload`` (two swaths back to back, line rate measured
+       across the boundary)
+   * - R2-4
+     - A patch with edges in one direction only has det = 0 and is never
+       realigned, which gives a stream of false defects along its lines.
+     - serious
+     - Below the determinant minimum, a patch whose larger axis sum reaches
+       AXIS_MIN is solved along that axis and the other axis is held.
+     - top run ``test=vlines`` (case ``top_vlines``); model self-check
+   * - R2-5
+     - A short last patch row makes the tiles copy new sums into the send
+       buffer while the previous row's 192 words are still being sent.
+     - serious
+     - The last patch row of a swath is neither copied nor sent; no row of the
+       swath uses its result.
+     - tile run ``test=shortrow`` (case ``tile_shortrow``: a 65-line swath)
+   * - R2-6
+     - A fabric reset in the middle of a commit changes the crossing data just
+       before the core captures it, so the core applies a mixed or reset set.
+     - serious
+     - The crossing register has no reset and is loaded only while both sides
+       of the handshake are idle.
+     - top run ``test=resets`` (fabric reset started in each cycle of the
+       commit handshake)

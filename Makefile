@@ -1,0 +1,77 @@
+# Tamalpais-DDB implementation flow, by level (tile-STAGE, top-STAGE)
+
+THREADS ?= 4
+STAGE_TIMEOUT ?= 3600
+
+# ASAP7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LIB_GROUPS = AO INVBUF OA SEQ SIMPLE
+export SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*)
+export FAST_LIBS = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) \
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_*.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*)
+export SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+.PHONY: tile-% top-% all
+all: tile-place top-place
+
+include tools/tools.mk
+
+tile-%:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile $*
+
+top-%:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top $*
+
+ifdef LEVEL
+include flow/$(LEVEL).mk
+
+export BUILD_DIR = build/$(LEVEL)
+SETTINGS = flow/$(LEVEL).mk
+NETLIST = $(BUILD_DIR)/synth/$(LEVEL).v
+FLOORPLAN = $(BUILD_DIR)/floorplan/$(LEVEL).odb
+SCAN = $(BUILD_DIR)/scan/$(LEVEL).odb
+PLACE = $(BUILD_DIR)/place/$(LEVEL).odb
+
+.PHONY: synth floorplan scan place check clean
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+scan: $(SCAN)
+place: $(PLACE)
+
+# Each stage logs beside its database and keeps the old database on failure
+define run_stage
+	@mkdir -p $(@D)
+	@echo "$(LEVEL): $(1)"
+	@start=$$(date +%s); \
+	if timeout $(STAGE_TIMEOUT) $(2) > $(@D)/$(1).log 2>&1; then \
+	    echo "$(LEVEL): $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    tail -30 $(@D)/$(1).log; rm -f $@; exit 1; \
+	fi
+endef
+
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(MACRO_LIBS)
+	$(call run_stage,synth,env SYNTH_DIR=$(@D) $(SYNTH_RUN))
+
+$(FLOORPLAN): $(NETLIST) $(FLOORPLAN_TCL) flow/common.tcl $(MACRO_LEFS) $(SETTINGS)
+	$(call run_stage,floorplan,$(PNR_RUN) $(FLOORPLAN_TCL))
+
+$(SCAN): $(FLOORPLAN) flow/scan.tcl
+	$(call run_stage,scan,$(PNR_RUN) flow/scan.tcl)
+
+$(PLACE): $(SCAN) flow/place.tcl flow/stitch.tcl $(SDC_FUNC)
+	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
+
+check: $(PLACE) flow/check_floorplan.tcl
+	@$(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/place/check.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|check:' $(BUILD_DIR)/place/check.log; exit $$status
+
+clean:
+	rm -rf $(BUILD_DIR)
+endif

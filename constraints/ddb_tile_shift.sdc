@@ -1,0 +1,35 @@
+# ddb_tile, scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+set period 10000
+set outside [expr {0.4 * $period}]
+
+# Core clock
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable is held high for the whole shift, so every flop shifts and every
+# clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Tile edges
+# Every port is one register-to-register hop to the neighbour, which gets 40% of
+# the period. Hold assumes no delay outside, and each side repairs its own half.
+set edge_inputs [get_ports {rst_n scan_en win_in[*] cfg_in[*] lnk_out_credit[*] lnk_in_valid lnk_in_kind lnk_in_data[*] scan_in[*]}]
+set edge_outputs [get_ports {win_out[*] cfg_out[*] lnk_out_valid lnk_out_kind lnk_out_data[*] lnk_in_credit[*] scan_out[*]}]
+set core_arrival [at_mean_arrival core_clk]
+set_input_delay {*}$core_arrival -max $outside $edge_inputs
+set_input_delay {*}$core_arrival -min 0 $edge_inputs
+set_output_delay {*}$core_arrival -max $outside $edge_outputs
+set_output_delay {*}$core_arrival -min 0 $edge_outputs

@@ -1,0 +1,45 @@
+# Layout settings of the tile
+
+export DESIGN = ddb_tile
+export RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+export SDC_FUNC = constraints/ddb_tile_func.sdc
+export SDC_SHIFT = constraints/ddb_tile_shift.sdc
+export BLACKBOXES =
+export MACRO_LEFS =
+export MACRO_LIBS =
+
+# Floorplan
+export FLOORPLAN_TCL = flow/ddb_tile_floorplan.tcl
+export CORE_UTILIZATION = 62
+export ASPECT_RATIO = 2.5
+export CORE_MARGIN_X = 0.540
+export CORE_MARGIN_Y = 0.270
+export TAP_DISTANCE = 25
+export PDN_PITCH = 5.4
+
+# Pins
+export SIDE_PIN_LAYERS = M4 M6
+export PIN_TRACK_STEP = 2
+export PIN_LENGTH = 0.192
+export WEST_PINS = cfg_in win_in lnk_out_valid lnk_out_kind lnk_out_data lnk_out_credit scan_in
+export EAST_PINS = cfg_out win_out lnk_in_valid lnk_in_kind lnk_in_data lnk_in_credit scan_out
+export NORTH_PINS = clk rst_n scan_en
+export NORTH_PIN_LAYER = M5
+
+# Scan
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk
+export SCAN_COLUMN_WIDTH = 4.0
+export SCAN_AVOID_END = *stage1*
+
+# Placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.70
+export PLACE_SEED = 1
+
+# Checks
+export CHECK_MAX_UTILIZATION = 70
+export SUPPLY_PIN_LAYER = M6

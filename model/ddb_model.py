@@ -1,13 +1,4 @@
-"""Bit-exact reference model of Tamalpais-DDB.
-
-The model works at two levels. At tile level a Tile takes window columns and
-configuration words and returns defect records and sum words, exactly as seen
-on the tile's ports. At top level run_top turns swaths of die and reference
-lines into windows, runs 16 tiles and the shift solver, and returns the records
-of every tile together with the shift that each patch applied in each row.
-Timing is not modelled: every solver result is taken to reach its tile during
-the row before its target row, and no record is lost.
-"""
+"""Bit-exact reference model of Tamalpais-DDB at tile and top level."""
 
 import numpy as np
 
@@ -464,12 +455,7 @@ class TopResult:
 
 
 def run_top(swaths, settings):
-    """Top-level run over (ref, die) swaths of shape (lines, 2048) with one Settings per swath.
-
-    Settings may also be a single Settings for every swath. The result holds each
-    tile's records and sum words, and shifts[swath] of shape (rows, 64, 2) with the
-    shift applied to each patch in each patch row.
-    """
+    """Records, sum words and applied shifts (rows, 64, 2) per swath for (ref, die) swaths."""
     if isinstance(settings, Settings):
         settings = [settings] * len(swaths)
     tiles = [Tile() for _ in range(TILES)]
@@ -496,7 +482,8 @@ def run_top(swaths, settings):
                 if y % PATCH == 0:
                     applied[y // PATCH, 4 * k:4 * k + 4] = tile.applied
 
-            # results of the previous row reach the tiles during the next one
+            # Every result is taken to arrive during the row after the one it was measured in,
+            # and no record is lost. The RTL meets both in normal operation.
             for word in results:
                 tiles[word >> 30 & 15].configure(word)
             results = []

@@ -325,7 +325,7 @@ def tile_results(rng):
         result(135, patch, 9, -9, 5, 0)
 
     # swath B, parity 1
-    result(b + 3, 1, 11, 11, 2, 0)
+    result(b + 45, 1, 11, 11, 2, 0)
     for patch, (dx, dy) in enumerate([(1, 2), (-3, -4), (5, 6), (-7, -8)]):
         result(b + 40, patch, dx, dy, 2, 1)
 
@@ -343,7 +343,7 @@ def tile_results(rng):
                            "patch 2 with the wrong parity (dropped, keeps S(2)). Results for row 5 "
                            "land in the last row of A and must be cleared at the start of B. "
                            "Swath B runs with thresholds raised by 6, written during A, and drops "
-                           "a result of A's parity.")
+                           "a result of A's parity that arrives in its row 1 for row 2.")
 
 
 def tile_shortrow(rng):
@@ -467,10 +467,13 @@ def top_storm(rng):
 def top_flush(rng):
     ref, die = realistic_swath(rng, 40, -2 / 16, 2 / 16)
     plant(rng, die, 50)
-    spots = plant(rng, die, 16, lines=(37, 40))
-    return write_top_case("top_flush", [(ref, die)], top_settings(),
-                          "One swath of 40 lines and no further input, with 66 planted defects, "
-                          "%d of them in the last three lines." % len(spots))
+    plant(rng, die, 16, lines=(37, 40))
+    case = write_top_case("top_flush", [(ref, die)], top_settings(), "")
+    last = sum(model.unpack_record(word)["y"] >= 37 for tile in case["result"].records for word in tile)
+    case["summary"] = ("One swath of 40 lines and no further input, with 66 planted defects. %d of "
+                       "the expected records are in the last three lines, which only the flush "
+                       "sweeps bring out." % last)
+    return case
 
 
 def top_vlines(rng):
@@ -528,7 +531,7 @@ def readme(tile_cases, top_cases, seconds):
             "configuration word}, sent after line n - 1 and before line n), ``exp_rec.hex`` "
             "and ``exp_sum.hex``. The first entries enumerate the tile with the index in the "
             "table and write its settings. Defects are sparse enough that no record is lost "
-            "while the bench returns credits within a few cycles.", "",
+            "while the testbench returns credits within a few cycles.", "",
             ".. list-table::", "   :header-rows: 1", "",
             "   * - case", "     - tile", "     - lines", "     - columns", "     - cfg",
             "     - records", "     - sums", "     - what it exercises"]
@@ -543,7 +546,7 @@ def readme(tile_cases, top_cases, seconds):
              "beats: ``eos``, ``sof``, ``sol``, data), ``regs.hex`` ({12-bit byte address, 32-bit "
              "data}, written before the streams start and ending with ``COMMIT``) and "
              "``exp_rec.hex`` (records grouped by tile, tile 0 first, in order within each tile). "
-             "The bench must start the streams only after ``STATUS.BUSY`` has fallen, so that the "
+             "The testbench must start the streams only after ``STATUS.BUSY`` has fallen, so that the "
              "first swath runs with the committed settings. All records have a lost count of 0.", "",
              "``exp_shift.hex`` is an extra file in every top case. It holds the shift applied to "
              "each patch in each patch row, swath by swath, row by row and patch 0 to 63, as "

@@ -189,6 +189,109 @@ def test_late_and_foreign_results_are_dropped():
     assert np.array_equal(tile.banks[0, 1], [5, 5]) and not np.any(tile.banks[1])
 
 
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def read_hex(case, name):
+    with open(os.path.join(CASES, case, name)) as source:
+        return [int(line, 16) for line in source if line.strip() and not line.startswith("//")]
+
+
+def tile_case(case):
+    config = [(entry >> 36, entry & ((1 << 36) - 1)) for entry in read_hex(case, "cfg.hex")]
+    return read_hex(case, "win.hex"), config
+
+
+def top_case(case):
+    """Swaths and settings rebuilt from a top case's beats and register writes."""
+    swaths = []
+    for name in ("ref.hex", "die.hex"):
+        beats = read_hex(case, name)
+        lines = []
+        images = []
+        for start in range(0, len(beats), model.STRIP_WIDTH):
+            line = beats[start:start + model.STRIP_WIDTH]
+            if line[0] >> 129 & 1:
+                lines = []
+            data = b"".join((beat & ((1 << 128) - 1)).to_bytes(16, "little") for beat in line)
+            lines.append(np.frombuffer(data, dtype=np.uint8).reshape(model.STRIP_WIDTH, model.TILES).T.reshape(-1))
+            if line[-1] >> 130 & 1:
+                images.append(np.array(lines, dtype=np.int64))
+        swaths.append(images)
+    registers = {}
+    for write in read_hex(case, "regs.hex"):
+        registers[write >> 32] = write & 0xFFFFFFFF
+    settings = model.Settings(shift_en=bool(registers[model.REG_CONTROL] & 1),
+                              rec_en=bool(registers[model.REG_CONTROL] & 2),
+                              thresholds=[registers[model.REG_THRESH + 4 * i] for i in range(16)],
+                              det_min=registers[model.REG_DET_MIN], axis_min=registers[model.REG_AXIS_MIN])
+    return list(zip(*swaths)), settings
+
+
+def test_tile_cases_match_model():
+    for case in ("tile_flat", "tile_edges", "tile_seams", "tile_results", "tile_shortrow"):
+        tile = model.run_tile(*tile_case(case))
+        assert tile.records == read_hex(case, "exp_rec.hex"), case
+        assert tile.sum_words == read_hex(case, "exp_sum.hex"), case
+
+
+def test_top_cases_match_model():
+    for case in ("top_workload", "top_offset", "top_storm", "top_flush", "top_vlines", "top_swaths"):
+        swaths, settings = top_case(case)
+        result = model.run_top(swaths, settings)
+        assert [w for tile in result.records for w in tile] == read_hex(case, "exp_rec.hex"), case
+
+
+def unshifted_gradients(ref, die, dx, dy, thresholds):
+    """Gradients and threshold index from the unshifted reference."""
+    result = ORIGINAL_TILE_LINE(ref, die, dx, dy, thresholds)
+    window = np.arange(model.STRIP_WIDTH) + model.HALO
+    gx = ref[2, window + 1] - ref[2, window - 1]
+    gy = ref[3, window] - ref[1, window]
+    index = np.minimum(15, (np.abs(gx) + np.abs(gy)) >> 5)
+    result.update(gx=gx, gy=gy, index=index, defect=np.abs(result["residual"]) > np.asarray(thresholds)[index])
+    return result
+
+
+def one_vertical_unit(ref, die, dx, dy, thresholds):
+    """Every window column resampled with the dy of its own patch only."""
+    result = ORIGINAL_TILE_LINE(ref, die, dx, dy, thresholds)
+    dx = np.asarray(dx)
+    dy = np.asarray(dy)
+    t = np.arange(model.WINDOW_COLUMNS) - model.HALO
+    unit = model.vertical_pass(ref, dy[np.clip(t >> 5, 0, 3)])
+    column = np.arange(model.STRIP_WIDTH)
+    ix, fx, _ = model.decompose(dx[column >> 5])
+    h = sum(model.KEYS[fx, j] * unit[column + model.HALO + ix - 1 + j] for j in range(4))
+    resampled = np.clip((h + 32768) >> 16, 0, 255)
+    residual = result["die"] - resampled
+    defect = np.abs(residual) > np.asarray(thresholds)[result["index"]]
+    result.update(resampled=resampled, residual=residual, defect=defect)
+    return result
+
+
+ORIGINAL_TILE_LINE = model.tile_line
+
+
+def run_with(datapath, case):
+    model.tile_line = datapath
+    try:
+        return model.run_tile(*tile_case(case))
+    finally:
+        model.tile_line = ORIGINAL_TILE_LINE
+
+
+def test_edge_case_rejects_unshifted_gradients():
+    tile = run_with(unshifted_gradients, "tile_edges")
+    assert tile.records != read_hex("tile_edges", "exp_rec.hex")
+
+
+def test_seam_case_rejects_single_vertical_unit():
+    tile = run_with(one_vertical_unit, "tile_seams")
+    assert tile.records != read_hex("tile_seams", "exp_rec.hex")
+    assert tile.sum_words != read_hex("tile_seams", "exp_sum.hex")
+
+
 if __name__ == "__main__":
     failures = 0
     for name, function in sorted(globals().items()):

@@ -518,7 +518,9 @@ Each tile holds two shift banks for each of its four patches, selected by
 patch-row parity: patch row r uses bank r mod 2. During row r + 1 the solver's
 result for row r + 2 overwrites bank r mod 2. A result is written only when its
 swath parity equals the current swath's and its target row equals the current
-row plus one (modulo 2,048). A result that arrives after its target row has
+row plus one (modulo 2,048). The current row is the patch row of the last window
+line whose first column has entered the tile, so a result that arrives with the
+first column of its target row or later is late. A result that arrives after its target row has
 begun, or that belongs to another swath, is dropped, and the bank keeps its
 value (S(r) for a late result).
 

@@ -277,7 +277,11 @@ are written into a staging copy and take effect only through ``COMMIT``.
      - swaths whose last window line has been sent
 
 Reads of RW registers return the staging copy. Writes to RO registers are
-ignored. The counters are 32 bits and wrap. A read returns the latest snapshot
+ignored, and reads of ``COMMIT`` return 0. A read in the data phase of a write
+to the same register returns the value being written, and a read of
+``STATUS`` in the data phase of a write to ``COMMIT`` already shows the new
+COMMITTED with BUSY set. Byte addresses that are not word aligned and
+addresses not in the table (0x018, 0x01C, 0x090 and above) get ERROR. The counters are 32 bits and wrap. A read returns the latest snapshot
 taken in the core; the snapshot of all counters, READY and APPLIED crosses as
 one set, so the values of one read belong together, and a snapshot is at most
 about 40 core and 10 fabric cycles old.
@@ -291,6 +295,7 @@ register is loaded only while both sides of the handshake are idle and has no
 reset, so the core never captures changing or reset data, even when the fabric
 domain is reset in mid-transfer. A commit while BUSY is kept and sent as soon as
 the handshake is idle; several commits in that time send only the last. The
+core takes no new set while it is sending one to the tiles (about 19 cycles). The
 core applies a set at the next swath start: the tiles' thresholds and control,
 and the solver's DET_MIN and AXIS_MIN, change together between the last line of
 one swath and the first of the next, and APPLIED then shows the set's
@@ -337,5 +342,12 @@ the input ports (``STATUS.READY``), which then search for ``*_sof``.
 
 A fabric reset alone returns the registers to their reset values and the
 fabric side of the handshakes to idle. The core keeps the settings in force
-and goes on processing. An access in the first cycle after a fabric reset ends
-is served normally.
+and goes on processing. ``hreadyout`` stays low for the two or three fabric
+cycles that the synchronized reset takes to end, so an access in the first
+cycle after ``fabric_rst_n`` rises gets wait states and then completes with
+OKAY.
+
+The counters live in the core, so a core reset clears them and the fabric
+copies read 0 from the next snapshot on. A fabric reset clears only the
+copies, which are refilled by the next snapshot. LOST counts a record's lost
+count when that record leaves on ``rec_*``.

@@ -342,15 +342,15 @@ Arithmetic structure
 ~~~~~~~~~~~~~~~~~~~~
 
 Every multiplier of the datapath (the Keys taps of both passes and the five
-products) is a two's-complement array in the Baugh-Wooley form or a radix-4
-Booth recoding, reduced by a carry-save compressor tree, with a parallel-prefix
-carry-propagate adder at the end ("Evaluation of Arithmetic Circuits in
-Nanometric Technologies", sections on multiplier partial products and on
-compressor trees). The wide accumulators and the final adders use a
-Kogge-Stone or Sklansky prefix network ("Design and Optimization of Fast
-Adders", section on parallel-prefix adders; "Fast 32-bit Arithmetic and Logic
-Unit", section on the carry network). Each multiplier takes two pipeline
-stages at 0.714 ns.
+products) is a radix-4 Booth recoding of a two's-complement operand, after the
+Booth and Baugh-Wooley structures of "Evaluation of Arithmetic Circuits in
+Nanometric Technologies" (section II.B, multipliers). Its partial products are
+reduced by a carry-save tree of full adders (section II, equations 1 and 2 of
+the same paper) and end in a parallel-prefix carry-propagate adder. The prefix
+adders are Sklansky networks ("Design and Optimization of Fast Adders", section
+on adder structures) built from the group generate and propagate operator of
+"Fast 32-bit Arithmetic and Logic Unit" (section 2.1). Each multiplier takes two
+pipeline stages at 0.714 ns.
 
 Records and sums on the credit chain
 ------------------------------------
@@ -538,18 +538,22 @@ The solver takes each patch's three sum words and computes
 * nx = Syy Sxe - Sxy Sye,
 * ny = Sxx Sye - Sxy Sxe,
 
-with one pipelined 27 x 27 signed multiplier, about 30 cycles a patch.
+with one pipelined 27 x 27 signed multiplier, 26 cycles a patch when the sum
+words arrive back to back.
 
 The quotient is taken with a truncating divider that saturates at one pixel:
 
   Q(n, d) = sign(n) * min(32, floor(32 * abs(n) / d)) for d > 0, and 0 for d = 0
 
-The scale 32 = 16 x 2 gives sixteenths of a pixel, since a central difference
+A determinant of zero, which a patch with edges in one direction only gives,
+therefore always takes the one-axis rule, even with DET_MIN at 0. The scale
+32 = 16 x 2 gives sixteenths of a pixel, since a central difference
 is twice the slope. With S(r) the shift that the tile applied to the patch in
 row r (reported in word 2):
 
-* when det >= DET_MIN x 2^22, (qx, qy) = (Q(nx, det), Q(ny, det));
-* otherwise, when max(Sxx, Syy) >= AXIS_MIN, the patch has edges in one
+* when det > 0 and det >= DET_MIN x 2^22, (qx, qy) = (Q(nx, det), Q(ny, det));
+* otherwise, when max(Sxx, Syy) >= AXIS_MIN and max(Sxx, Syy) > 0, the patch
+  has edges in one
   direction only and is solved along the axis with the larger sum: qx = Q(Sxe,
   Sxx) and qy = 0 when Sxx >= Syy, else qx = 0 and qy = Q(Sye, Syy);
 * otherwise (qx, qy) = (0, 0).
@@ -561,7 +565,7 @@ the configuration chain to the tile of patch p, tagged with target row r + 2
 and the swath parity of the sums. Results leave in the order that the sums
 arrive.
 
-A patch row of 64 patches takes the solver about 2,000 cycles, and a full patch
+A patch row of 64 patches takes the solver 1,664 cycles, and a full patch
 row lasts 32 x 134 = 4,288 cycles, so every result reaches its tile before its
 target row begins when the link is not held up. DET_MIN and AXIS_MIN are taken
 from the settings in force for the swath.

@@ -416,7 +416,7 @@ def solve(sums, settings):
     """Correction (qx, qy) for one patch from its five sums."""
     sxx, sxy, syy, sxe, sye = sums
     det = sxx * syy - sxy * sxy
-    if det >= settings.det_min << 22:
+    if det > 0 and det >= settings.det_min << 22:
         nx = syy * sxe - sxy * sye
         ny = sxx * sye - sxy * sxe
         return quotient(nx, det), quotient(ny, det)

@@ -484,8 +484,9 @@ tile. A word has 36 bits:
      - addressed
      - shift result for the tile's patch (address - 0x20)
 
-A tile acts on an addressed word only when the tile index matches its own and
-it has been enumerated since reset. Every word is passed on unchanged, except
+A tile acts on a broadcast address only when the broadcast bit is set, and on
+an addressed word only when the bit is clear, the tile index matches its own
+and it has been enumerated since reset. Every word is passed on unchanged, except
 for the index of an enumerate word. Words of other addresses are passed on and
 otherwise ignored.
 

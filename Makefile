@@ -11,6 +11,8 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LIB_GROUPS = AO INVBUF OA SEQ SIMPLE
 export SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
     $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*)
+export TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_*.lib*)
 export FAST_LIBS = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) \
     $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_*.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*)
 export SITE = asap7sc7p5t
@@ -38,7 +40,7 @@ FLOORPLAN = $(BUILD_DIR)/floorplan/$(LEVEL).odb
 SCAN = $(BUILD_DIR)/scan/$(LEVEL).odb
 PLACE = $(BUILD_DIR)/place/$(LEVEL).odb
 
-.PHONY: synth floorplan scan place check clean
+.PHONY: synth floorplan scan place abstract check clean
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 scan: $(SCAN)
@@ -68,10 +70,26 @@ $(SCAN): $(FLOORPLAN) flow/scan.tcl
 $(PLACE): $(SCAN) flow/place.tcl flow/stitch.tcl $(SDC_FUNC)
 	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
 
+# Tile views from the placed tile, each in its own session
+ABSTRACT = $(BUILD_DIR)/abstract/$(LEVEL)
+abstract: $(ABSTRACT).lef $(ABSTRACT)_slow.lib $(ABSTRACT)_typical.lib $(ABSTRACT)_fast.lib
+
+$(ABSTRACT).lef: $(PLACE) flow/abstract.tcl
+	$(call run_stage,abstract_lef,env VIEW_CORNER=lef $(PNR_RUN) flow/abstract.tcl)
+
+$(ABSTRACT)_%.lib: $(PLACE) flow/abstract.tcl $(SDC_FUNC)
+	$(call run_stage,abstract_$*,env VIEW_CORNER=$* $(PNR_RUN) flow/abstract.tcl)
+
 check: $(PLACE) flow/check_floorplan.tcl
 	@$(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/place/check.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)|check:' $(BUILD_DIR)/place/check.log; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# The top needs the tile's views
+ifeq ($(LEVEL),ddb_top)
+build/ddb_tile/abstract/%:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile abstract
+endif
 endif

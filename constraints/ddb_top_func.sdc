@@ -57,15 +57,13 @@ set_output_delay {*}$fabric_arrival -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 
 # Scan ports
-# They carry nothing while scan_en is low, so they get the whole cycle here and
-# their budget in the shift mode.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$core_arrival 0 [get_ports scan_en]
-set_input_delay {*}$core_arrival 0 $core_scan_in
-set_output_delay {*}$core_arrival 0 $core_scan_out
-set_input_delay {*}$fabric_arrival 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$fabric_arrival 0 [get_ports {scan_out[11]}]
+# They are static while scan_en is low, and chains 0 to 3 return from the far
+# end of the tile row, so here they are bounded like asynchronous ports. Their
+# budgets apply in the shift mode.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 3000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Clock domain crossings
 # Core and fabric clocks are asynchronous. Every crossing is a two-stage

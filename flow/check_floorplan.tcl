@@ -18,8 +18,13 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # Utilization
-# The floorplan target counts the scan-inserted netlist alone, as it was sized
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+# Cells over the rows, which leave out macros and their halos; the floorplan
+# target counts the scan-inserted netlist alone, as it was sized
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
 set cell_area 0.0
 set logic_cells 0
 set slvt_cells 0
@@ -34,15 +39,9 @@ foreach inst [$block getInsts] {
         incr slvt_cells
     }
 }
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set macro_area [expr {$macro_area + [cell_area [$inst getMaster]]}]
-    }
-}
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set utilization [expr {100.0 * $cell_area / $row_area}]
 verdict [expr {$utilization <= $::env(CHECK_MAX_UTILIZATION)}] \
-    [format "utilization %.1f%% of the free core, at most %s%%" $utilization $::env(CHECK_MAX_UTILIZATION)]
+    [format "utilization %.1f%% of the rows, at most %s%%" $utilization $::env(CHECK_MAX_UTILIZATION)]
 set slvt_share [expr {100.0 * $slvt_cells / max(1, $logic_cells)}]
 verdict [expr {$slvt_share <= 28.0}] [format "SLVT %.1f%% of %d cells, at most 28%%" $slvt_share $logic_cells]
 if {[info exists ::env(ASPECT_RATIO)]} {
@@ -81,9 +80,8 @@ proc edge_of {box width height} {
     return inside
 }
 set misplaced {}
-foreach side {west east north south} {
+foreach side $::env(CHECK_PIN_SIDES) {
     set key [string toupper $side]_PINS
-    if {![info exists ::env($key)]} continue
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -98,7 +96,7 @@ foreach side {west east north south} {
 verdict [expr {![llength $misplaced]}] "pins off their edge: [llength $misplaced] [lrange $misplaced 0 4]"
 
 # Partner pins across the tile
-if {[info exists ::env(WEST_PINS)] && [info exists ::env(EAST_PINS)] && ![info exists ::env(MACRO_PLACEMENT)]} {
+if {[info exists ::env(PARTNER_PINS)]} {
     set unmatched {}
     set count 0
     foreach west_bus $::env(WEST_PINS) east_bus $::env(EAST_PINS) {
@@ -186,8 +184,9 @@ proc next_in_chain {net} {
                 lappend queue [list [$output getNet] [expr {$inversions + $invert}]]
             }
         }
-        if {[llength [$net getBTerms]]} {
-            return [list ports [lmap port [$net getBTerms] { $port getName }] $inversions]
+        set outputs [lmap port [$net getBTerms] { expr {[$port getIoType] eq "OUTPUT" ? [$port getName] : [continue]} }]
+        if {[llength $outputs]} {
+            return [list ports $outputs $inversions]
         }
     }
     return {ports {} 0}

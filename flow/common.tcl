@@ -39,3 +39,75 @@ proc cell_area {master} {
 proc um {value} {
     expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
+
+# Supply wires that a pin must clear, as {low high} across the layer
+proc supply_spans {layer} {
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set spans {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                if {$horizontal} {
+                    lappend spans [list [$box yMin] [$box yMax]]
+                } else {
+                    lappend spans [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    return $spans
+}
+
+# Pin slots on every PIN_TRACK_STEP-th track of a layer, clear of the grid
+proc pin_slots {layer_name} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+    } else {
+        set tracks [$grid getGridX]
+    }
+    set clearance [expr {[$layer getSpacing] + [$layer getWidth]}]
+    set spans [supply_spans $layer]
+    set slots {}
+    for {set i 0} {$i < [llength $tracks]} {incr i $::env(PIN_TRACK_STEP)} {
+        set track [lindex $tracks $i]
+        set free 1
+        foreach span $spans {
+            if {$track > [lindex $span 0] - $clearance && $track < [lindex $span 1] + $clearance} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend slots [list [um $track] $layer_name]
+        }
+    }
+    return $slots
+}
+
+# Bits of the named buses, in order of index
+proc bus_bits {names} {
+    set bits {}
+    foreach name $names {
+        set found {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set bterm_name [$bterm getName]
+            if {$bterm_name eq $name} {
+                lappend found [list 0 $bterm_name]
+            } elseif {[string first "$name\[" $bterm_name] == 0
+                      && [scan [string range $bterm_name [string length $name] end] {[%d]} index] == 1} {
+                lappend found [list $index $bterm_name]
+            }
+        }
+        if {![llength $found]} {
+            error "no port $name"
+        }
+        foreach pair [lsort -integer -index 0 $found] {
+            lappend bits [lindex $pair 1]
+        }
+    }
+    return $bits
+}

@@ -42,4 +42,6 @@ export PLACE_SEED = 1
 
 # Checks
 export CHECK_MAX_UTILIZATION = 70
+export CHECK_PIN_SIDES = west east north
+export PARTNER_PINS = west east
 export SUPPLY_PIN_LAYER = M6

@@ -1,0 +1,35 @@
+# Tile views for the top: LEF abstract, or a Liberty view at one corner
+source flow/common.tcl
+
+set corner $::env(VIEW_CORNER)
+set out $::env(BUILD_DIR)/abstract
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_db $::env(BUILD_DIR)/place/$::env(DESIGN).odb
+
+if {$corner eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
+    exit
+}
+
+foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty $lib
+}
+
+# The view's arcs must not hold the driving cell of the constraints, which the
+# top adds again, so the constraints are read without it
+set source [open $::env(SDC_FUNC)]
+set view_sdc [open $out/view_$corner.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $view_sdc $line
+    }
+}
+close $source
+close $view_sdc
+read_sdc $out/view_$corner.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $out/$::env(DESIGN)_$corner.lib

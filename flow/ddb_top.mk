@@ -1,0 +1,78 @@
+# Layout settings of the top
+
+TILE_VIEWS = build/ddb_tile/abstract/ddb_tile
+SRAM = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+export DESIGN = ddb_top
+export RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+export SDC_FUNC = constraints/ddb_top_func.sdc
+export SDC_SHIFT = constraints/ddb_top_shift.sdc
+export BLACKBOXES = ddb_tile
+export MACRO_LEFS = $(SRAM) $(TILE_VIEWS).lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_slow.lib
+export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_fast.lib
+
+# Outline
+# An L: the west leg holds the SRAMs and the top's logic, the tile row runs
+# along the south edge east of it, and a strip above the row carries the trees
+export FLOORPLAN_TCL = flow/ddb_top_floorplan.tcl
+export LEG_WIDTH = 190
+export LEG_HEIGHT = 270
+export TILE_COUNT = 16
+export TILE_CHANNEL = 4
+export STRIP_HEIGHT = 10
+export ROW_END_MARGIN = 2
+export CORE_MARGIN = 1.08
+export TAP_DISTANCE = 25
+
+# SRAMs: a 4 x 4 array of mirrored pairs, each pair facing its shared channel
+export SRAM_MASTER = fakeram7_64x256
+export SRAM_ORIGIN = 6 40
+export SRAM_COLUMNS = 4
+export SRAM_ROWS = 4
+export SRAM_PAIR_CHANNEL = 20
+export SRAM_PAIR_GAP = 4
+export SRAM_ROW_GAP = 2
+export MACRO_HALO = 2
+
+# Power grid
+export M7_PITCH = 10.8
+export MESH_PITCH = 21.6
+
+# Pins, each interface in a group of its own along its edge (from and to in um)
+export PIN_TRACK_STEP = 2
+export PIN_LENGTH = 0.192
+export WEST_PINS = die_valid die_ready die_data die_sol die_sof die_eos
+export WEST_SPAN = 100 170
+export EAST_PINS = ref_valid ref_ready ref_data ref_sol ref_sof ref_eos core_clk
+export EAST_SPAN = 150 230
+export NORTH_GROUPS = AHB TEST RECORDS
+export NORTH_AHB = hsel haddr htrans hwrite hsize hwdata hready hreadyout hresp hrdata fabric_clk fabric_rst_n
+export NORTH_AHB_SPAN = 6 76
+export NORTH_TEST = core_rst_n scan_en scan_in scan_out
+export NORTH_TEST_SPAN = 82 118
+export NORTH_RECORDS = rec_valid rec_ready rec_data
+export NORTH_RECORDS_SPAN = 124 184
+export NORTH_PINS = $(NORTH_AHB) $(NORTH_TEST) $(NORTH_RECORDS)
+export SIDE_PIN_LAYERS = M4 M6
+export NORTH_PIN_LAYERS = M5 M7
+
+# Scan: chains 0 to 3 run through the tiles in the RTL
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAINS = 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 core_clk 9 core_clk 10 core_clk 11 fabric_clk
+export SCAN_COLUMN_WIDTH = 8.0
+export SCAN_AVOID_END = *stage1*
+
+# Placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60
+export PLACE_SEED = 1
+
+# Checks
+export CHECK_MAX_UTILIZATION = 70
+export CHECK_PIN_SIDES = west north
+export SUPPLY_PIN_LAYER = M9
+export CHECK_MACROS_TCL = flow/check_macros.tcl

@@ -34,7 +34,7 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 foreach box $::env(BLACKBOXES) {
     read_rtl -blackbox $box
 }
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 synthesize -effort medium -stages $out/stages
 

@@ -66,6 +66,8 @@ export SCAN_COLUMN_WIDTH = 8.0
 export SCAN_AVOID_END = *stage1*
 
 # Placement
+export PIN_DRIVERS_NEAR = rst_n
+export PIN_DRIVER_OFFSET = 3.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60

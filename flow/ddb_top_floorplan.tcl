@@ -103,6 +103,11 @@ for {set index 1} {$index < $tile_count} {incr index} {
 }
 create_blockage -region [list $row_end 0 $die_east $tile_height]
 
+# The strip above the row is kept for the clock trunk, the reset and scan
+# enable trees and the chain return. A soft blockage keeps the leg's logic out
+# in global placement and still lets the tree and repair buffers in.
+create_blockage -region [list $row_x $tile_height [expr {$die_east - $margin}] [expr {$strip_top - $margin}]] -soft
+
 # Taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) -row_min_width 5 \
     -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

@@ -6,6 +6,32 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Registers that drive a macro pin named in PIN_DRIVERS_NEAR (the tiles' reset
+# leaves) are placed beside that pin and held there through global placement,
+# so each leaf of a registered tree sits over its own tile and only the shared
+# stage before it spans the row
+set held {}
+if {[info exists ::env(PIN_DRIVERS_NEAR)]} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $::env(PIN_DRIVERS_NEAR) {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+                set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+            }
+            if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] - x y
+            set flop [$driver getInst]
+            $flop setLocation $x [expr {$y + round($::env(PIN_DRIVER_OFFSET) * $dbu)}]
+            $flop setPlacementStatus FIRM
+            lappend held $flop
+        }
+    }
+}
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
@@ -16,6 +42,9 @@ source flow/stitch.tcl
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 0
+foreach flop $held {
+    $flop setPlacementStatus PLACED
+}
 detailed_placement
 check_placement
 optimize_mirroring

@@ -58,3 +58,9 @@ scheme = "synchroniser"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive by the tester while the chains shift"

@@ -87,9 +87,12 @@ check: $(PLACE) flow/check_floorplan.tcl
 clean:
 	rm -rf $(BUILD_DIR)
 
-# The top needs the tile's views
+# The top needs the tile's views, which the tile level keeps up to date
 ifeq ($(LEVEL),ddb_top)
-build/ddb_tile/abstract/%:
+build/ddb_tile/abstract/%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile abstract
+
+.PHONY: FORCE
+FORCE:
 endif
 endif

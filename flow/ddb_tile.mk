@@ -38,7 +38,6 @@ export SCAN_AVOID_END = *stage1*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70
-export PLACE_SEED = 1
 
 # Checks
 export CHECK_MAX_UTILIZATION = 70

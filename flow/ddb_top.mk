@@ -71,7 +71,6 @@ export PIN_DRIVER_OFFSET = 3.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
-export PLACE_SEED = 1
 
 # Checks
 export CHECK_MAX_UTILIZATION = 70

@@ -3,6 +3,11 @@ source flow/common.tcl
 read_stage scan
 
 set block [ord::get_db_block]
+
+# Scan enable is left free in layout, so that it gets a buffer tree and the
+# shift paths get repaired; sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -33,14 +38,14 @@ if {[info exists ::env(PIN_DRIVERS_NEAR)]} {
 }
 
 # Global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Scan chains
 source flow/stitch.tcl
 
 # Repair and legalization
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 repair_timing -setup -setup_margin 0
 foreach flop $held {
     $flop setPlacementStatus PLACED

@@ -6,11 +6,9 @@ SRAM = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export DESIGN = ddb_top
 export RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 export SDC_FUNC = constraints/ddb_top_func.sdc
-export SDC_SHIFT = constraints/ddb_top_shift.sdc
 export BLACKBOXES = ddb_tile
 export MACRO_LEFS = $(SRAM) $(TILE_VIEWS).lef
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_slow.lib
-export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_fast.lib
 
 # Outline
 # An L: the west leg holds the SRAMs and the top's logic, the tile row runs

@@ -1,0 +1,108 @@
+# Equivalence of each level's last layout netlist with its RTL (eq-tile, eq-top)
+
+ifndef EQCHECK_MK
+EQCHECK_MK = 1
+
+EQ_TIMEOUT ?= 3600
+
+.PHONY: eq-tile eq-top
+eq-tile:
+	@$(MAKE) --no-print-directory -f Makefile -f tools/eqcheck.mk LEVEL=ddb_tile eq
+
+eq-top:
+	@$(MAKE) --no-print-directory -f Makefile -f tools/eqcheck.mk LEVEL=ddb_top eq
+
+ifdef LEVEL
+
+# The checker refuses paths through a symbolic link and inputs in its own
+# working folder, so it runs in the real build folder with its inputs one
+# folder below
+EQ_BUILD = $(or $(realpath build),$(abspath build))/$(LEVEL)
+EQ_DIR = $(EQ_BUILD)/eq
+EQ_IN = $(EQ_DIR)/in
+
+# Netlist under test: EQ_NETLIST if given, else one written from the last layout
+EQ_DEF ?= $(lastword $(wildcard $(foreach stage,place cts route final,build/$(LEVEL)/$(stage)/$(LEVEL).def)))
+EQ_NETLIST ?=
+EQ_SOURCE = $(or $(EQ_NETLIST),$(EQ_DEF))
+
+EQ_CLOCKS_ddb_tile = clk
+EQ_CLOCKS_ddb_top = core_clk fabric_clk
+EQ_CLOCKS = $(EQ_CLOCKS_$(LEVEL))
+
+# A hardened block's own timing view stays out of the libraries, since the
+# reference's boxes file declares it and it is compared at its pins
+EQ_LIBS = $(SLOW_LIBS) $(filter-out $(foreach box,$(BLACKBOXES),%/$(box)_slow.lib),$(MACRO_LIBS))
+
+# The synthesis stages guide the search. At the top they name the tile without
+# declaring it and the checker skips them, so only the tile gets them.
+EQ_HINTS = $(if $(BLACKBOXES),,$(EQ_BUILD)/synth/stages)
+
+empty =
+space = $(empty) $(empty)
+comma = ,
+eq_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+# Job
+# Registers are matched by behaviour (mode replace). Pairing them one to one
+# would need golden_x free, which the x defaults of full case statements in the
+# reference rule out. With two clocks the control rule is off, and crossings
+# are left to the sign-off check.
+define EQ_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: $(call eq_list,$(EQ_LIBS))
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: $(call eq_list,$(EQ_CLOCKS))
+control_rule: $(if $(word 2,$(EQ_CLOCKS)),off,on)
+constants: {$(SCAN_ENABLE): 0}
+hints: $(call eq_list,$(EQ_HINTS))
+threads: $(THREADS)
+budget_wall_s: $(EQ_TIMEOUT)
+report_json: 'report.json'
+log_file: 'eq.log'
+endef
+
+define EQ_NETLIST_TCL
+read_lef $(TECH_LEF)
+foreach lef {$(CELL_LEFS) $(MACRO_LEFS)} {
+    read_lef $$lef
+}
+read_def $(EQ_DEF)
+write_verilog $(EQ_IN)/layout.v
+endef
+
+.PHONY: eq eq-folder
+eq-folder:
+	@test -n "$(EQ_SOURCE)" || { echo "$(LEVEL): no layout netlist to compare"; exit 1; }
+	@rm -rf $(EQ_DIR)
+	@mkdir -p $(EQ_IN)
+
+eq: eq-folder
+	$(file >$(EQ_DIR)/job.yaml,$(EQ_JOB))
+	$(file >$(EQ_DIR)/netlist.tcl,$(EQ_NETLIST_TCL))
+	@echo "$(LEVEL): reference from the RTL"
+	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
+	    --remove-port $(SCAN_OUT) --findings $(EQ_IN)/ref.findings \
+	    -o $(EQ_IN)/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+ifeq ($(EQ_NETLIST),)
+	@echo "$(LEVEL): netlist from $(EQ_DEF)"
+	@$(PNR_RUN) $(EQ_DIR)/netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+else
+	@cp $(EQ_NETLIST) $(EQ_IN)/layout.v
+endif
+	@python3 tools/eq_ports.py --top $(DESIGN) --remove-port $(SCAN_OUT) $(EQ_IN)/layout.v $(EQ_IN)/netlist.v
+	@echo "$(LEVEL): equivalence of $(EQ_SOURCE) with the RTL"
+	@cd $(EQ_DIR) && start=$$(date +%s); \
+	timeout $$(( $(EQ_TIMEOUT) + 300 )) eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	grep 'Verdict' run.log || tail -5 run.log; \
+	echo "$(LEVEL): equivalence ended with exit $$status in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+endif
+endif

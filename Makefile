@@ -1,6 +1,8 @@
 # Tamalpais-DDB implementation flow, by level (tile-STAGE, top-STAGE)
 
-THREADS ?= 4
+export THREADS ?= 4
+export ROUTE_THREADS ?= 8
+PYTHON_EXE ?= python3
 STAGE_TIMEOUT ?= 3600
 
 # ASAP7
@@ -34,17 +36,24 @@ ifdef LEVEL
 include flow/$(LEVEL).mk
 
 export BUILD_DIR = build/$(LEVEL)
+export SLOW_MACRO_LIBS = $(MACRO_LIBS)
 SETTINGS = flow/$(LEVEL).mk
 NETLIST = $(BUILD_DIR)/synth/$(LEVEL).v
 FLOORPLAN = $(BUILD_DIR)/floorplan/$(LEVEL).odb
 SCAN = $(BUILD_DIR)/scan/$(LEVEL).odb
 PLACE = $(BUILD_DIR)/place/$(LEVEL).odb
+CTS = $(BUILD_DIR)/cts/$(LEVEL).odb
+ROUTE = $(BUILD_DIR)/route/$(LEVEL).odb
+FINAL = $(BUILD_DIR)/final/$(LEVEL).odb
 
-.PHONY: synth floorplan scan place abstract check clean
+.PHONY: synth floorplan scan place cts route final report gds abstract handoff picture check clean
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 scan: $(SCAN)
 place: $(PLACE)
+cts: $(CTS)
+route: $(ROUTE)
+final: $(FINAL)
 
 # Each stage logs beside its database and keeps the old database on failure
 define run_stage
@@ -70,14 +79,49 @@ $(SCAN): $(FLOORPLAN) flow/scan.tcl
 $(PLACE): $(SCAN) flow/place.tcl flow/stitch.tcl $(SDC_FUNC)
 	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
 
-# Tile views from the placed tile, each in its own session
+$(CTS): $(PLACE) $(CTS_TCL) $(SDC_FUNC) $(SETTINGS)
+	$(call run_stage,cts,$(PNR_RUN) $(CTS_TCL))
+
+$(ROUTE): $(CTS) flow/route.tcl $(SETTINGS)
+	$(call run_stage,route,$(PNR_RUN) flow/route.tcl)
+
+$(FINAL): $(ROUTE) flow/final.tcl
+	$(call run_stage,final,$(PNR_RUN) flow/final.tcl)
+
+# Timing of the final layout, one session a corner
+REPORTS = $(BUILD_DIR)/final/report_slow.log $(BUILD_DIR)/final/report_fast.log
+report: $(REPORTS)
+$(BUILD_DIR)/final/report_%.log: $(FINAL) flow/report.tcl
+	@env REPORT_CORNER=$* $(PNR_RUN) flow/report.tcl > $@ 2>&1 || (tail -20 $@; rm -f $@; exit 1)
+	@grep -E '^(corner|worst slack|tns)' $@
+
+# GDS, streamed from the final DEF with the cells' and macros' layouts merged
+GDS = $(BUILD_DIR)/final/$(LEVEL).gds
+gds: $(GDS)
+$(GDS): $(FINAL) flow/stream_gds.py
+	$(call run_stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/final/$(LEVEL).def $@ $(MACRO_GDS))
+
+# Picture of the final layout
+PICTURE = doc/images/$(LEVEL).png
+picture: $(PICTURE)
+$(PICTURE): $(GDS) flow/picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/picture.py $(GDS) $@
+
+# Hand-off views: GDS, netlist, SPEF, SDC and the pin order, and the tile's
+# LEF and Liberty
+handoff: $(GDS) $(REPORTS) $(BUILD_DIR)/final/$(LEVEL)_pins.csv $(if $(filter ddb_tile,$(LEVEL)),abstract)
+$(BUILD_DIR)/final/$(LEVEL)_pins.csv: $(FINAL) flow/pin_order.tcl
+	@$(PNR_RUN) flow/pin_order.tcl > $(BUILD_DIR)/final/pin_order.log 2>&1 || (tail -20 $(BUILD_DIR)/final/pin_order.log; exit 1)
+
+# Tile views from the routed tile, each in its own session
 ABSTRACT = $(BUILD_DIR)/abstract/$(LEVEL)
 abstract: $(ABSTRACT).lef $(ABSTRACT)_slow.lib $(ABSTRACT)_typical.lib $(ABSTRACT)_fast.lib
 
-$(ABSTRACT).lef: $(PLACE) flow/abstract.tcl
+$(ABSTRACT).lef: $(FINAL) flow/abstract.tcl
 	$(call run_stage,abstract_lef,env VIEW_CORNER=lef $(PNR_RUN) flow/abstract.tcl)
 
-$(ABSTRACT)_%.lib: $(PLACE) flow/abstract.tcl $(SDC_FUNC)
+$(ABSTRACT)_%.lib: $(FINAL) flow/abstract.tcl $(SDC_FUNC)
 	$(call run_stage,abstract_$*,env VIEW_CORNER=$* $(PNR_RUN) flow/abstract.tcl)
 
 check: $(PLACE) flow/check_floorplan.tcl
@@ -95,4 +139,14 @@ build/ddb_tile/abstract/%: FORCE
 .PHONY: FORCE
 FORCE:
 endif
+else
+# Both levels, tile first
+.PHONY: handoff pictures
+handoff:
+	@$(MAKE) --no-print-directory tile-handoff
+	@$(MAKE) --no-print-directory top-handoff
+
+pictures:
+	@$(MAKE) --no-print-directory tile-picture
+	@$(MAKE) --no-print-directory top-picture
 endif

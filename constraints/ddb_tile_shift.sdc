@@ -25,11 +25,15 @@ set_load 5 [all_outputs]
 
 # Tile edges
 # Every port is one register-to-register hop to the neighbour, which gets 40% of
-# the period. Hold assumes no delay outside, and each side repairs its own half.
+# the period. The hop's hold is split at the edge: every output holds its old
+# value for 12 ps past the mean clock arrival and the hold uncertainty, so every
+# input may count on those 12 ps from outside. The outputs come straight from
+# registers, whose clock-to-output covers that share with no repair.
+set hold_share 12
 set edge_inputs [get_ports {rst_n scan_en win_in[*] cfg_in[*] lnk_out_credit[*] lnk_in_valid lnk_in_kind lnk_in_data[*] scan_in[*]}]
 set edge_outputs [get_ports {win_out[*] cfg_out[*] lnk_out_valid lnk_out_kind lnk_out_data[*] lnk_in_credit[*] scan_out[*]}]
 set core_arrival [at_mean_arrival core_clk]
 set_input_delay {*}$core_arrival -max $outside $edge_inputs
-set_input_delay {*}$core_arrival -min 0 $edge_inputs
+set_input_delay {*}$core_arrival -min $hold_share $edge_inputs
 set_output_delay {*}$core_arrival -max $outside $edge_outputs
-set_output_delay {*}$core_arrival -min 0 $edge_outputs
+set_output_delay {*}$core_arrival -min [expr {-$hold_share}] $edge_outputs

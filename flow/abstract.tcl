@@ -1,4 +1,5 @@
-# Tile views for the top: LEF abstract, or a Liberty view at one corner
+# Tile views for the top from the routed tile: LEF abstract, or a Liberty
+# view at one corner
 source flow/common.tcl
 
 set corner $::env(VIEW_CORNER)
@@ -7,7 +8,7 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-read_db $::env(BUILD_DIR)/place/$::env(DESIGN).odb
+read_db $::env(BUILD_DIR)/final/$::env(DESIGN).odb
 
 if {$corner eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
@@ -29,7 +30,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
+set ::clock_tree_built 1
 read_sdc $out/view_$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(BUILD_DIR)/final/$::env(DESIGN).spef
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $out/$::env(DESIGN)_$corner.lib

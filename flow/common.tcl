@@ -111,3 +111,53 @@ proc bus_bits {names} {
     }
     return $bits
 }
+
+# Both corners, for the stages from the clock tree on: setup at the slow
+# corner, hold at the fast one
+proc read_platform_corners {} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc read_stage_corners {stage} {
+    read_platform_corners
+    read_db $::env(BUILD_DIR)/$stage/$::env(DESIGN).odb
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    # Scan enable stays free in layout, as in placement
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Slack, clock and area figures of a stage
+proc report_stage {} {
+    report_design_area
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    foreach corner {slow fast} {
+        report_clock_latency -corner $corner
+    }
+    report_clock_skew
+    report_clock_skew -hold
+    foreach corner {slow fast} {
+        report_checks -path_delay min_max -corner $corner -format slack_only
+    }
+    report_checks -path_delay max -corner slow -group_path_count 10 -format end
+    report_checks -path_delay min -corner fast -group_path_count 10 -format end
+    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -corner fast -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

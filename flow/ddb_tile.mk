@@ -6,6 +6,8 @@ export SDC_FUNC = constraints/ddb_tile_func.sdc
 export BLACKBOXES =
 export MACRO_LEFS =
 export MACRO_LIBS =
+export TYPICAL_MACRO_LIBS =
+export FAST_MACRO_LIBS =
 
 # Floorplan
 export FLOORPLAN_TCL = flow/ddb_tile_floorplan.tcl
@@ -37,6 +39,27 @@ export SCAN_AVOID_END = *stage1*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70
+
+# Clock tree
+export CTS_TCL = flow/cts.tcl
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SLEW = 45
+export CTS_MAX_SKEW = 20
+export SETUP_MARGIN = 5
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export SHIFT_HOLD_MARGIN = 2
+export HOLD_MARGIN = 6
+
+# Routing
+# M2 and M3 carry most of the pin access under the dense rows, so global
+# routing keeps back a share of them for the detailed router
+export MIN_CLOCK_LAYER = M4
+export ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4-M6 0.15
+
+# Final
+export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # Checks
 export CHECK_MAX_UTILIZATION = 70

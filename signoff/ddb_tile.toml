@@ -18,7 +18,7 @@ sdc = ["constraints/ddb_tile_shift.sdc"]
 # period outside the tile
 [[timing.port]]
 name = "*"
-input_pct = [0, 40]
+input_pct = [1.7, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -1,0 +1,19 @@
+# Fill, supply connections, final views of the routed level
+source flow/common.tcl
+read_stage_corners route
+
+set out $::env(BUILD_DIR)/final
+set name $::env(DESIGN)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_stage final
+write_verilog $out/$name.v
+write_verilog -include_pwr_gnd $out/${name}_pg.v
+write_sdc $out/$name.sdc
+
+# Parasitics, one set of rules for every corner
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/$name.spef

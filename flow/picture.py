@@ -1,0 +1,51 @@
+"""Render a small PNG of a level's final layout from its GDS.
+
+usage: picture.py GDS PNG
+"""
+import sys
+
+import klayout.lay as lay
+
+WIDTH = 900
+MAX_HEIGHT = 1000
+
+# Metal layers of the platform's map, lowest first, so upper layers are drawn
+# over lower ones
+METALS = [
+    ("M1", "19/0", 0x4060ff), ("M2", "20/0", 0x20c0ff), ("M3", "30/0", 0x30d060),
+    ("M4", "40/0", 0xe0d020), ("M5", "50/0", 0xff8020), ("M6", "60/0", 0xff3060),
+    ("M7", "70/0", 0xc040ff), ("M8", "80/0", 0x909090), ("M9", "90/0", 0xffffff),
+]
+
+
+def main():
+    gds_path, png_path = sys.argv[1:]
+    view = lay.LayoutView()
+    view.load_layout(gds_path, False)
+    view.set_config("background-color", "#000000")
+    view.set_config("text-visible", "false")
+    view.set_config("grid-visible", "false")
+    view.clear_layers()
+    for name, source, color in METALS:
+        node = lay.LayerPropertiesNode()
+        node.name = name
+        node.source = source
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = 5 if name in ("M8", "M9") else 1
+        node.transparent = True
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+
+    # Keep the aspect of the die, so tall tiles stay tall
+    box = view.active_cellview().cell.dbbox()
+    width, height = WIDTH, round(WIDTH * box.height() / box.width())
+    if height > MAX_HEIGHT:
+        width, height = round(MAX_HEIGHT * box.width() / box.height()), MAX_HEIGHT
+    view.save_image(png_path, width, height)
+    print(f"wrote {png_path} ({width} x {height} pixels)")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,46 +1,9 @@
 {
   "top": "ddb_top",
   "files": [
-    "rtl/lib/ddb_clock_gate.sv",
-    "rtl/lib/ddb_linebuf_ram.sv",
-    "rtl/lib/ddb_sync.sv",
-    "rtl/tile/ddb_dp_booth_encoder.sv",
-    "rtl/tile/ddb_dp_booth_mul.sv",
-    "rtl/tile/ddb_dp_booth_rows.sv",
-    "rtl/tile/ddb_dp_csa.sv",
-    "rtl/tile/ddb_dp_csa_tree.sv",
-    "rtl/tile/ddb_dp_gradient.sv",
-    "rtl/tile/ddb_dp_horizontal.sv",
-    "rtl/tile/ddb_dp_keys_table.sv",
-    "rtl/tile/ddb_dp_prefix_adder.sv",
-    "rtl/tile/ddb_dp_sums.sv",
-    "rtl/tile/ddb_dp_vertical.sv",
-    "rtl/tile/ddb_tile.sv",
-    "rtl/tile/ddb_tile_cfg.sv",
-    "rtl/tile/ddb_tile_datapath.sv",
-    "rtl/tile/ddb_tile_link.sv",
-    "rtl/tile/ddb_tile_record_fifo.sv",
-    "rtl/tile/ddb_tile_records.sv",
-    "rtl/tile/ddb_tile_send_buffer.sv",
-    "rtl/tile/ddb_tile_shift_banks.sv",
-    "rtl/tile/ddb_tile_word_fifo.sv",
-    "rtl/top/ddb_cfg_source.sv",
-    "rtl/top/ddb_core_ctrl.sv",
-    "rtl/top/ddb_linebuf.sv",
-    "rtl/top/ddb_linebuf_bank.sv",
-    "rtl/top/ddb_linebuf_port.sv",
-    "rtl/top/ddb_linebuf_seq.sv",
-    "rtl/top/ddb_linebuf_strip.sv",
-    "rtl/top/ddb_merge.sv",
-    "rtl/top/ddb_regs.sv",
-    "rtl/top/ddb_reset_tree.sv",
-    "rtl/top/ddb_settings_xfer.sv",
-    "rtl/top/ddb_solver.sv",
-    "rtl/top/ddb_solver_adder.sv",
-    "rtl/top/ddb_solver_divider.sv",
-    "rtl/top/ddb_solver_mult.sv",
-    "rtl/top/ddb_status_xfer.sv",
-    "rtl/top/ddb_top.sv"
+    "rtl/lib/*.sv",
+    "rtl/tile/*.sv",
+    "rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [

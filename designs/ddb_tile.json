@@ -2,26 +2,7 @@
   "top": "ddb_tile",
   "files": [
     "rtl/lib/ddb_clock_gate.sv",
-    "rtl/tile/ddb_dp_booth_encoder.sv",
-    "rtl/tile/ddb_dp_booth_mul.sv",
-    "rtl/tile/ddb_dp_booth_rows.sv",
-    "rtl/tile/ddb_dp_csa.sv",
-    "rtl/tile/ddb_dp_csa_tree.sv",
-    "rtl/tile/ddb_dp_gradient.sv",
-    "rtl/tile/ddb_dp_horizontal.sv",
-    "rtl/tile/ddb_dp_keys_table.sv",
-    "rtl/tile/ddb_dp_prefix_adder.sv",
-    "rtl/tile/ddb_dp_sums.sv",
-    "rtl/tile/ddb_dp_vertical.sv",
-    "rtl/tile/ddb_tile.sv",
-    "rtl/tile/ddb_tile_cfg.sv",
-    "rtl/tile/ddb_tile_datapath.sv",
-    "rtl/tile/ddb_tile_link.sv",
-    "rtl/tile/ddb_tile_record_fifo.sv",
-    "rtl/tile/ddb_tile_records.sv",
-    "rtl/tile/ddb_tile_send_buffer.sv",
-    "rtl/tile/ddb_tile_shift_banks.sv",
-    "rtl/tile/ddb_tile_word_fifo.sv"
+    "rtl/tile/*.sv"
   ],
   "inc": [],
   "clocks": [

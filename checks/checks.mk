@@ -1,0 +1,124 @@
+# Project checks of the figures that sign-off does not measure: make check-NAME
+# (per level with LEVEL=ddb_tile or LEVEL=ddb_top, or tile-check-NAME and top-check-NAME)
+
+CHECK_DIR = build/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_LEVEL = $(or $(LEVEL),ddb_tile)
+CHECK_BUILD ?= build/$(CHECK_LEVEL)
+CHECK_STAGES ?= final route cts place
+CHECK_HOLD_STAGES ?= final route cts
+LEVEL_ENV = DESIGN=$(CHECK_LEVEL) CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGES="$(CHECK_STAGES)"
+
+# Runs one check into its log and shows its verdict lines. A run that ends
+# without a verdict, by a crash or the time limit, fails, as does one whose
+# verdicts hold a FAIL whatever its exit status.
+check_command = (mkdir -p $(CHECK_DIR); log=$(CHECK_DIR)/$(1).log; \
+	timeout $(CHECK_TIMEOUT) $(2) > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $$log; \
+	if [ $$status -eq 124 ]; then \
+	    echo "FAIL  $(1): timed out after $(CHECK_TIMEOUT) s, see $$log"; exit 1; \
+	elif [ $$status -ne 0 ] && ! grep -q '^FAIL ' $$log; then \
+	    echo "FAIL  $(1): stopped with status $$status before its verdict, see $$log"; exit 1; \
+	elif ! grep -q '^PASS ' $$log || grep -q '^FAIL ' $$log; then \
+	    exit 1; \
+	fi)
+run_check = @$(call check_command,$(1),$(2))
+
+.PHONY: checks check-utilization check-slvt_share check-hold_buffer_area check-array_clock \
+    check-array_timing check-neighbour_nets check-reset_4state check-scan_shift
+
+checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state
+	@$(MAKE) --no-print-directory tile-check-utilization tile-check-hold_buffer_area tile-check-scan_shift
+	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift
+
+# Utilization
+check-utilization:
+	$(call run_check,$(CHECK_LEVEL)_utilization,env $(LEVEL_ENV) CHECK_MAX_UTILIZATION=$(or $(CHECK_MAX_UTILIZATION),70) \
+	    $(PNR_RUN) checks/utilization.tcl)
+
+# Threshold voltage
+SLVT_LEVELS ?= ddb_tile=build/ddb_tile ddb_top=build/ddb_top
+check-slvt_share:
+	$(call run_check,slvt_share,python3 checks/slvt_share.py --limit 28 --stages "$(CHECK_STAGES)" \
+	    $(if $(LEVEL),$(LEVEL)=build/$(LEVEL),--chip ddb_top $(SLVT_LEVELS)))
+
+# Hold buffers, by the names that the resizer gives the buffers of hold repair
+HOLD_BUFFER_PATTERN ?= ^hold[0-9]+$$
+check-hold_buffer_area:
+	$(call run_check,$(CHECK_LEVEL)_hold_buffer_area,env $(LEVEL_ENV) CHECK_MAX_HOLD_AREA=7 \
+	    CHECK_HOLD_STAGES="$(CHECK_HOLD_STAGES)" HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
+	    $(PNR_RUN) checks/hold_buffer_area.tcl)
+
+# Cell models for gate-level simulation, outside the repository
+CELL_MODELS = $(CHECK_DIR)/cells
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATE_MODELS = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODELS)/empty.v \
+    $(CELL_MODELS)/asap7_cells_L.v $(CELL_MODELS)/asap7_cells_SL.v
+SRAM_MODEL = rtl/models/fakeram7_64x256.sv
+
+$(CELL_MODELS)/asap7_cells_L.v $(CELL_MODELS)/asap7_cells_SL.v &: checks/cell_models.py
+	python3 checks/cell_models.py $(KIT_MODELS) $(CELL_MODELS)
+
+# Scan shift
+# The top's chains 0 to 3 run through the tiles, so the top needs the tile's
+# listing and netlist first
+SCAN_DIR = $(CHECK_DIR)/$(CHECK_LEVEL)/scan
+SCAN_BLOCK = $(if $(filter ddb_top,$(CHECK_LEVEL)),$(CHECK_DIR)/ddb_tile/scan)
+check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
+	$(if $(SCAN_BLOCK),@test -f $(SCAN_BLOCK)/chains.txt || $(MAKE) --no-print-directory LEVEL=ddb_tile check-scan_shift)
+	$(call run_check,$(CHECK_LEVEL)_scan_chains,env $(LEVEL_ENV) CHECK_OUT=$(SCAN_DIR) \
+	    CHECK_CLOCKS="clk core_clk fabric_clk" CHECK_RESETS="rst_n core_rst_n fabric_rst_n" CHECK_SCAN_ENABLE=scan_en \
+	    BLOCK_CHAINS=$(if $(SCAN_BLOCK),$(SCAN_BLOCK)/chains.txt) \
+	    $(PNR_RUN) checks/scan_chains.tcl)
+	$(call run_check,$(CHECK_LEVEL)_scan_shift,$(call sim_four_state,scan_shift_tb,$(SCAN_DIR),$(GATE_MODELS) \
+	    $(if $(SCAN_BLOCK),$(SCAN_BLOCK)/ddb_tile.v $(SRAM_MODEL)) $(SCAN_DIR)/$(CHECK_LEVEL).v checks/scan_shift_tb.sv))
+
+# Four-state reset, on the RTL and on the netlists of both levels
+RESET_TILE_NETLIST ?= $(firstword $(wildcard build/ddb_tile/final/ddb_tile.v) build/ddb_tile/synth/ddb_tile.v)
+RESET_TOP_NETLIST ?= $(firstword $(wildcard build/ddb_top/final/ddb_top.v) build/ddb_top/synth/ddb_top.v)
+TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(SRAM_MODEL)
+CLOCK_GATE_MODEL = $(wildcard $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
+check-reset_4state: $(CELL_MODELS)/asap7_cells_L.v
+	@status=0; \
+	$(call check_command,reset_4state_tile_rtl,$(call sim_four_state,reset_4state_tile_tb,,$(CLOCK_GATE_MODEL) \
+	    $(TILE_RTL) checks/reset_4state_tile_tb.sv)) || status=1; \
+	$(call check_command,reset_4state_tile_netlist,$(call sim_four_state,reset_4state_tile_tb,,$(GATE_MODELS) \
+	    $(RESET_TILE_NETLIST) checks/reset_4state_tile_tb.sv +source=$(RESET_TILE_NETLIST))) || status=1; \
+	$(call check_command,reset_4state_top_rtl,$(call sim_four_state,reset_4state_top_tb,,$(CLOCK_GATE_MODEL) \
+	    $(TOP_RTL) checks/reset_4state_top_tb.sv)) || status=1; \
+	$(call check_command,reset_4state_top_netlist,$(call sim_four_state,reset_4state_top_tb,,$(GATE_MODELS) \
+	    $(RESET_TILE_NETLIST) $(RESET_TOP_NETLIST) $(SRAM_MODEL) checks/reset_4state_top_tb.sv \
+	    +source=$(RESET_TOP_NETLIST))) || status=1; \
+	exit $$status
+
+# Flat array at both corners: the top's and the tiles' final netlists and parasitics
+FLAT_TOP_NETLIST ?= build/ddb_top/final/ddb_top.v
+FLAT_TILE_NETLIST ?= build/ddb_tile/final/ddb_tile.v
+FLAT_TOP_SPEF ?= build/ddb_top/final/ddb_top.spef
+FLAT_TILE_SPEF ?= build/ddb_tile/final/ddb_tile.spef
+FLAT_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=constraints/ddb_top_func.sdc \
+    FLAT_MAX_SKEW=120 FLAT_MAX_INSERTION=650 FLAT_MAX_TILE_SPREAD=15 FLAT_EARLY_MACROS=fakeram7_64x256
+flat_corner = $(call check_command,array_$(1)_$(2),env $(FLAT_ENV) FLAT_REPORT=$(1) FLAT_CORNER=$(2) \
+	FLAT_LIBS="$($(3)) $(FLAT_SRAM_LIB)" $(PNR_RUN) checks/flat_array.tcl)
+
+# Both corners run, whatever the first gives
+check-array_clock:
+	@status=0; $(call flat_corner,clock,slow,SLOW_LIBS) || status=1; \
+	$(call flat_corner,clock,fast,FAST_LIBS) || status=1; exit $$status
+
+check-array_timing:
+	@status=0; $(call flat_corner,timing,slow,SLOW_LIBS) || status=1; \
+	$(call flat_corner,timing,fast,FAST_LIBS) || status=1; exit $$status
+
+# Neighbour nets of the routed top
+# Each tile edge carries the window bus (896), the configuration chain (36),
+# the link (66 and 2 credits) and four scan chains
+NEIGHBOUR_BUILD ?= build/ddb_top
+check-neighbour_nets:
+	$(call run_check,neighbour_nets,env DESIGN=ddb_top CHECK_BUILD=$(NEIGHBOUR_BUILD) CHECK_STAGES="$(CHECK_STAGES)" \
+	    CHECK_ROUTED_STAGES="final route" MAX_CHANNEL=8 MAX_NET_RATIO=1.5 WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
+	    WEST_PINS='^(win_in|cfg_in|lnk_out_.*|scan_in)(\[|$$)' EAST_PINS='^(win_out|cfg_out|lnk_in_.*|scan_out)(\[|$$)' \
+	    $(PNR_RUN) checks/neighbour_nets.tcl)

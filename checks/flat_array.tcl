@@ -1,0 +1,120 @@
+# Flat timing of the assembled array: the top and every tile copy, each with
+# its own parasitics, in one session at one corner
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+set failures 0
+
+proc verdict {ok text} {
+    puts "[expr {$ok ? {PASS} : {FAIL}}]  $text"
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF)] {
+    if {![file exists $file]} {
+        puts "FAIL  flat array at $corner: no $file"
+        exit 1
+    }
+}
+
+# Design
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design ddb_top
+
+set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ddb_tile" *] { get_full_name $cell }]]
+if {![llength $tiles]} {
+    puts "FAIL  flat array at $corner: the top netlist holds no ddb_tile"
+    exit 1
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+
+# Port budgets count from the mean register arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+with_output_to_variable text { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    puts "FAIL  flat array at $corner: unparsed parasitic annotation report"
+    exit 1
+}
+puts "note: [llength $tiles] tile copies; $unannotated drivers without parasitics and $partial in part"
+
+if {$report eq "clock"} {
+    # Arrivals at every core_clk flop of the array, SRAMs aside, whose clock
+    # pins are taken early on purpose. Flops behind a clock gate whose enable
+    # is tied off (tile 15's link input) get no edge and are counted apart.
+    set arrivals {}
+    set unclocked {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::env(FLAT_EARLY_MACROS)} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            puts "FAIL  flat array at $corner: no clock arrival at [get_full_name $pin]"
+            exit 1
+        }
+        if {abs($arrival) > 1e6} {
+            lappend unclocked [get_full_name $pin]
+            continue
+        }
+        lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+    if {[llength $unclocked]} {
+        puts "note: [llength $unclocked] core_clk flops get no clock edge, such as [lindex $unclocked 0]"
+    }
+    if {[llength $arrivals] < 2} {
+        puts "FAIL  flat array at $corner: [llength $arrivals] core_clk registers"
+        exit 1
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    lassign [lindex $arrivals 0] earliest earliest_pin
+    lassign [lindex $arrivals end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    verdict [expr {$skew <= $::env(FLAT_MAX_SKEW)}] [format "skew across the array at %s: %.1f ps over %d core_clk registers (%s at %.1f, %s at %.1f), at most %s ps" \
+        $corner $skew [llength $arrivals] $earliest_pin $earliest $latest_pin $latest $::env(FLAT_MAX_SKEW)]
+    verdict [expr {$latest <= $::env(FLAT_MAX_INSERTION)}] [format "insertion delay at %s: %.1f ps from the core_clk pin, at most %s ps" \
+        $corner $latest $::env(FLAT_MAX_INSERTION)]
+
+    set tile_arrivals {}
+    foreach tile $tiles {
+        set arrival [get_property [get_pins $tile/clk] arrival_max_rise]
+        if {$arrival eq ""} {
+            puts "FAIL  flat array at $corner: no clock arrival at $tile/clk"
+            exit 1
+        }
+        lappend tile_arrivals [list $arrival $tile]
+        puts [format "note: %s/clk at %.1f ps" $tile $arrival]
+    }
+    set tile_arrivals [lsort -real -index 0 $tile_arrivals]
+    set spread [expr {[lindex $tile_arrivals end 0] - [lindex $tile_arrivals 0 0]}]
+    verdict [expr {$spread <= $::env(FLAT_MAX_TILE_SPREAD)}] [format "tile clk arrivals at %s: spread %.1f ps (%s to %s), at most %s ps" \
+        $corner $spread [lindex $tile_arrivals 0 1] [lindex $tile_arrivals end 1] $::env(FLAT_MAX_TILE_SPREAD)]
+} else {
+    # Setup and hold over every path of the array
+    foreach {check kind} {setup max hold min} {
+        with_output_to_variable text {
+            report_worst_slack -$kind
+            report_tns -$kind
+        }
+        if {![regexp "worst slack $kind (\\S+)" $text -> worst] || ![regexp "tns $kind (\\S+)" $text -> total]
+            || ![string is double -strict $worst] || ![string is double -strict $total]} {
+            puts "FAIL  flat array at $corner: unparsed $check slack report: [string trim $text]"
+            exit 1
+        }
+        verdict [expr {$worst >= 0}] [format "flat %s at %s: WNS %.2f ps, TNS %.2f ps, no negative slack allowed" $check $corner $worst $total]
+        report_checks -path_delay $kind -group_path_count 10 -format end
+        report_checks -path_delay $kind -fields {slew cap fanout} -digits 1
+    }
+}
+
+exit [expr {$failures > 0}]

@@ -335,7 +335,13 @@ buffer and credit counter after the core's reset tree.
 
 A core reset alone stops the ports (``die_ready``, ``ref_ready`` and
 ``rec_valid`` go low), clears all data in flight, and returns the core side of
-both handshakes to idle. When it ends, the top enumerates the tiles, asks the
+both handshakes to idle. The reset reaches the core logic through a two-stage
+synchronizer and a registered tree of four stages. The port registers take
+their reset one stage earlier than the logic behind them, so the ports are
+closed within 6 core cycles of ``core_rst_n`` falling, one cycle before that
+logic is reset, and no transfer completes into logic that is in reset.
+Before the reset has reached them (the first 6 cycles after power-up) the
+ports' outputs are undefined. When it ends, the top enumerates the tiles, asks the
 fabric side for the committed set (which the fabric side sends as a commit of
 its current committed generation), sends it to the tiles, and only then opens
 the input ports (``STATUS.READY``), which then search for ``*_sof``.

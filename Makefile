@@ -150,3 +150,8 @@ pictures:
 	@$(MAKE) --no-print-directory tile-picture
 	@$(MAKE) --no-print-directory top-picture
 endif
+
+# Equivalence, project checks and continuous integration
+include tools/eqcheck.mk
+include checks/checks.mk
+include ci.mk

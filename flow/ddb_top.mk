@@ -9,6 +9,9 @@ export SDC_FUNC = constraints/ddb_top_func.sdc
 export BLACKBOXES = ddb_tile
 export MACRO_LEFS = $(SRAM) $(TILE_VIEWS).lef
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_slow.lib
+export TYPICAL_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_typical.lib
+export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_fast.lib
+MACRO_GDS = build/ddb_tile/final/ddb_tile.gds
 
 # Outline
 # An L: the west leg holds the SRAMs and the top's logic, the tile row runs
@@ -69,6 +72,37 @@ export PIN_DRIVER_OFFSET = 3.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+# Estimates take clock wires as M6, where the trunk and the tile tree are routed
+export CTS_TCL = flow/ddb_top_cts.tcl
+export CLOCK_WIRE_LAYER = M6
+export TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export REPEATER_SPACING = 190
+export TRUNK_WIDTH = M6 0.16 M7 0.16
+export TRUNK_SPACING = M6 0.064 M7 0.064
+export SRAM_ADVANCE = 60
+export TILE_SLEW_INDEX = 2
+export ALIGN_SAMPLE = 400
+export PAD_BUFFER = BUFx4_ASAP7_75t_L
+export PAD_STEP = 20
+export PAD_LIMIT = 15
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SLEW = 45
+export CTS_MAX_SKEW = 30
+export SETUP_MARGIN = 5
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export SHIFT_HOLD_MARGIN = 2
+export HOLD_MARGIN = 4
+
+# Routing
+# The trunk and the tile tree run on M6 and M7 above the strip's cells
+export MIN_CLOCK_LAYER = M6
+export ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4-M7 0.15
+
+# Final
+export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # Checks
 export CHECK_MAX_UTILIZATION = 70

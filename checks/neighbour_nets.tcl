@@ -81,7 +81,6 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     set tile_pins {}
     set others 0
-    set bank 0
     foreach iterm [$net getITerms] {
         set name [[$iterm getInst] getName]
         if {[dict exists $tile_index $name]} {
@@ -103,8 +102,8 @@ foreach net [$block getNets] {
         set side [expr {[regexp $::env(WEST_PINS) $pin] ? "west" : [regexp $::env(EAST_PINS) $pin] ? "east" : ""}]
         if {$side eq "" || !$others} continue
         if {$index == 0 && $side eq "west"} {
-            # Window bank nets are held to the channel; cfg, lnk and scan go
-            # on to the top's own logic in the leg
+            # Only the window bus comes from the bank at the edge. The chains
+            # and the link go on to the top's own logic in the leg.
             if {![string match {win_in\[*} $pin]} continue
             set channel [lindex $channels 0]
         } elseif {$index == $count - 1 && $side eq "east"} {

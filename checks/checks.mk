@@ -1,6 +1,8 @@
 # Project checks of the figures that sign-off does not measure: make check-NAME
 # (per level with LEVEL=ddb_tile or LEVEL=ddb_top, or tile-check-NAME and top-check-NAME)
 
+include tools/checks_tools.mk
+
 CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVEL = $(or $(LEVEL),ddb_tile)

@@ -131,6 +131,7 @@ proc read_platform_corners {} {
 proc read_stage_corners {stage} {
     read_platform_corners
     read_db $::env(BUILD_DIR)/$stage/$::env(DESIGN).odb
+    hold_block_nets
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)
     source $::env(PLATFORM_DIR)/setRC.tcl
@@ -160,4 +161,28 @@ proc report_stage {} {
     report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -corner fast -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Nets that join hardened blocks alone, the tile-to-tile hops, stay straight
+# wires across their channel, so no repair may buffer them
+proc hold_block_nets {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        set iterms [$net getITerms]
+        if {[llength $iterms] < 2 || [llength [$net getBTerms]]} continue
+        set blocks_only 1
+        foreach iterm $iterms {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                set blocks_only 0
+                break
+            }
+        }
+        if {$blocks_only} {
+            lappend names [$net getName]
+        }
+    }
+    if {[llength $names]} {
+        set_dont_touch $names
+    }
+    puts "Nets between blocks held: [llength $names]"
 }

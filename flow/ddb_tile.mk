@@ -36,6 +36,7 @@ export SCAN_COLUMN_WIDTH = 4.0
 export SCAN_AVOID_END = *stage1*
 
 # Placement
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.70

@@ -67,6 +67,7 @@ export SCAN_COLUMN_WIDTH = 8.0
 export SCAN_AVOID_END = *stage1*
 
 # Placement
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
 export PIN_DRIVERS_NEAR = rst_n
 export PIN_DRIVER_OFFSET = 3.0
 export MIN_ROUTING_LAYER = M2

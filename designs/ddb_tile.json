@@ -36,7 +36,9 @@
       "+test=shortrow +seed=5",
       "+test=link +seed=6",
       "+test=reset +seed=7",
-      "+test=stress +seed=8"
+      "+test=stress +seed=8",
+      "+test=controls +seed=9",
+      "+test=overflow +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

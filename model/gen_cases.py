@@ -366,6 +366,107 @@ def tile_shortrow(rng):
                            "compared (the first with the row 2 shifts) but its sums are not sent.")
 
 
+def clamp_bars(ref, tile, lines):
+    """Full-scale bars on a black field, so that the resampler overshoots both ends of its range."""
+    base = 128 * tile
+    ref[:, base + 36:base + 60] = 0
+    ref[:, base + 44:base + 48] = 255
+    for y0 in range(4, lines - 4, 12):
+        ref[y0:y0 + 3, base + 36:base + 60] = 255
+    return ref
+
+
+def tile_controls(rng):
+    tile = 12
+    lengths = [100, 98, 40]
+    starts = np.cumsum([0] + lengths[:-1])
+    first = model.Settings(shift_en=False, rec_en=True, thresholds=THRESHOLDS)
+    second = model.Settings(shift_en=True, rec_en=False, thresholds=THRESHOLDS)
+    third = model.Settings(shift_en=True, rec_en=True, thresholds=[THRESHOLDS[(5 * i + 3) % 16] for i in range(16)])
+    refs = [clamp_bars(ref, tile, ref.shape[0]) for ref in strip_swaths(rng, lengths, tile)]
+    config = base_config(tile, first)
+
+    def result(line, patch, dx, dy, target, parity):
+        config.append((line, model.shift_result_word(4 * tile + patch, dx, dy, target, parity)))
+
+    # swath A: results arrive while shifts are off, then the next swath's control is written
+    for patch, (dx, dy) in enumerate([(6, -5), (-9, 3), (11, -12), (-3, 7)]):
+        result(40, patch, dx, dy, 2, 0)
+    for patch, (dx, dy) in enumerate([(-14, 9), (4, -10), (8, 8), (-7, -16)]):
+        result(70, patch, dx, dy, 3, 0)
+    config += [(60, word) for word in model.settings_words(second)]
+
+    # swath B: shifts on and records off, fractional shifts over the clamp bars in patch 1
+    b = starts[1]
+    for patch, (dx, dy) in enumerate([(5, -6), (9, 13), (-11, 5), (2, -9)]):
+        result(b + 40, patch, dx, dy, 2, 1)
+    for patch, (dx, dy) in enumerate([(-5, 7), (-13, -7), (15, -3), (-8, 12)]):
+        result(b + 72, patch, dx, dy, 3, 1)
+    config += [(b + 80, word) for word in model.settings_words(third)]
+
+    traces = traced_resample(refs, tile, config)
+    swaths = []
+    for number, (ref, trace) in enumerate(zip(refs, traces)):
+        strip = add_noise(rng, trace["resampled"], 1.5)
+        die = strip_die(strip, tile)
+        split = lengths[number] * 3 // 5
+        plant(rng, die, 8, columns=(128 * tile, 128 * tile + 128), lines=(0, split))
+        plant(rng, die, 8, columns=(128 * tile, 128 * tile + 128), lines=(split + 1, lengths[number]))
+        swaths.append((ref, die))
+    case = write_tile_case("tile_controls", tile, swaths, config, "")
+    late = sum(1 for word in case["result"].records if 61 <= model.unpack_record(word)["y"] < 100)
+    case["summary"] = (
+        "Three swaths (100, 98 and 40 lines) with a full-scale bar pattern on a black field in "
+        "patch 1. Swath A runs with shifts off and records on while results for rows 2 and 3 "
+        "arrive, so it applies and reports (0, 0). The control for B (shifts on, records off) is "
+        "written at line 60 of A, and %d of A's records come after that write. B makes no records "
+        "and applies fractional shifts that clamp the resampled pixel at 0 and 255. C runs with "
+        "both on and a reordered threshold table written during B." % late)
+    return case
+
+
+def tile_thresholds(rng):
+    tile = 5
+    lines = 72
+    dense = (30, 33)
+    thresholds = [int(t) for t in rng.permutation([20 + 6 * i for i in range(16)])]
+    settings = model.Settings(thresholds=thresholds)
+
+    # random pixels, half of them at full scale, give every threshold index
+    ref = rng.integers(0, 256, (lines, 2048))
+    extreme = rng.random(ref.shape) < 0.5
+    ref = np.where(extreme, np.where(rng.random(ref.shape) < 0.5, 0, 255), ref)
+    config = base_config(tile, settings)
+    (trace,) = traced_resample([ref], tile, config)
+    strip = trace["resampled"].copy()
+    index = trace["index"]
+
+    # residuals of exactly T(i) and T(i) + 1 at every index, clear of the dense lines
+    clear = np.ones(lines, dtype=bool)
+    clear[dense[0] - 3:dense[1] + 3] = False
+    marked = np.zeros(strip.shape, dtype=bool)
+    for i in range(16):
+        spots = np.argwhere((index == i) & clear[:, None] & ~marked)
+        chosen = spots[rng.choice(len(spots), size=8, replace=False)]
+        for number, (y, c) in enumerate(chosen):
+            size = thresholds[i] + (number & 1)
+            strip[y, c] = strip[y, c] + size if strip[y, c] < 128 else strip[y, c] - size
+            marked[y, c] = True
+
+    # every pixel of the dense lines above every threshold
+    for y in range(*dense):
+        strip[y] = np.where(strip[y] < 128, strip[y] + 127, strip[y] - 127)
+    die = strip_die(strip, tile)
+    return write_tile_case("tile_thresholds", tile, [(ref, die)], config,
+                           "One swath of %d lines of random pixels, half of them at 0 or 255, so "
+                           "that every threshold index occurs. The table is a permutation of 20 to "
+                           "110 in steps of 6, and each index has four residuals of exactly T(i) "
+                           "(no record) and four of T(i) + 1 (a record). Lines %d to %d are all "
+                           "defects (residual 127), %d records that overflow the tile's record "
+                           "FIFO while the testbench holds its record credits."
+                           % (lines, dense[0], dense[1] - 1, 128 * (dense[1] - dense[0])))
+
+
 # Top cases
 
 def top_settings(thresholds=THRESHOLDS):
@@ -530,8 +631,9 @@ def readme(tile_cases, top_cases, seconds):
             "slice 0, valid bit set), ``cfg.hex`` ({16-bit window line index, 36-bit "
             "configuration word}, sent after line n - 1 and before line n), ``exp_rec.hex`` "
             "and ``exp_sum.hex``. The first entries enumerate the tile with the index in the "
-            "table and write its settings. Defects are sparse enough that no record is lost "
-            "while the testbench returns credits within a few cycles.", "",
+            "table and write its settings. Apart from the dense lines of ``tile_thresholds``, "
+            "defects are sparse enough that no record is lost while the testbench returns credits "
+            "within a few cycles.", "",
             ".. list-table::", "   :header-rows: 1", "",
             "   * - case", "     - tile", "     - lines", "     - columns", "     - cfg",
             "     - records", "     - sums", "     - what it exercises"]
@@ -540,6 +642,13 @@ def readme(tile_cases, top_cases, seconds):
         text += ["   * - ``%s``" % case["name"], "     - %d" % case["tile"], "     - %d" % case["lines"],
                  "     - %d" % c["columns"], "     - %d" % c["cfg"], "     - %d" % c["records"],
                  "     - %d" % c["sums"], "     - %s" % case["summary"]]
+    text += ["", "The tile testbench's overflow run holds the record credits from the first column of the "
+             "first line of ``tile_thresholds`` with 64 or more records until the first column of the "
+             "second line after the last such line. The records it receives must be a subsequence of ``exp_rec.hex`` when bits "
+             "63:56 are ignored, each with a lost count equal to the number of expected records skipped "
+             "since the previous one (saturating at 255), and the last expected record must arrive. At "
+             "least 12 records (the four credits and the eight FIFO entries) must arrive before the "
+             "first one that carries a loss."]
     text += ["", "Top cases", "---------", "",
              "Each top case holds ``count.hex`` (beats, register writes, expected records, shift "
              "entries, then any extra counts named below), ``die.hex`` and ``ref.hex`` (131-bit "
@@ -576,7 +685,8 @@ def readme(tile_cases, top_cases, seconds):
 def main():
     start = time.time()
     tile_cases = []
-    for seed, make in enumerate([tile_flat, tile_edges, tile_seams, tile_results, tile_shortrow]):
+    for seed, make in enumerate([tile_flat, tile_edges, tile_seams, tile_results, tile_shortrow, tile_controls,
+                                  tile_thresholds]):
         tile_cases.append(make(np.random.default_rng(1000 + seed)))
     top_cases = []
     for seed, make in enumerate([top_workload, top_offset, top_storm, top_flush, top_vlines, top_swaths]):

@@ -229,7 +229,8 @@ def top_case(case):
 
 
 def test_tile_cases_match_model():
-    for case in ("tile_flat", "tile_edges", "tile_seams", "tile_results", "tile_shortrow"):
+    for case in ("tile_flat", "tile_edges", "tile_seams", "tile_results", "tile_shortrow", "tile_controls",
+                 "tile_thresholds"):
         tile = model.run_tile(*tile_case(case))
         assert tile.records == read_hex(case, "exp_rec.hex"), case
         assert tile.sum_words == read_hex(case, "exp_sum.hex"), case
@@ -290,6 +291,56 @@ def test_seam_case_rejects_single_vertical_unit():
     tile = run_with(one_vertical_unit, "tile_seams")
     assert tile.records != read_hex("tile_seams", "exp_rec.hex")
     assert tile.sum_words != read_hex("tile_seams", "exp_sum.hex")
+
+
+class ShiftsAlwaysOn(model.Tile):
+    def line(self, ref, die, flags):
+        self.shadow_control |= model.CONTROL_SHIFT_EN
+        return super().line(ref, die, flags)
+
+
+class RecordsAlwaysOn(model.Tile):
+    def line(self, ref, die, flags):
+        self.shadow_control |= model.CONTROL_REC_EN
+        return super().line(ref, die, flags)
+
+
+class RecordEnableFromShadow(model.Tile):
+    """Record enable taken from the shadow control at once, not at the swath start."""
+    def line(self, ref, die, flags):
+        result = super().line(ref, die, flags)
+        self.control = (self.control & ~model.CONTROL_REC_EN) | (self.shadow_control & model.CONTROL_REC_EN)
+        return result
+
+
+class ThresholdAlias(model.Tile):
+    """Every threshold write also lands in entry 13."""
+    def configure(self, word):
+        super().configure(word)
+        address = word >> 24 & 63
+        if word >> 35 & 1 and model.ADDR_THRESHOLD <= address < model.ADDR_THRESHOLD + 16:
+            self.shadow_thresholds[13] = word & 0xFF
+
+
+def run_as(tile_class, case):
+    original = model.Tile
+    model.Tile = tile_class
+    try:
+        return model.run_tile(*tile_case(case))
+    finally:
+        model.Tile = original
+
+
+def test_control_case_rejects_broken_controls():
+    expected = read_hex("tile_controls", "exp_rec.hex"), read_hex("tile_controls", "exp_sum.hex")
+    for broken in (ShiftsAlwaysOn, RecordsAlwaysOn, RecordEnableFromShadow):
+        tile = run_as(broken, "tile_controls")
+        assert (tile.records, tile.sum_words) != expected, broken.__name__
+
+
+def test_threshold_case_rejects_aliased_entry():
+    tile = run_as(ThresholdAlias, "tile_thresholds")
+    assert tile.records != read_hex("tile_thresholds", "exp_rec.hex")
 
 
 if __name__ == "__main__":

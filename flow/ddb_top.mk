@@ -43,6 +43,7 @@ export MESH_PITCH = 21.6
 # Pins, each interface in a group of its own along its edge (from and to in um)
 export PIN_TRACK_STEP = 2
 export PIN_LENGTH = 0.192
+export NOTCH_PIN_INSET = 0.096
 export WEST_PINS = die_valid die_ready die_data die_sol die_sof die_eos
 export WEST_SPAN = 100 170
 export EAST_PINS = ref_valid ref_ready ref_data ref_sol ref_sof ref_eos core_clk
@@ -75,9 +76,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 
 # Clock tree
-# Estimates take clock wires as M6, where the trunk and the tile tree are routed
+# Estimates take clock wires of the leg's trees as M5. The trunk and the tile
+# tree are priced by their own layers, M6 and M7.
 export CTS_TCL = flow/ddb_top_cts.tcl
-export CLOCK_WIRE_LAYER = M6
+export CLOCK_WIRE_LAYER = M5
 export TREE_BUFFER = BUFx12f_ASAP7_75t_L
 export REPEATER_SPACING = 190
 export TRUNK_WIDTH = M6 0.16 M7 0.16

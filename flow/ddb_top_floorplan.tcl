@@ -123,7 +123,22 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 stripes run in step with the tiles' own, which their side pins keep
+# clear of, so the stripes in the channels miss the tile-to-tile wires. The
+# offset places the lower stripe of each pair, whichever net it carries.
+set tile_stripe_y {}
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                lappend tile_stripe_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+}
+set m6_offset [expr {fmod([tcl::mathfunc::min {*}$tile_stripe_y], 5.4)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch $::env(M7_PITCH) -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(MESH_PITCH) -offset 2.0
@@ -134,7 +149,10 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ddb_tile
+# The channels between tiles hold only the straight tile-to-tile wires, so
+# a halo on the east side of every tile keeps the top's rails and M5/M6
+# stripes out of them
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ddb_tile -halo [list 0 0 $channel 0]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
     -halo [lrepeat 4 $::env(MACRO_HALO)]
@@ -180,7 +198,9 @@ foreach pin $west slot [spread_slots [llength $west] $::env(SIDE_PIN_LAYERS) {*}
 # Reference pixels on the leg's east edge above the strip, facing the
 # rasterizer, with core_clk at the foot of that edge beside the strip
 set east [bus_bits [lsearch -all -inline -not $::env(EAST_PINS) core_clk]]
-set east_x [expr {$leg_width - $half}]
+# The east edge of the leg faces the notch, which the router counts as wide
+# metal, so these pins stop short of it by the spacing to wide metal
+set east_x [expr {$leg_width - $half - $::env(NOTCH_PIN_INSET)}]
 lassign [lindex [spread_slots 1 M6 [expr {$strip_top + 1}] [expr {$strip_top + 3}]] 0] clock_y clock_layer
 place_pin -pin_name core_clk -layer $clock_layer -location [list $east_x $clock_y] -pin_size [list $pin_length [pin_width $clock_layer]]
 foreach pin $east slot [spread_slots [llength $east] $::env(SIDE_PIN_LAYERS) {*}$::env(EAST_SPAN)] {

@@ -166,7 +166,7 @@ module ddb_tile_link (
   end
 
   // Credit counters stay within the west neighbour's buffers
-  assert property (@(posedge clk) disable iff (!rst_n) record_credits <= 3'd4 && sum_credits <= 2'd2)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) record_credits <= 3'd4 && sum_credits <= 2'd2)
     else $error("link: more credits returned than buffer entries");
 
 endmodule

@@ -88,7 +88,7 @@ module ddb_tile_send_buffer (
   assign word = {word_number, tile_index, patch, 2'b00, payload};
 
   // A copy must never find the previous row still being sent
-  assert property (@(posedge clk) disable iff (!rst_n) !(load && busy))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && busy))
     else $error("send buffer: patch row copied while the previous one is still being sent");
 
 endmodule

@@ -68,9 +68,9 @@ module ddb_tile_word_fifo #(
   assign head = entry[read_pointer];
 
   // Overrun and underrun
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full))
     else $error("word FIFO: push while full");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !not_empty))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !not_empty))
     else $error("word FIFO: pop while empty");
 
 endmodule

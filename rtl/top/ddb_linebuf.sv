@@ -203,20 +203,20 @@ module ddb_linebuf (
   assign check_second = (check_index == 8'd1) || ((check_index >= 8'd4) && (check_index <= 8'd132) && !check_index[0]);
   assign check_read = ram_ce && !ram_we;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (control[0] && !check_second) |-> ($past(check_read, 2) && ($past(ram_addr, 2) == check_word) && $past(read_load, 1)))
     else $error("window column %0d did not reach the bank 2 cycles after its read", $signed({1'b0, check_index}) - 3);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (control[0] && check_second) |-> ($past(check_read, 3) && ($past(ram_addr, 3) == check_word) && $past(read_load, 2) && !$past(read_load, 1)))
     else $error("window column %0d did not reach the bank 3 cycles after its read", $signed({1'b0, check_index}) - 3);
 
   // columns -3 to 130 in order
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     control[0] |-> (control[1] ? ((check_count == 8'd0) || (check_count == 8'd134)) : ((check_count != 8'd0) && (check_count < 8'd134))))
     else $error("window columns out of order at column %0d", $signed({1'b0, check_index}) - 3);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     control[0] |-> (control[2] == (check_index == 8'd133)))
     else $error("last-column flag on window column %0d", $signed({1'b0, check_index}) - 3);
 `endif

@@ -313,7 +313,7 @@ module ddb_solver (
 
   // A patch's three words arrive together and in order
   property sum_group_in_order;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     accept |-> in_order;
   endproperty
 

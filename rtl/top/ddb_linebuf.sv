@@ -7,6 +7,7 @@
 module ddb_linebuf (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [1:0]   port_rst_n,
   input  logic         scan_en,
   input  logic         ports_open,
   input  logic         die_valid,
@@ -58,6 +59,7 @@ module ddb_linebuf (
   ddb_linebuf_port u_die_port (
     .clk        (clk),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n[0]),
     .scan_en    (scan_en),
     .ports_open (ports_open),
     .in_valid   (die_valid),
@@ -78,6 +80,7 @@ module ddb_linebuf (
   ddb_linebuf_port u_ref_port (
     .clk        (clk),
     .rst_n      (rst_n),
+    .port_rst_n (port_rst_n[1]),
     .scan_en    (scan_en),
     .ports_open (ports_open),
     .in_valid   (ref_valid),

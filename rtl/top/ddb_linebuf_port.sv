@@ -1,7 +1,14 @@
-// Two-entry input buffer of one pixel stream, with the sof search
+// Input port of one pixel stream: input register, two-entry buffer, sof search
+//
+// Every input goes straight into the input register, and the beat moves on
+// into the two-entry buffer in the next cycle, or waits there while the buffer
+// is full. Ready comes from a register, so it cannot see whether a beat is
+// taken in the same cycle and assumes that one is. With the input register and
+// the two entries, one beat a cycle gets through with ready held high.
 module ddb_linebuf_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         ports_open,
   input  logic         in_valid,
@@ -19,44 +26,75 @@ module ddb_linebuf_port (
   output logic         head_eos
 );
 
+  logic         taken_valid;
+  logic [130:0] taken;
+  logic         taken_clk;
+  logic         keep;
+  logic         move;
+  logic         push;
   logic [1:0]   count;
-  logic [1:0]   count_next;
+  logic [2:0]   held;
   logic         write_ptr;
   logic         read_ptr;
   logic         seeking;
   logic         open_prev;
-  logic         accept;
-  logic         push;
   logic [1:0]   entry_clk;
   logic [130:0] entry_0;
   logic [130:0] entry_1;
   logic [130:0] head;
 
-  // Beats before the sof that ends a search are taken and dropped.
-  assign accept = in_valid & in_ready;
-  assign push = accept & (~seeking | in_sof);
-  assign count_next = count + 2'(push) - 2'(pop);
+  // input register
+  // Ready high means the register empties in this cycle, so it loads on
+  // ready alone and keeps the valid inputs off the clock gate.
+  ddb_clock_gate u_taken_gate (
+    .clk     (clk),
+    .en      (in_ready),
+    .scan_en (scan_en),
+    .gclk    (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken <= {in_eos, in_sof, in_sol, in_data};
+  end
+
+  // Beats before the sof that ends a search are dropped on their way out of
+  // the input register.
+  assign keep = ~seeking | taken[129];
+  assign move = taken_valid & (~keep | (count != 2'd2));
+  assign push = taken_valid & keep & (count != 2'd2);
+
+  // Beats held next cycle, counting a beat as taken whenever ready is high
+  assign held = {1'b0, count} + 3'(taken_valid) + 3'(in_ready) - 3'(pop);
 
   // state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken_valid <= 1'b0;
       count <= 2'd0;
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
       seeking <= 1'b1;
       open_prev <= 1'b0;
-      in_ready <= 1'b0;
     end else begin
-      count <= count_next;
+      taken_valid <= (in_valid & in_ready) | (taken_valid & ~move);
+      count <= count + 2'(push) - 2'(pop);
       write_ptr <= write_ptr ^ push;
       read_ptr <= read_ptr ^ pop;
       open_prev <= ports_open;
-      in_ready <= ports_open & (count_next != 2'd2);
       if (ports_open & ~open_prev)
         seeking <= 1'b1;
-      else if (accept & in_sof)
+      else if (move & taken[129])
         seeking <= 1'b0;
     end
+  end
+
+  // The ready register takes its reset a tree stage ahead of the state above,
+  // so the port is closed before that state is reset.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= ports_open & (held <= 3'd2);
   end
 
   // entries
@@ -75,11 +113,11 @@ module ddb_linebuf_port (
   );
 
   always_ff @(posedge entry_clk[0]) begin
-    entry_0 <= {in_eos, in_sof, in_sol, in_data};
+    entry_0 <= taken;
   end
 
   always_ff @(posedge entry_clk[1]) begin
-    entry_1 <= {in_eos, in_sof, in_sol, in_data};
+    entry_1 <= taken;
   end
 
   // head
@@ -90,8 +128,13 @@ module ddb_linebuf_port (
   assign head_eos = head[130];
   assign head_valid = count != 2'd0;
 
-  // A beat taken in this cycle counts, except during a search, which keeps
-  // in_sof out of the sequencer's stall path.
-  assign head_next = (count == 2'd2) | ((count == 2'd1) & ~pop) | (accept & ~seeking);
+  // A beat moving in from the input register counts, so at one beat a cycle
+  // the sequencer sees the next beat without waiting for it.
+  assign head_next = (count == 2'd2) | ((count == 2'd1) & ~pop) | push;
+
+  // The input register must never hold a beat in a cycle that can load it.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    in_ready |-> (!taken_valid || move))
+    else $error("input register overwritten while it holds a beat");
 
 endmodule

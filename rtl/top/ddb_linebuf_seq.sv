@@ -176,9 +176,9 @@ module ddb_linebuf_seq (
 
   // A word is written in the cycle after the read that follows its second
   // read, so that read waits until the word's fourth beat is staged by then.
-  // A beat pushed in this cycle counts, because at one beat a cycle each port
-  // holds a single beat and would otherwise stall every word. This puts the
-  // valid inputs into the stall path.
+  // A beat that reaches the heads next cycle counts, because at one beat a
+  // cycle each port's buffer holds a single beat and would otherwise stall
+  // every word.
   assign beats_ready = (staged_next == 3'd4) | ((staged_next == 3'd3) & head_next);
 
   // next position

@@ -9,6 +9,7 @@
 module ddb_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        lnk_valid,
@@ -113,8 +114,10 @@ module ddb_merge (
     rec_data <= record_entry[record_read];
   end
 
+  // rec_valid takes its reset a tree stage ahead of the FIFO, so no record
+  // leaves while the FIFO is being reset.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       rec_valid <= 1'b0;
     else if (record_pop)
       rec_valid <= 1'b1;

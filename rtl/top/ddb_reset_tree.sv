@@ -2,8 +2,10 @@
 //
 // The synchronized core reset passes four registered stages (root, branch,
 // sub-branch, leaf) to every tile and to each of the top's core units, so all
-// of them leave reset in the same cycle. Each domain also gets a synchronized
-// copy of the other's reset for the two handshakes.
+// of them leave reset in the same cycle. The port registers take theirs from
+// leaves on the sub-branch level, so the ports close one cycle before the
+// logic behind them is reset. Each domain also gets a synchronized copy of the
+// other's reset for the two handshakes.
 module ddb_reset_tree (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -15,6 +17,7 @@ module ddb_reset_tree (
   output logic        merge_rst_n,
   output logic        cfg_rst_n,
   output logic        control_rst_n,
+  output logic [2:0]  port_rst_n,
   output logic        fabric_reset_n,
   output logic        fabric_reset_core_n,
   output logic        core_reset_fabric_n
@@ -38,6 +41,7 @@ module ddb_reset_tree (
   (* dont_touch = "true" *) logic        top_sub_n;
   (* dont_touch = "true" *) logic [3:0]  row_sub_n;
   (* dont_touch = "true" *) logic [4:0]  top_leaf_n;
+  (* dont_touch = "true" *) logic [2:0]  port_leaf_n;
   (* dont_touch = "true" *) logic [15:0] tile_leaf_n;
 
   always_ff @(posedge core_clk) begin
@@ -47,6 +51,7 @@ module ddb_reset_tree (
     row_branch_n <= {2{root_n}};
 
     top_sub_n <= top_branch_n;
+    port_leaf_n <= {3{top_branch_n}};
     row_sub_n <= {{2{row_branch_n[1]}}, {2{row_branch_n[0]}}};
 
     top_leaf_n <= {5{top_sub_n}};
@@ -60,6 +65,9 @@ module ddb_reset_tree (
   assign merge_rst_n = top_leaf_n[2];
   assign cfg_rst_n = top_leaf_n[3];
   assign control_rst_n = top_leaf_n[4];
+
+  // die port, reference port, record output
+  assign port_rst_n = port_leaf_n;
 
   // Fabric reset synchronizer
   ddb_sync u_fabric_sync (

@@ -48,6 +48,7 @@ module ddb_top (
   logic             merge_rst_n;
   logic             cfg_rst_n;
   logic             control_rst_n;
+  logic [2:0]       port_rst_n;
   logic             fabric_reset_n;
   logic             fabric_reset_core_n;
   logic             core_reset_fabric_n;
@@ -63,6 +64,7 @@ module ddb_top (
     .merge_rst_n         (merge_rst_n),
     .cfg_rst_n           (cfg_rst_n),
     .control_rst_n       (control_rst_n),
+    .port_rst_n          (port_rst_n),
     .fabric_reset_n      (fabric_reset_n),
     .fabric_reset_core_n (fabric_reset_core_n),
     .core_reset_fabric_n (core_reset_fabric_n)
@@ -217,6 +219,7 @@ module ddb_top (
   ddb_linebuf u_linebuf (
     .clk               (core_clk),
     .rst_n             (linebuf_rst_n),
+    .port_rst_n        (port_rst_n[1:0]),
     .scan_en           (scan_en),
     .ports_open        (ports_open),
     .die_valid         (die_valid),
@@ -292,6 +295,7 @@ module ddb_top (
   ddb_merge u_merge (
     .clk          (core_clk),
     .rst_n        (merge_rst_n),
+    .port_rst_n   (port_rst_n[2]),
     .scan_en      (scan_en),
     .lnk_valid    (link_valid[0]),
     .lnk_kind     (link_kind[0]),

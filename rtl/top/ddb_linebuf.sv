@@ -39,18 +39,18 @@ module ddb_linebuf (
   logic           ref_head_next;
   logic [127:0]   ref_head_data;
   logic           beat_pop;
-  logic           ram_ce;
-  logic           ram_we;
-  logic [5:0]     ram_addr;
+  logic           ram_ce_next;
+  logic           ram_we_next;
+  logic [5:0]     ram_addr_next;
   logic           left_next;
   logic           right_next;
   logic           halo_load;
   logic           read_load;
-  logic [4:0]     write_ref_slot;
-  logic [2:0]     write_die_slot;
+  logic [4:0]     write_ref_slot_next;
+  logic [2:0]     write_die_slot_next;
   logic [3:0]     column_next;
-  logic [29:0]    ref_sel;
-  logic [2:0]     die_sel;
+  logic [29:0]    ref_sel_next;
+  logic [2:0]     die_sel_next;
   logic [7:0]     control;
   logic [1023:0]  stages;
   logic [767:0]   window_pixels;
@@ -100,31 +100,31 @@ module ddb_linebuf (
 
   // sweep sequencer
   ddb_linebuf_seq u_seq (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .die_head_valid    (die_head_valid),
-    .die_head_next     (die_head_next),
-    .die_head_sol      (die_head_sol),
-    .die_head_sof      (die_head_sof),
-    .die_head_eos      (die_head_eos),
-    .ref_head_valid    (ref_head_valid),
-    .ref_head_next     (ref_head_next),
-    .beat_pop          (beat_pop),
-    .ram_ce            (ram_ce),
-    .ram_we            (ram_we),
-    .ram_addr          (ram_addr),
-    .left_next         (left_next),
-    .right_next        (right_next),
-    .halo_load         (halo_load),
-    .read_load         (read_load),
-    .write_ref_slot    (write_ref_slot),
-    .write_die_slot    (write_die_slot),
-    .column_next       (column_next),
-    .ref_sel           (ref_sel),
-    .die_sel           (die_sel),
-    .control           (control),
-    .sweep_start       (sweep_start),
-    .sweep_swath_first (sweep_swath_first)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .die_head_valid      (die_head_valid),
+    .die_head_next       (die_head_next),
+    .die_head_sol        (die_head_sol),
+    .die_head_sof        (die_head_sof),
+    .die_head_eos        (die_head_eos),
+    .ref_head_valid      (ref_head_valid),
+    .ref_head_next       (ref_head_next),
+    .beat_pop            (beat_pop),
+    .ram_ce_next         (ram_ce_next),
+    .ram_we_next         (ram_we_next),
+    .ram_addr_next       (ram_addr_next),
+    .left_next           (left_next),
+    .right_next          (right_next),
+    .halo_load           (halo_load),
+    .read_load           (read_load),
+    .write_ref_slot_next (write_ref_slot_next),
+    .write_die_slot_next (write_die_slot_next),
+    .column_next         (column_next),
+    .ref_sel_next        (ref_sel_next),
+    .die_sel_next        (die_sel_next),
+    .control             (control),
+    .sweep_start         (sweep_start),
+    .sweep_swath_first   (sweep_swath_first)
   );
 
   // strips
@@ -152,23 +152,23 @@ module ddb_linebuf (
       .scan_en        (scan_en),
       .beat_ref       (ref_head_data[8*k +: 8]),
       .beat_die       (die_head_data[8*k +: 8]),
-      .beat_pop       (beat_pop),
-      .ram_ce         (ram_ce),
-      .ram_we         (ram_we),
-      .ram_addr       (ram_addr),
-      .left_next      (left_next),
-      .right_next     (right_next),
-      .write_ref_slot (write_ref_slot),
-      .write_die_slot (write_die_slot),
-      .read_load      (read_load),
-      .halo_load      (halo_load),
-      .column_next    (column_next),
-      .ref_sel        (ref_sel),
-      .die_sel        (die_sel),
-      .west_stage     (west_stage),
-      .east_stage     (east_stage),
-      .stage          (stages[64*k +: 64]),
-      .window_pixels  (window_pixels[48*k +: 48])
+      .beat_pop            (beat_pop),
+      .ram_ce_next         (ram_ce_next),
+      .ram_we_next         (ram_we_next),
+      .ram_addr_next       (ram_addr_next),
+      .left_next           (left_next),
+      .right_next          (right_next),
+      .write_ref_slot_next (write_ref_slot_next),
+      .write_die_slot_next (write_die_slot_next),
+      .read_load           (read_load),
+      .halo_load           (halo_load),
+      .column_next         (column_next),
+      .ref_sel_next        (ref_sel_next),
+      .die_sel_next        (die_sel_next),
+      .west_stage          (west_stage),
+      .east_stage          (east_stage),
+      .stage               (stages[64*k +: 64]),
+      .window_pixels       (window_pixels[48*k +: 48])
     );
   end
 
@@ -188,11 +188,13 @@ module ddb_linebuf (
   // A valid column must reach the bank 2 cycles after the read of its word,
   // with the read register loaded in between, or 3 cycles for the second
   // column of a read, with no load of the read register in the last cycle.
+  // Every strip registers the same SRAM controls, so strip 0's stand for all.
   logic [7:0] check_count;
   logic [7:0] check_index;
   logic [5:0] check_word;
   logic       check_second;
   logic       check_read;
+  logic [5:0] check_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -204,14 +206,15 @@ module ddb_linebuf (
   assign check_index = control[1] ? 8'd0 : check_count;
   assign check_word = (check_index < 8'd3) ? 6'd0 : ((check_index > 8'd130) ? 6'd33 : 6'((check_index - 8'd3) >> 2) + 6'd1);
   assign check_second = (check_index == 8'd1) || ((check_index >= 8'd4) && (check_index <= 8'd132) && !check_index[0]);
-  assign check_read = ram_ce && !ram_we;
+  assign check_read = g_strip[0].u_strip.ram_ce && !g_strip[0].u_strip.ram_we;
+  assign check_addr = g_strip[0].u_strip.ram_addr;
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (control[0] && !check_second) |-> ($past(check_read, 2) && ($past(ram_addr, 2) == check_word) && $past(read_load, 1)))
+    (control[0] && !check_second) |-> ($past(check_read, 2) && ($past(check_addr, 2) == check_word) && $past(read_load, 1)))
     else $error("window column %0d did not reach the bank 2 cycles after its read", $signed({1'b0, check_index}) - 3);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (control[0] && check_second) |-> ($past(check_read, 3) && ($past(ram_addr, 3) == check_word) && $past(read_load, 2) && !$past(read_load, 1)))
+    (control[0] && check_second) |-> ($past(check_read, 3) && ($past(check_addr, 3) == check_word) && $past(read_load, 2) && !$past(read_load, 1)))
     else $error("window column %0d did not reach the bank 3 cycles after its read", $signed({1'b0, check_index}) - 3);
 
   // columns -3 to 130 in order

@@ -3,7 +3,9 @@
 // one SRAM operation of a fixed table: every word is read twice and, when the
 // sweep writes an input line, written back after its second read. The next
 // frame is decided at position 114, so sweep_start comes 22 cycles before the
-// first window column of that sweep is on the window bus.
+// first window column of that sweep is on the window bus. The SRAM controls and
+// the strips' selects leave as next-cycle values, which every strip registers
+// for itself.
 module ddb_linebuf_seq (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,18 +17,18 @@ module ddb_linebuf_seq (
   input  logic        ref_head_valid,
   input  logic        ref_head_next,
   output logic        beat_pop,
-  output logic        ram_ce,
-  output logic        ram_we,
-  output logic [5:0]  ram_addr,
+  output logic        ram_ce_next,
+  output logic        ram_we_next,
+  output logic [5:0]  ram_addr_next,
   output logic        left_next,
   output logic        right_next,
   output logic        halo_load,
   output logic        read_load,
-  output logic [4:0]  write_ref_slot,
-  output logic [2:0]  write_die_slot,
+  output logic [4:0]  write_ref_slot_next,
+  output logic [2:0]  write_die_slot_next,
   output logic [3:0]  column_next,
-  output logic [29:0] ref_sel,
-  output logic [2:0]  die_sel,
+  output logic [29:0] ref_sel_next,
+  output logic [2:0]  die_sel_next,
   output logic [7:0]  control,
   output logic        sweep_start,
   output logic        sweep_swath_first
@@ -69,6 +71,8 @@ module ddb_linebuf_seq (
   logic [1:0]  lag;
   logic [2:0]  line_sof;
   logic [2:0]  line_eos;
+  logic [4:0]  write_ref_slot;
+  logic [2:0]  write_die_slot;
 
   // window lines
   logic [4:0]  window_row;
@@ -80,6 +84,8 @@ module ddb_linebuf_seq (
   logic [2:0]  staged;
 
   // SRAM operation in progress
+  logic        ram_ce;
+  logic        ram_we;
   logic        word_left;
   logic        word_right;
   logic        read_half_b;
@@ -314,8 +320,6 @@ module ddb_linebuf_seq (
       lag <= 2'd0;
       line_sof <= 3'd0;
       line_eos <= 3'd0;
-      write_ref_slot <= 5'b10000;
-      write_die_slot <= 3'b100;
       beat_count <= 8'd0;
       staged <= 3'd0;
     end else begin
@@ -325,8 +329,6 @@ module ddb_linebuf_seq (
         any_line <= 1'b1;
         line_sof <= {line_sof[1:0], first_beat & die_head_sof};
         line_eos <= {line_eos[1:0], 1'b0};
-        write_ref_slot <= {write_ref_slot[3:0], write_ref_slot[4]};
-        write_die_slot <= {write_die_slot[1:0], write_die_slot[2]};
         beat_count <= 8'(beat_pop);
       end else begin
         if (first_beat)
@@ -336,6 +338,26 @@ module ddb_linebuf_seq (
         beat_count <= beat_count + 8'(beat_pop);
       end
     end
+  end
+
+  // write slots of the newest line, reset through the next value so that the
+  // strips' copies are reset with it
+  always_comb begin
+    if (!rst_n) begin
+      write_ref_slot_next = 5'b10000;
+      write_die_slot_next = 3'b100;
+    end else if (attach_now) begin
+      write_ref_slot_next = {write_ref_slot[3:0], write_ref_slot[4]};
+      write_die_slot_next = {write_die_slot[1:0], write_die_slot[2]};
+    end else begin
+      write_ref_slot_next = write_ref_slot;
+      write_die_slot_next = write_die_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_ref_slot <= write_ref_slot_next;
+    write_die_slot <= write_die_slot_next;
   end
 
   // window lines and descriptors
@@ -383,11 +405,14 @@ module ddb_linebuf_seq (
   end
 
   // SRAM operation of the next cycle
+  assign ram_ce_next = rst_n & (do_read | do_write);
+  assign ram_we_next = rst_n & do_write;
+  assign ram_addr_next = addr;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_ce <= 1'b0;
       ram_we <= 1'b0;
-      ram_addr <= 6'd0;
       word_left <= 1'b0;
       word_right <= 1'b0;
       read_half_b <= 1'b0;
@@ -395,7 +420,6 @@ module ddb_linebuf_seq (
     end else begin
       ram_ce <= do_read | do_write;
       ram_we <= do_write;
-      ram_addr <= addr;
       word_left <= left_next;
       word_right <= right_next;
       read_half_b <= half_b;
@@ -452,14 +476,14 @@ module ddb_linebuf_seq (
   end
 
   assign column_next = 4'b0001 << load_column;
+  assign die_sel_next = current_die;
 
-  always_ff @(posedge clk) begin
-    die_sel <= current_die;
+  always_comb begin
     for (int d = 0; d < 5; d++) begin
       if (load_left & current_bypass[d])
-        ref_sel[6*d +: 6] <= 6'b100000;
+        ref_sel_next[6*d +: 6] = 6'b100000;
       else
-        ref_sel[6*d +: 6] <= {1'b0, current_ref[5*d +: 5]};
+        ref_sel_next[6*d +: 6] = {1'b0, current_ref[5*d +: 5]};
     end
   end
 

@@ -3,7 +3,9 @@
 // Beats shift into a four-column staging register, and every word is written
 // back from the read register with the newest line's bytes in its slots.
 // Word 0 takes the west neighbour's last three staged columns and word 33 the
-// east neighbour's first three, held from the write of word 1.
+// east neighbour's first three, held from the write of word 1. The SRAM
+// controls and all selects are registered here from the sequencer's next
+// values, so none of them fans out across the strips.
 module ddb_linebuf_strip #(
   parameter bit FIRST = 1'b0,
   parameter bit LAST  = 1'b0
@@ -13,18 +15,18 @@ module ddb_linebuf_strip #(
   input  logic [7:0]   beat_ref,
   input  logic [7:0]   beat_die,
   input  logic         beat_pop,
-  input  logic         ram_ce,
-  input  logic         ram_we,
-  input  logic [5:0]   ram_addr,
+  input  logic         ram_ce_next,
+  input  logic         ram_we_next,
+  input  logic [5:0]   ram_addr_next,
   input  logic         left_next,
   input  logic         right_next,
-  input  logic [4:0]   write_ref_slot,
-  input  logic [2:0]   write_die_slot,
+  input  logic [4:0]   write_ref_slot_next,
+  input  logic [2:0]   write_die_slot_next,
   input  logic         read_load,
   input  logic         halo_load,
   input  logic [3:0]   column_next,
-  input  logic [29:0]  ref_sel,
-  input  logic [2:0]   die_sel,
+  input  logic [29:0]  ref_sel_next,
+  input  logic [2:0]   die_sel_next,
   input  logic [47:0]  west_stage,
   input  logic [47:0]  east_stage,
   output logic [63:0]  stage,
@@ -36,9 +38,16 @@ module ddb_linebuf_strip #(
   logic         halo_clk;
   logic [255:0] read_data;
   logic [255:0] read_word;
+  logic         ram_ce;
+  logic         ram_we;
+  logic [5:0]   ram_addr;
   logic         word_left;
   logic         word_right;
+  logic [4:0]   write_ref_slot;
+  logic [2:0]   write_die_slot;
   logic [3:0]   column_sel;
+  logic [29:0]  ref_sel;
+  logic [2:0]   die_sel;
   logic [63:0]  column;
   logic [7:0]   bypass;
   logic [255:0] write_data;
@@ -94,10 +103,15 @@ module ddb_linebuf_strip #(
     assign right_halo = right_columns;
   end
 
-  // local copies of the word class, for the write-back selects
+  // SRAM controls and write-back selects
   always_ff @(posedge clk) begin
+    ram_ce <= ram_ce_next;
+    ram_we <= ram_we_next;
+    ram_addr <= ram_addr_next;
     word_left <= left_next;
     word_right <= right_next;
+    write_ref_slot <= write_ref_slot_next;
+    write_die_slot <= write_die_slot_next;
   end
 
   // new line's pixels by word column
@@ -142,6 +156,8 @@ module ddb_linebuf_strip #(
   // the same source that word 0 is written from.
   always_ff @(posedge clk) begin
     column_sel <= column_next;
+    ref_sel <= ref_sel_next;
+    die_sel <= die_sel_next;
   end
 
   always_comb begin

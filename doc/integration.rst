@@ -38,7 +38,7 @@ Both sources must send the same lines with the same ``*_sol``, ``*_sof`` and
 ``*_eos`` flags. After a core reset the block discards beats on each port until
 that port's next ``*_sof``, so both sources must resume with the same swath.
 To keep the line rate, each source must be able to deliver 128 beats in every
-134 core cycles; the block holds up to two beats of difference between the two
+134 core cycles; the block holds up to three beats of difference between the two
 ports.
 
 Records

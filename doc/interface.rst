@@ -114,10 +114,11 @@ swath's first line and ``*_eos`` beat 127 of its last line. Both sources must
 deliver the same lines with the same flags; the top uses the die stream's
 flags once the streams are joined.
 
-Each port has its own two-entry input buffer, and ``die_ready`` and
-``ref_ready`` come straight from registers. The top joins the two streams beat
-by beat, so one source may run up to two beats ahead of the other. Sustained,
-each port takes 128 beats in every 134 cycles.
+Each port has its own input register and two-entry buffer, and ``die_ready``
+and ``ref_ready`` come straight from registers. Every input goes straight into
+the input register, so the pixel inputs see no logic before a flop. The top
+joins the two streams beat by beat, so one source may run up to three beats
+ahead of the other. Sustained, each port takes 128 beats in every 134 cycles.
 
 After every core reset, each port accepts and discards beats until a beat with
 its own ``*_sof``, which it keeps. The streams are joined from there on. Both

@@ -29,7 +29,9 @@ include tools/tools.mk
 tile-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile $*
 
+# The top reads the tile's views, so the tile is brought up to date first
 top-%:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile abstract
 	@$(MAKE) --no-print-directory LEVEL=ddb_top $*
 
 ifdef LEVEL
@@ -131,14 +133,6 @@ check: $(PLACE) flow/check_floorplan.tcl
 clean:
 	rm -rf $(BUILD_DIR)
 
-# The top needs the tile's views, which the tile level keeps up to date
-ifeq ($(LEVEL),ddb_top)
-build/ddb_tile/abstract/%: FORCE
-	@$(MAKE) --no-print-directory LEVEL=ddb_tile abstract
-
-.PHONY: FORCE
-FORCE:
-endif
 else
 # Both levels, tile first
 .PHONY: handoff pictures

@@ -58,6 +58,7 @@ export HOLD_MARGIN = 6
 # routing keeps back a share of them for the detailed router
 export MIN_CLOCK_LAYER = M4
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4-M6 0.15
+export ROUTED_HOLD_MARGIN = 2
 
 # Final
 export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

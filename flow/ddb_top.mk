@@ -103,6 +103,7 @@ export HOLD_MARGIN = 4
 # The trunk and the tile tree run on M6 and M7 above the strip's cells
 export MIN_CLOCK_LAYER = M6
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4-M7 0.15
+export ROUTED_HOLD_MARGIN = 2
 
 # Final
 export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

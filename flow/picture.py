@@ -9,12 +9,12 @@ import klayout.lay as lay
 WIDTH = 900
 MAX_HEIGHT = 1000
 
-# Metal layers of the platform's map, lowest first, so upper layers are drawn
-# over lower ones
+# Metal layers of the platform's map with a fill pattern each (0 solid,
+# 1 outline only); M1 to M3 are left out, since at this size they only grey
+# the picture
 METALS = [
-    ("M1", "19/0", 0x4060ff), ("M2", "20/0", 0x20c0ff), ("M3", "30/0", 0x30d060),
-    ("M4", "40/0", 0xe0d020), ("M5", "50/0", 0xff8020), ("M6", "60/0", 0xff3060),
-    ("M7", "70/0", 0xc040ff), ("M8", "80/0", 0x909090), ("M9", "90/0", 0xffffff),
+    ("M4", "40/0", 0x2080ff, 0), ("M5", "50/0", 0x30c060, 0), ("M6", "60/0", 0xe0c020, 0),
+    ("M7", "70/0", 0xff4060, 0), ("M8", "80/0", 0xb0b0b0, 1), ("M9", "90/0", 0xffffff, 1),
 ]
 
 
@@ -25,15 +25,15 @@ def main():
     view.set_config("background-color", "#000000")
     view.set_config("text-visible", "false")
     view.set_config("grid-visible", "false")
+    view.set_config("cell-box-visible", "false")
     view.clear_layers()
-    for name, source, color in METALS:
+    for name, source, color, pattern in METALS:
         node = lay.LayerPropertiesNode()
         node.name = name
         node.source = source
         node.fill_color = color
         node.frame_color = color
-        node.dither_pattern = 5 if name in ("M8", "M9") else 1
-        node.transparent = True
+        node.dither_pattern = pattern
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()

@@ -35,6 +35,28 @@ check_antennas
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/drc.rpt -droute_end_iter 64
 set_thread_count $::env(THREADS)
+
+# Hold on extracted wires
+# The routed clock nets of the top's leg differ from their estimates by some
+# tens of ps, so hold is repaired once more on extraction, and only the
+# changed nets are routed again.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -min
+global_route -start_incremental
+unset_dont_use $::env(HOLD_CELLS)
+set_dont_use BUF*
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -max_buffer_percent 5
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent 5
+unset_dont_use BUF*
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $out/drc.rpt -droute_end_iter 64
+set_thread_count $::env(THREADS)
 check_antennas -report_file $out/antenna.rpt
 
 write_stage route

@@ -1,0 +1,11 @@
+level,run,stage reached,setup WNS ps (SS),setup TNS ps,hold WNS ps (FF),overflow,router DRC,cell area um2,hold cells % area,commit,note
+ddb_tile,t1,final,21.7,0,7.7,0,0,3153,10.7,,plain buffers for hold; 4967 hold cells
+ddb_tile,t2,final,18.4,0,3.8,0,0,3025,6.95,429da2c,hold split at the edge; delay cells; padding of met endpoints off
+ddb_tile,t3,final,19.9,0,3.8,0,0,2998,6.59,1096cea,port buffers; sign-off slack +28.7/+3.2 ps and electrical pass
+ddb_top,p1,cts,,,,,,,,,tile registers at 757 ps against 650 (minimum-width trunk)
+ddb_top,p2,cts,-66.1,-1455,4.1,,,,,,wide trunk; gated leg nets built with their parents: leg registers 400 to 600 ps
+ddb_top,p3,global route,0.9,0,4.1,3554,,7657,4.87,0b17cd1,gated nets first; global route stopped on tile-to-tile nets buffered in the strip
+ddb_top,p4,route,4.8,0,-13.3,0,312,,,,tile-to-tile nets held; 268 violations at pins against the notch
+ddb_top,p5,route,,,,0,207,,,,M6 stripes in step with the tiles; pins 48 nm from the notch
+ddb_top,p6,route,10.9,0,-6.9,0,0,,,e3affb5,pins 96 nm from the notch; no grid in tile channels
+ddb_top,p7,final,12.1,0,0.2,0,0,8561,4.79,7413659,hold repaired on extracted wires with an incremental route

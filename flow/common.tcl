@@ -1,5 +1,19 @@
 # Procedures shared by the layout scripts
 
+# Options and steps that only some layout programs take come from the hook
+# file of the program in use; these are the plain ones
+set ::cts_limits {}
+set ::hold_options {}
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules
+    set spef [file join $::env(BUILD_DIR) timing.spef]
+    write_spef $spef
+    read_spef $spef
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 proc read_platform {} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -128,17 +142,36 @@ proc read_platform_corners {} {
     }
 }
 
-proc read_stage_corners {stage} {
+proc read_stage_corners {stage {sdc ""}} {
     read_platform_corners
     read_db $::env(BUILD_DIR)/$stage/$::env(DESIGN).odb
     hold_block_nets
     set ::clock_tree_built 1
-    read_sdc $::env(SDC_FUNC)
+    read_sdc [expr {$sdc eq "" ? $::env(SDC_FUNC) : $sdc}]
     source $::env(PLATFORM_DIR)/setRC.tcl
     # Scan enable stays free in layout, as in placement
     unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    # Clock nets between buffers are priced and routed on their own layers
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_dont_use $::env(DONT_USE_CELLS)
+
+    # A non-default rule read back from a database is priced at minimum width
+    # by the estimates, which put the top's trunk 200 ps late at the fast
+    # corner, so the trunk's nets get a fresh copy of its rule
+    if {[info exists ::env(TRUNK_WIDTH)]} {
+        set copy 1
+        while {[[ord::get_db_block] findNonDefaultRule clock_trunk_$copy] ne "NULL"} {
+            incr copy
+        }
+        create_ndr -name clock_trunk_$copy -width $::env(TRUNK_WIDTH) -spacing $::env(TRUNK_SPACING)
+        foreach net [[ord::get_db_block] getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL" && [string match clock_trunk* [$rule getName]]} {
+                assign_ndr -ndr clock_trunk_$copy -net [$net getName]
+            }
+        }
+    }
 }
 
 # Slack, clock and area figures of a stage
@@ -186,3 +219,47 @@ proc hold_block_nets {} {
     }
     puts "Nets between blocks held: [llength $names]"
 }
+
+# A port whose net meets logic or a register, rather than only buffers or
+# inverters, gets a buffer of its own beside the pin, so that the outside
+# sees one known driver or load. It runs after hold repair, whose delay cells
+# already stand at most inputs, and the buffers are held from later repair.
+# Clock nets are left to the tree.
+proc buffer_logic_ports {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] in {CLK clk}} {
+                set logic 0
+                break
+            }
+            if {![$master isBlock] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+                set logic 1
+            }
+        }
+        if {!$logic} continue
+        lassign [$bterm getFirstPinLocation] - x y
+        set location [list [um $x] [um $y]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location $location \
+                -buffer_name port_buffer -net_name port_net
+        } else {
+            insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_ports [$bterm getName]] \
+                -location $location -buffer_name port_buffer -net_name port_net
+        }
+    }
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match port_buffer* [$inst getName]]} {
+            lappend buffers [get_cells [$inst getName]]
+        }
+    }
+    if {[llength $buffers]} {
+        set_dont_touch $buffers
+    }
+    puts "Port buffers: [llength $buffers]"
+}
+

@@ -9,7 +9,7 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only
+    {*}$::cts_limits -apply_ndr root_only
 
 # Port budgets are taken from the mean register arrival once the tree stands,
 # so the constraints are read again
@@ -31,13 +31,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # inside a tile against the tile alone.
 unset_dont_use $::env(HOLD_CELLS)
 set_dont_use BUF*
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -hold_missed_only -max_buffer_percent 30
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$::hold_options -max_buffer_percent 30
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -max_buffer_percent 30
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_options -max_buffer_percent 30
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 unset_dont_use BUF*
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(HOLD_CELLS)
+buffer_logic_ports
 detailed_placement
 check_placement
 

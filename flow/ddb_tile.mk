@@ -3,6 +3,7 @@
 export DESIGN = ddb_tile
 export RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 export SDC_FUNC = constraints/ddb_tile_func.sdc
+export SDC_SHIFT = constraints/ddb_tile_shift.sdc
 export BLACKBOXES =
 export MACRO_LEFS =
 export MACRO_LIBS =

@@ -6,6 +6,7 @@ SRAM = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export DESIGN = ddb_top
 export RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 export SDC_FUNC = constraints/ddb_top_func.sdc
+export SDC_SHIFT = constraints/ddb_top_shift.sdc
 export BLACKBOXES = ddb_tile
 export MACRO_LEFS = $(SRAM) $(TILE_VIEWS).lef
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_slow.lib
@@ -94,7 +95,7 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SLEW = 45
 export CTS_MAX_SKEW = 30
-export SETUP_MARGIN = 5
+export SETUP_MARGIN = 10
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SHIFT_HOLD_MARGIN = 2
 export HOLD_MARGIN = 4
@@ -103,7 +104,9 @@ export HOLD_MARGIN = 4
 # The trunk and the tile tree run on M6 and M7 above the strip's cells
 export MIN_CLOCK_LAYER = M6
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4-M7 0.15
-export ROUTED_HOLD_MARGIN = 2
+export ROUTED_HOLD_MARGIN = 5
+# The trunk and the leg are aligned again on extracted wires
+export ROUTED_CLOCK_TCL = flow/ddb_top_align.tcl
 
 # Final
 export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

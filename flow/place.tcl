@@ -44,39 +44,6 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Scan chains
 source flow/stitch.tcl
 
-# Port buffers
-# A port whose net meets logic, rather than only registers, buffers or
-# inverters, gets a buffer of its own beside the pin, so that the outside
-# sees one known driver or load. Clock nets are left to the tree.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
-    set logic 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] in {CLK clk}} {
-            set logic 0
-            break
-        }
-        if {![$master isBlock] && ![regexp {^(BUF|INV|HB|SDFH)} [$master getName]]} {
-            set logic 1
-        }
-    }
-    if {!$logic} continue
-    lassign [$bterm getFirstPinLocation] - x y
-    set location [list [um $x] [um $y]]
-    if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location $location \
-            -buffer_name port_buffer -net_name port_net
-    } else {
-        insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_ports [$bterm getName]] -location $location \
-            -buffer_name port_buffer -net_name port_net
-    }
-    incr port_buffers
-}
-puts "Port buffers: $port_buffers"
-
 # Repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -19,9 +19,9 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 set_dont_use BUF*
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -hold_missed_only -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$::hold_options -max_buffer_percent 10
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_options -max_buffer_percent 10
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 unset_dont_use BUF*
 set_dont_use $::env(DONT_USE_CELLS)
@@ -36,19 +36,22 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/drc.rpt -droute_end_iter 64
 set_thread_count $::env(THREADS)
 
-# Hold on extracted wires
-# The routed clock nets of the top's leg differ from their estimates by some
-# tens of ps, so hold is repaired once more on extraction, and only the
-# changed nets are routed again.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Repair on extracted wires
+# Routed clock nets differ from their estimates by some tens of ps, so the
+# level's own clock alignment, if it has one, and hold repair run once more on
+# extraction, and only the changed nets are routed again.
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -min
 global_route -start_incremental
+if {[info exists ::env(ROUTED_CLOCK_TCL)]} {
+    source $::env(ROUTED_CLOCK_TCL)
+}
 unset_dont_use $::env(HOLD_CELLS)
 set_dont_use BUF*
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_missed_only -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::hold_options -max_buffer_percent 5
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent 5
+repair_timing -hold -hold_margin 0 {*}$::hold_options -max_buffer_percent 5
 unset_dont_use BUF*
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(HOLD_CELLS)
@@ -62,5 +65,5 @@ check_antennas -report_file $out/antenna.rpt
 write_stage route
 
 # Reports on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage

@@ -2,6 +2,7 @@
 
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -no_init -no_splash -threads $(THREADS) -exit
+export PNR_HOOKS = tools/layout_hooks.tcl
 export SYNTH_THREADS ?= $(THREADS)
 
 tool-versions:

@@ -70,7 +70,8 @@ export SCAN_AVOID_END = *stage1*
 
 # Placement
 export PORT_BUFFER = BUFx2_ASAP7_75t_L
-export PIN_DRIVERS_NEAR = rst_n
+export PIN_DRIVERS_NEAR = rst_n win_in cfg_in lnk_out_credit scan_in
+export PIN_LOADS_NEAR = lnk_out_valid lnk_out_kind lnk_out_data
 export PIN_DRIVER_OFFSET = 3.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -98,13 +99,15 @@ export CTS_MAX_SKEW = 30
 export SETUP_MARGIN = 10
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SHIFT_HOLD_MARGIN = 2
+export SHIFT_MODE_HOLD_MARGIN = 2
+export SCAN_IN_DELAY_CELL = HB4xp67_ASAP7_75t_L
 export HOLD_MARGIN = 4
 
 # Routing
 # The trunk and the tile tree run on M6 and M7 above the strip's cells
 export MIN_CLOCK_LAYER = M6
 export ROUTING_ADJUSTMENT = M2 0.5 M3 0.3 M4-M7 0.15
-export ROUTED_HOLD_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 8
 # The trunk and the leg are aligned again on extracted wires
 export ROUTED_CLOCK_TCL = flow/ddb_top_align.tcl
 

@@ -55,7 +55,7 @@ for {set level 2} {$level <= 4} {incr level} {
         lassign [lsort -real -index 0 $halves] early late
         set buffer [tree_buffer $level [lindex $early 1]]
         unset_dont_touch $buffer
-        pad_branch $buffer clk_tile_${level}_[lindex $early 1] [lindex $late 0] [lindex $early 2] {}
+        pad_branch $buffer clk_tile_${level}_[lindex $early 1] [lindex $late 0] [lindex $early 2] {} [expr {$::env(PAD_STEP) / 2.0}]
     }
 }
 

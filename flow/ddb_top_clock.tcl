@@ -85,14 +85,14 @@ proc tile_insertion {} {
 }
 
 # Delay buffers in front of a branch's root until the branch's mean arrival
-# comes within half a step of the target. Refresh brings the timer's wires up
-# to date after each buffer.
-proc pad_branch {root name target pins refresh} {
+# comes within the tolerance below the target. Refresh brings the timer's
+# wires up to date after each buffer.
+proc pad_branch {root name target pins refresh tolerance} {
     set count 0
     while {1} {
         eval $refresh
         set arrival [mean_arrival $pins slow]
-        if {$target - $arrival < $::env(PAD_STEP) / 2.0 || $count >= $::env(PAD_LIMIT)} {
+        if {$target - $arrival < $tolerance || $count >= $::env(PAD_LIMIT)} {
             puts [format "%s: %.1f ps against %.1f ps after %d delay buffers" $name $arrival $target $count]
             return $arrival
         }
@@ -104,7 +104,8 @@ proc pad_branch {root name target pins refresh} {
 
 # The leg's registers are balanced to the tiles' registers, and the SRAMs run
 # SRAM_ADVANCE ahead of the leg, so their hold is met by skew. Whichever of
-# the tile and leg branches is early is padded.
+# the tile and leg branches is early is padded, never past its target, since
+# the leg's latest registers set the insertion delay.
 proc align_branches {tile_pins leg_sample sram_pins trunk_root leg_root sram_root refresh} {
     set insertion [tile_insertion]
     eval $refresh
@@ -113,11 +114,11 @@ proc align_branches {tile_pins leg_sample sram_pins trunk_root leg_root sram_roo
     puts [format "Before alignment: tile clk pins %.1f ps, tile registers %.1f ps (view %.1f ps), leg registers %.1f ps, SRAMs %.1f ps" \
         $tile_arrival [expr {$tile_arrival + $insertion}] $insertion $leg_arrival [mean_arrival $sram_pins slow]]
     if {$tile_arrival + $insertion > $leg_arrival} {
-        set leg_arrival [pad_branch $leg_root clk_leg [expr {$tile_arrival + $insertion}] $leg_sample $refresh]
+        set leg_arrival [pad_branch $leg_root clk_leg [expr {$tile_arrival + $insertion}] $leg_sample $refresh $::env(PAD_STEP)]
     } else {
-        pad_branch $trunk_root clk_trunk [expr {$leg_arrival - $insertion}] $tile_pins $refresh
+        pad_branch $trunk_root clk_trunk [expr {$leg_arrival - $insertion}] $tile_pins $refresh $::env(PAD_STEP)
     }
-    pad_branch $sram_root clk_sram [expr {$leg_arrival - $::env(SRAM_ADVANCE)}] $sram_pins $refresh
+    pad_branch $sram_root clk_sram [expr {$leg_arrival - $::env(SRAM_ADVANCE)}] $sram_pins $refresh $::env(PAD_STEP)
     foreach corner {slow fast} {
         set tiles {}
         foreach pin $tile_pins {

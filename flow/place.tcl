@@ -12,31 +12,66 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 hold_block_nets
 
-# Registers that drive a macro pin named in PIN_DRIVERS_NEAR (the tiles' reset
-# leaves) are placed beside that pin and held there through global placement,
-# so each leaf of a registered tree sits over its own tile and only the shared
-# stage before it spans the row
-set held {}
-if {[info exists ::env(PIN_DRIVERS_NEAR)]} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach pin $::env(PIN_DRIVERS_NEAR) {
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set driver [[$iterm getNet] getFirstOutput]
-            while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-                set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-            }
-            if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
-            lassign [$iterm getAvgXY] - x y
-            set flop [$driver getInst]
-            $flop setLocation $x [expr {$y + round($::env(PIN_DRIVER_OFFSET) * $dbu)}]
-            $flop setPlacementStatus FIRM
-            lappend held $flop
+# Registers at named macro pins
+# The register that drives a pin named in PIN_DRIVERS_NEAR, or the one that
+# a pin named in PIN_LOADS_NEAR drives, is placed PIN_DRIVER_OFFSET outside
+# the macro's edge beside that pin and held there through global placement.
+# The tiles' reset leaves then sit over their own tiles, and the window bank
+# and the link registers stand against tile 0's west edge, so those nets are
+# as short as the hops between tiles.
+proc edge_register {iterm direction} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    if {$direction eq "driver"} {
+        set other [$net getFirstOutput]
+        while {$other ne "NULL" && [regexp {^(BUF|INV)} [[[$other getInst] getMaster] getName]]} {
+            set other [[[[$other getInst] findITerm A] getNet] getFirstOutput]
         }
+    } else {
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        if {[llength $loads] != 1} {
+            return NULL
+        }
+        set other [lindex $loads 0]
+    }
+    if {$other eq "NULL" || ![string match SDFH* [[[$other getInst] getMaster] getName]]} {
+        return NULL
+    }
+    return [$other getInst]
+}
+
+set held {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set offset [expr {round([expr {[info exists ::env(PIN_DRIVER_OFFSET)] ? $::env(PIN_DRIVER_OFFSET) : 0}] * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set base [regsub {\[\d+\]$} [[$iterm getMTerm] getName] ""]
+        if {[info exists ::env(PIN_DRIVERS_NEAR)] && $base in $::env(PIN_DRIVERS_NEAR)} {
+            set flop [edge_register $iterm driver]
+        } elseif {[info exists ::env(PIN_LOADS_NEAR)] && $base in $::env(PIN_LOADS_NEAR)} {
+            set flop [edge_register $iterm load]
+        } else {
+            continue
+        }
+        if {$flop eq "NULL" || $flop in $held} continue
+        lassign [$iterm getAvgXY] - x y
+        if {$y >= [$box yMax] - $offset} {
+            incr y $offset
+        } elseif {$x <= [$box xMin] + $offset} {
+            incr x -$offset
+        } else {
+            incr x $offset
+        }
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        lappend held $flop
     }
 }
+puts "Registers held at macro pins: [llength $held]"
 
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -12,9 +12,21 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 report_worst_slack -min
 
+# A delay cell behind each scan input where the level asks for one. Routing
+# took up to 8 ps of hold from these paths after this repair, and a margin
+# that large here would pad every path that the free scan enable lets through.
+if {[info exists ::env(SCAN_IN_DELAY_CELL)]} {
+    foreach port [get_ports $::env(SCAN_IN)*] {
+        set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        lassign [[[ord::get_db_block] findBTerm [get_full_name $port]] getFirstPinLocation] - x y
+        insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -net [$net getName] -location [list [um $x] [um $y]] \
+            -buffer_name scan_delay -net_name scan_delay_net
+    }
+}
+
 unset_dont_use $::env(HOLD_CELLS)
 set_dont_use BUF*
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$::hold_options -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(SHIFT_MODE_HOLD_MARGIN) {*}$::hold_options -max_buffer_percent 5
 unset_dont_use BUF*
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(HOLD_CELLS)

@@ -9,3 +9,6 @@ ddb_top,p4,route,4.8,0,-13.3,0,312,,,,tile-to-tile nets held; 268 violations at 
 ddb_top,p5,route,,,,0,207,,,,M6 stripes in step with the tiles; pins 48 nm from the notch
 ddb_top,p6,route,10.9,0,-6.9,0,0,,,e3affb5,pins 96 nm from the notch; no grid in tile channels
 ddb_top,p7,final,12.1,0,0.2,0,0,8561,4.79,7413659,hold repaired on extracted wires with an incremental route
+ddb_tile,t4,final,21.8,0,2.2,0,0,3024,6.82,fcb2800,shift-mode hold pass; port buffers after hold repair; sign-off slack +25.8/+3.7 ps and electrical pass
+ddb_top,p8,final,21.9,0,5.1,0,0,8245,6.75,fcb2800,tile tree balanced on extracted wires; sign-off setup +0.7 ps but hold -0.3 ps (func FF) and -7.6 ps (shift); insertion 649.5 ps
+ddb_top,p9,final,11.3,0,5.0,0,0,8637,6.03,d5c1ca5,bank registers at tile 0; scan input delay cells; sign-off slack +8.4/+1.2 ps and electrical pass; insertion 610 ps; skew 74 ps

@@ -51,8 +51,9 @@
       "+test=settings +seed=7",
       "+test=core_reset +seed=8",
       "+test=fabric_reset +seed=9",
-      "+test=min_resets +seed=10 +verilator+rand+reset+2",
-      "+test=commit_sweep +seed=11"
+      "+test=min_resets +seed=10",
+      "+test=commit_sweep +seed=11",
+      "+test=limits +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

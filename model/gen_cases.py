@@ -616,6 +616,88 @@ def top_swaths(rng):
                           "1 of every later swath run at zero shift.")
 
 
+def top_limits(rng):
+    thresholds = [int(t) for t in rng.permutation([120 + 6 * i for i in range(16)])]
+    settings = top_settings(thresholds)
+
+    # swath A: random pixels, half at 0 or 255, run at zero shift in its two patch rows
+    lines_a = 40
+    ref_a = rng.integers(0, 256, (lines_a, 2048))
+    extreme = rng.random(ref_a.shape) < 0.5
+    ref_a = np.where(extreme, np.where(rng.random(ref_a.shape) < 0.5, 0, 255), ref_a)
+    padded = np.pad(ref_a, 1, mode="edge")
+    gx = padded[1:-1, 2:] - padded[1:-1, :-2]
+    gy = padded[2:, 1:-1] - padded[:-2, 1:-1]
+    index = np.minimum(15, (np.abs(gx) + np.abs(gy)) >> 5)
+
+    # residuals of exactly T(i) and T(i) + 1 at every index in every strip, where the pixel leaves room
+    die_a = ref_a.copy()
+    for tile in range(16):
+        strip = slice(128 * tile, 128 * tile + 128)
+        for i in range(16):
+            size = thresholds[i]
+            room = (ref_a[:, strip] + size + 1 <= 255) | (ref_a[:, strip] - size - 1 >= 0)
+            spots = np.argwhere((index[:, strip] == i) & room & (die_a[:, strip] == ref_a[:, strip]))
+            chosen = spots[rng.choice(len(spots), size=4, replace=False)]
+            for number, (y, c) in enumerate(chosen):
+                x = 128 * tile + c
+                step = size + (number & 1)
+                die_a[y, x] = ref_a[y, x] + step if ref_a[y, x] + step <= 255 else ref_a[y, x] - step
+
+    # swath B: full scale with an offset of -11/16 on both axes, so that rows 2 and 3 take rounded shifts of
+    # -1 and the resampled pixel clamps at 0 and 255
+    lines_b = 98
+    rects = mask_rects(rng, lines_b, lines_b * 5)
+    ref_b = to_pixels(render((lines_b, 2048), rects, 0, 255, 0.8))
+    die_b = add_noise(rng, render((lines_b, 2048), rects, 0, 255, 0.8, -11 / 16, -11 / 16), 1.5)
+    plant(rng, die_b, 60, amplitude=(125, 230))
+    die_b = np.clip(die_b, 0, 255)
+
+    # The sums of B's rows 2 and 3 reach no shift, so residuals planted there leave every applied shift as
+    # it is. Each strip gets residuals of T(i) + 1 on horizontal edges under a dy of -9 or less,
+    # where the gradient must be taken one line up.
+    applied_b = model.run_top([(ref_a, die_a), (ref_b, die_b)], settings).shifts[1]
+    for tile in range(16):
+        spots = []
+        for y in range(64, lines_b):
+            ref, die = model.window_line(ref_b, die_b, y, tile)
+            shifts = applied_b[y // 32, 4 * tile:4 * tile + 4]
+            line = model.tile_line(ref, die, shifts[:, 0], shifts[:, 1], thresholds)
+            for c in range(128):
+                size = thresholds[line["index"][c]] + 1
+                room = line["resampled"][c] + size <= 255 or line["resampled"][c] - size >= 0
+                if line["dy"][c] <= -9 and abs(line["gy"][c]) >= 64 and room and not line["defect"][c]:
+                    spots.append((y, c, int(line["resampled"][c]), size))
+        for n in rng.choice(len(spots), size=min(12, len(spots)), replace=False):
+            y, c, resampled, size = spots[n]
+            x = 128 * tile + c
+            die_b[y, x] = resampled + size if resampled + size <= 255 else resampled - size
+
+    # swath C: offset of +18/16 and +10/16 at lower contrast, so that dx clamps at +16
+    lines_c = 70
+    rects = mask_rects(rng, lines_c, lines_c * 5)
+    ref_c = to_pixels(render((lines_c, 2048), rects, 60, 100, 0.8))
+    die_c = add_noise(rng, render((lines_c, 2048), rects, 60, 100, 0.8, 18 / 16, 10 / 16), 1.5)
+    plant(rng, die_c, 40, amplitude=(125, 190))
+    die_c = np.clip(die_c, 0, 255)
+
+    case = write_top_case("top_limits", [(ref_a, die_a), (ref_b, die_b), (ref_c, die_c)], settings, "")
+    assert np.array_equal(case["result"].shifts[1], applied_b)
+    applied_c = case["result"].shifts[2]
+    negative = int(np.sum(applied_b[2:, :, 1] <= -9))
+    clamped = int(np.sum(applied_c[2:, :, 0] == 16))
+    case["summary"] = (
+        "Three swaths (40, 98 and 70 lines) with a threshold table that is a permutation of 120 to "
+        "210 in steps of 6. A is random pixels, half of them at 0 or 255, so that every index occurs "
+        "in every strip, with residuals of exactly T(i) and T(i) + 1 (two of each in every strip and "
+        "index). B is full scale with a die offset of (-11, -11) sixteenths, and %d patches of its "
+        "rows 2 and 3 apply a dy of -9 or less. Those rows hold 12 residuals of T(i) + 1 in each strip "
+        "on horizontal edges under such a dy, which no later shift depends on. C has an offset of "
+        "(+18, +10) at lower contrast, and %d patches of its rows 2 and 3 apply dx = +16."
+        % (negative, clamped))
+    return case
+
+
 # Listing
 
 def readme(tile_cases, top_cases, seconds):
@@ -677,7 +759,16 @@ def readme(tile_cases, top_cases, seconds):
              "when bits 63:56 are ignored, and each delivered record's lost count must equal the "
              "number of expected records skipped since the previous delivered record of the tile "
              "(saturating at 255). Records lost after a tile's last delivered record carry no "
-             "flag and are not in ``LOST``.", ""]
+             "flag and are not in ``LOST``.", "",
+             "Generated top runs", "------------------", "",
+             "The top testbench's runs ``settings``, ``core_reset``, ``fabric_reset``, ``min_resets`` "
+             "and ``commit_sweep`` make their pixels and expected records from a hash of swath, column "
+             "and line, and read no case. ``min_resets`` holds each reset for exactly its minimum "
+             "length, alone and together. On the RTL it starts from zeros, without the simulator's random "
+             "initialisation, because the RTL's assertions cannot hold in the cycles before the "
+             "synchronous reset reaches them. Its random start is tested at gate level, where sign-off "
+             "repeats every run on the synthesized and final netlists from three random starts and from "
+             "all ones.", ""]
     with open(os.path.join(CASES, "README.rst"), "w") as out:
         out.write("\n".join(text))
 
@@ -689,7 +780,8 @@ def main():
                                   tile_thresholds]):
         tile_cases.append(make(np.random.default_rng(1000 + seed)))
     top_cases = []
-    for seed, make in enumerate([top_workload, top_offset, top_storm, top_flush, top_vlines, top_swaths]):
+    for seed, make in enumerate([top_workload, top_offset, top_storm, top_flush, top_vlines, top_swaths,
+                                  top_limits]):
         top_cases.append(make(np.random.default_rng(2000 + seed)))
     seconds = time.time() - start
     readme(tile_cases, top_cases, seconds)

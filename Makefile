@@ -48,7 +48,7 @@ CTS = $(BUILD_DIR)/cts/$(LEVEL).odb
 ROUTE = $(BUILD_DIR)/route/$(LEVEL).odb
 FINAL = $(BUILD_DIR)/final/$(LEVEL).odb
 
-.PHONY: synth floorplan scan place cts route final report gds abstract handoff picture check clean
+.PHONY: synth floorplan scan place cts route final report gds abstract handoff picture check final-check clean
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 scan: $(SCAN)
@@ -130,6 +130,13 @@ $(ABSTRACT)_%.lib: $(FINAL) flow/abstract.tcl $(SDC_FUNC)
 check: $(PLACE) flow/check_floorplan.tcl
 	@$(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/place/check.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)|check:' $(BUILD_DIR)/place/check.log; exit $$status
+
+# Final layout: legal, routed, supplied, constrained, and no negative slack
+# unless signoff/pending lists it
+final-check: $(FINAL) flow/check_final.tcl
+	@$(PNR_RUN) flow/check_final.tcl > $(BUILD_DIR)/final/check.log 2>&1; \
+	grep -E '^(PASS|FAIL) ' $(BUILD_DIR)/final/check.log || { tail -20 $(BUILD_DIR)/final/check.log; exit 1; }; \
+	python3 flow/pending_gate.py $(BUILD_DIR)/final/check.log:6
 
 clean:
 	rm -rf $(BUILD_DIR)

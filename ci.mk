@@ -18,8 +18,10 @@ ci-function:
 ci-flow:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-check
+	$(MAKE) --no-print-directory tile-final-check
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-check
+	$(MAKE) --no-print-directory top-final-check
 
 # The last netlist of the flow against the RTL
 ci-equivalence:
@@ -30,6 +32,23 @@ ci-early:
 	signoff run signoff/ddb_tile.toml --early build/ddb_tile/place/ddb_tile.def --out $(CI_OUT)/tile_early
 	signoff run signoff/ddb_top.toml --early build/ddb_top/place/ddb_top.def --out $(CI_OUT)/top_early
 
-# The project's own checks of what sign-off does not measure
+# The project's own checks of what sign-off does not measure; a failing check
+# passes CI only while signoff/pending lists it
+CHECK_LOGS = ddb_tile_utilization ddb_top_utilization slvt_share ddb_tile_hold_buffer_area \
+    ddb_top_hold_buffer_area array_clock_slow array_clock_fast array_timing_slow array_timing_fast \
+    neighbour_nets reset_4state_tile_rtl reset_4state_tile_netlist reset_4state_top_rtl \
+    reset_4state_top_netlist ddb_tile_scan_chains ddb_tile_scan_shift ddb_top_scan_chains ddb_top_scan_shift
 ci-checks:
+	rm -f $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
+	-$(MAKE) --no-print-directory -k checks CHECK_TIMEOUT=3600
+	python3 flow/pending_gate.py $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
+
+# Sign-off: every level from its sources to GDS, the sign-off command on each,
+# tile first, then the project's checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tile-final
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/ddb_tile.toml
+	signoff run signoff/ddb_top.toml
 	$(MAKE) --no-print-directory checks

@@ -36,7 +36,8 @@ runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
      - serious
      - Sums have strict priority over records on every hop; records
        alternate between own and passing words.
-     - top run ``test=storm`` (case ``top_storm``); tile run ``test=link``
+     - top run ``test=storm`` (case ``top_storm``); tile runs ``test=link``
+       and ``test=overflow``
    * - DR-03
      - A swath's last three lines and last patch row waited for the next
        swath, and the last swath of a job was never compared.
@@ -54,7 +55,8 @@ runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
        handshake, applied at a swath start. After every core reset the top
        enumerates the tiles and replays the committed set before the input
        ports open. The chain ends share the tiles' reset-tree depth.
-     - top runs ``test=settings`` and ``test=resets``
+     - top runs ``test=settings``, ``test=core_reset`` and
+       ``test=commit_sweep``
    * - DR-05
      - Gradients and threshold index were taken from the unshifted reference,
        so at a shift of +16 the pixel beside a vertical edge was judged with
@@ -89,7 +91,7 @@ runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
      - serious (estimate)
      - Each bump is modelled as sources across its pad on the M9 straps at
        45 um or less a rail; the limit is split 0.4% tile and 2.1% top.
-     - ``signoff run`` check ir at both levels (not run yet)
+     - ``signoff run`` check ir at both levels
    * - DR-09
      - Two credits per kind cannot keep a hop busy over a three- to
        four-cycle credit loop.
@@ -117,8 +119,9 @@ runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
      - ``core_clk`` enters on the leg's east edge beside the strip, with a
        trunk on M6 and M7 and a tile tree of about 200 ps; about 1,000 hold
        buffers budgeted at that crossing.
-     - clock-tree runs at both levels and the flat array timing at SS and FF
-       (not run yet)
+     - top clock-tree runs (``runs/top_clock.rst``: insertion 610 ps, skew
+       74 ps at SS) and the project's flat-array clock and timing checks
+       (``make check-array_clock check-array_timing``)
    * - R2-1
      - The solver's results for a swath's last patch row arrive during the
        next swath's first rows and are written into banks that the new swath
@@ -135,8 +138,8 @@ runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
      - serious
      - After a core reset each port discards beats until its own ``*_sof``;
        both sources must resume with the same swath.
-     - top run ``test=resets`` (reset in mid-line, then records equal the
-       model's)
+     - top run ``test=core_reset`` (reset in mid-line, each port discards
+       beats until its own ``*_sof``, then records equal the model's)
    * - R2-3
      - Three flush sweeps after ``*_eos`` take 402 cycles without input, so a
        swath that follows directly loses three lines of rate, which 186 ppm
@@ -152,7 +155,9 @@ runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
      - serious
      - Below the determinant minimum, a patch whose larger axis sum reaches
        AXIS_MIN is solved along that axis and the other axis is held.
-     - top run ``test=vlines`` (case ``top_vlines``); model self-check
+     - top run ``test=vlines`` (case ``top_vlines``); model self-check. The
+       solver also takes the one-axis rule for a zero determinant when
+       DET_MIN is 0.
    * - R2-5
      - A short last patch row makes the tiles copy new sums into the send
        buffer while the previous row's 192 words are still being sent.
@@ -166,5 +171,16 @@ runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
      - serious
      - The crossing register has no reset and is loaded only while both sides
        of the handshake are idle.
-     - top run ``test=resets`` (fabric reset started in each cycle of the
-       commit handshake)
+     - top runs ``test=fabric_reset`` and ``test=commit_sweep`` (minimum-length
+       resets started in each cycle of the commit handshake)
+   * - R3-1
+     - With each side of a tile crossing assuming no delay outside, every
+       tile input flop needed hold cells for the whole clock uncertainty and
+       derate, and hold cells reached 10.7% of the tile's area against the
+       limit of 7%.
+     - serious
+     - Hold at a crossing is split at the edge: a tile output holds its data
+       for 12 ps past the mean clock arrival, and a tile input counts on those
+       12 ps. Hold cells fell to 6.8%.
+     - tile layout runs (``runs/tile_hold.rst``); ``signoff run`` hold slack
+       at both levels; the flat-array timing check

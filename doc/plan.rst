@@ -683,9 +683,11 @@ straight into one, so each tile crossing is one register-to-register hop
 across a channel of 4 um. The tile's SDC gives each input and output 40% of
 the 714 ps period outside the tile (286 ps), which leaves the neighbour's
 clock-to-output, the channel wire and the receiving setup about 140 ps each
-side of the edge. For hold, each side assumes no delay outside the tile and
-repairs its own half. These are the block's own budgets; the locked limits
-give the tile no port budget.
+side of the edge. Hold is split at the edge: every tile output holds its data
+for at least 12 ps past the mean clock arrival, and every tile input counts on
+those 12 ps (an input delay of -min 12 ps). With no delay assumed outside,
+the inputs alone needed hold cells of 10.7% of the tile's area. These are the
+block's own budgets; the locked limits give the tile no port budget.
 
 Clock and hold budgets
 ~~~~~~~~~~~~~~~~~~~~~~

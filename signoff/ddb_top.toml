@@ -60,7 +60,36 @@ modes = ["func"]
 reason = "asynchronous resets, each synchronized in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "both resets are held inactive by the tester while the chains shift"
+scheme = "synchroniser"
+from = ["u_settings_xfer.request", "u_settings_xfer.acknowledge", "u_core_ctrl.replay_request", "u_status_xfer.request", "u_status_xfer.acknowledge"]
+reason = "handshake request, acknowledge and replay request, each one register into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_tree.top_leaf_n[4]", "u_reset_tree.u_fabric_sync.q"]
+reason = "each domain takes a synchronized copy of the other's reset, which returns its side of both handshakes to idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_xfer.cross_*"]
+reason = "settings set and generation, held in the crossing register while the handshake runs and captured through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_xfer.status_*"]
+reason = "counter snapshot, held while the handshake runs and loaded by the fabric registers when the synchronized request arrives"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "chains 0 to 3 enter the tiles, whose scan flops take their functional data while scan_en is low"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "word accesses only: NONSEQ and SEQ are served alike and BUSY is taken as IDLE, so only htrans[1] is read"
+
+[[allow]]
+what = "unread_input"
+names = ["ref_sol", "ref_eos"]
+reason = "both streams carry the same flags and the top uses the die stream's once they are joined; ref_sof is still read to find the swath start"

@@ -4,6 +4,7 @@ list, and on a log that is missing or holds fewer verdicts than it should.
 
 Usage: pending_gate.py LOG[:VERDICTS] ...
 """
+import os
 import re
 import sys
 
@@ -26,11 +27,12 @@ for argument in sys.argv[1:]:
         continue
     verdicts = 0
     for line in lines:
-        match = re.match(r"^(PASS|FAIL)\s+(\S+?):", line)
+        match = re.match(r"^(PASS|FAIL)\s+(.*)", line)
         if not match:
             continue
         verdicts += 1
-        key = match.group(2)
+        named = re.match(r"(\S+):", match.group(2))
+        key = named.group(1) if named else os.path.splitext(os.path.basename(path))[0]
         if match.group(1) == "FAIL":
             if key in pending:
                 print(f"pending  {key}")

@@ -49,6 +49,7 @@ verdict supply [expr {$floating == 0}] "$floating supply pins on no net"
 sta::with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints
 }
+puts $setup_report
 set open_ends [regexp -all -line {^\s+\S+} $setup_report]
 verdict constrained [expr {$open_ends == 0}] "$open_ends unconstrained endpoints"
 

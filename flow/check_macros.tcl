@@ -97,11 +97,13 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $intruders]}] "cells in the notch, a channel or past the row: [llength $intruders] [lrange $intruders 0 3]"
 
-# Reference pins and core_clk on the leg's east edge above the strip
+# Reference pins and core_clk on the leg's east edge above the strip, set
+# back from the notch by the spacing to wide metal as the floorplan places them
 set stray {}
+set east_edge [expr {$leg_width - $::env(NOTCH_PIN_INSET)}]
 foreach name [bus_bits $::env(EAST_PINS)] {
     lassign [pin_box $name] layer x0 y0 x1 y1
-    if {abs($x1 - $leg_width) > 0.001 || $y0 < $strip_top} {
+    if {abs($x1 - $east_edge) > 0.001 || $y0 < $strip_top} {
         lappend stray $name
     }
 }

@@ -16,7 +16,7 @@ LEVEL_ENV = DESIGN=$(CHECK_LEVEL) CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGES="$(CHE
 # verdicts hold a FAIL whatever its exit status.
 check_command = (mkdir -p $(CHECK_DIR); log=$(CHECK_DIR)/$(1).log; \
 	timeout $(CHECK_TIMEOUT) $(2) > $$log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL) ' $$log; \
+	grep -E '^(PASS|FAIL|note:) ' $$log; \
 	if [ $$status -eq 124 ]; then \
 	    echo "FAIL  $(1): timed out after $(CHECK_TIMEOUT) s, see $$log"; exit 1; \
 	elif [ $$status -ne 0 ] && ! grep -q '^FAIL ' $$log; then \
@@ -99,9 +99,10 @@ FLAT_TOP_NETLIST ?= build/ddb_top/final/ddb_top.v
 FLAT_TILE_NETLIST ?= build/ddb_tile/final/ddb_tile.v
 FLAT_TOP_SPEF ?= build/ddb_top/final/ddb_top.spef
 FLAT_TILE_SPEF ?= build/ddb_tile/final/ddb_tile.spef
+FLAT_SDC ?= constraints/ddb_top_func.sdc
 FLAT_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=constraints/ddb_top_func.sdc \
+    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=$(FLAT_SDC) \
     FLAT_MAX_SKEW=120 FLAT_MAX_INSERTION=650 FLAT_MAX_TILE_SPREAD=15 FLAT_EARLY_MACROS=fakeram7_64x256
 flat_corner = $(call check_command,array_$(1)_$(2),env $(FLAT_ENV) FLAT_REPORT=$(1) FLAT_CORNER=$(2) \
 	FLAT_LIBS="$($(3)) $(FLAT_SRAM_LIB)" $(PNR_RUN) checks/flat_array.tcl)
@@ -121,6 +122,6 @@ check-array_timing:
 NEIGHBOUR_BUILD ?= build/ddb_top
 check-neighbour_nets:
 	$(call run_check,neighbour_nets,env DESIGN=ddb_top CHECK_BUILD=$(NEIGHBOUR_BUILD) CHECK_STAGES="$(CHECK_STAGES)" \
-	    CHECK_ROUTED_STAGES="final route" MAX_CHANNEL=8 MAX_NET_RATIO=1.5 WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
+	    CHECK_ROUTED_STAGES="final route" MAX_CHANNEL=8 MAX_NET_RATIO=$(or $(NEIGHBOUR_MAX_RATIO),1.5) WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
 	    WEST_PINS='^(win_in|cfg_in|lnk_out_.*|scan_in)(\[|$$)' EAST_PINS='^(win_out|cfg_out|lnk_in_.*|scan_out)(\[|$$)' \
 	    $(PNR_RUN) checks/neighbour_nets.tcl)

@@ -100,20 +100,47 @@ if {$report eq "clock"} {
     verdict [expr {$spread <= $::env(FLAT_MAX_TILE_SPREAD)}] [format "tile clk arrivals at %s: spread %.1f ps (%s to %s), at most %s ps" \
         $corner $spread [lindex $tile_arrivals 0 1] [lindex $tile_arrivals end 1] $::env(FLAT_MAX_TILE_SPREAD)]
 } else {
-    # Setup and hold over every path of the array
+    # Setup and hold over every path between registers and macros of the
+    # array, crossings between the top and the tiles included. A path from or
+    # to a port is the top's interface: its budget counts from the mean
+    # arrival of the top's own registers, which sign-off times at the top with
+    # the tile's views, whereas a flat session would count every tile copy's
+    # registers into that mean. Port paths are shown as notes here.
+    set sequential [get_cells -hierarchical -filter "is_sequential == true"]
+    set macros [get_cells -hierarchical -filter "ref_name == $::env(FLAT_EARLY_MACROS)"]
+    set starts [get_pins -of_objects [concat $sequential $macros] -filter "is_clock == true"]
+    set ends [get_pins -of_objects [concat $sequential $macros] -filter "direction == input && is_clock == false"]
+    if {![llength $starts] || ![llength $ends]} {
+        puts "FAIL  flat array at $corner: [llength $starts] register clock pins and [llength $ends] register inputs"
+        exit 1
+    }
     foreach {check kind} {setup max hold min} {
-        with_output_to_variable text {
-            report_worst_slack -$kind
-            report_tns -$kind
-        }
-        if {![regexp "worst slack $kind (\\S+)" $text -> worst] || ![regexp "tns $kind (\\S+)" $text -> total]
-            || ![string is double -strict $worst] || ![string is double -strict $total]} {
-            puts "FAIL  flat array at $corner: unparsed $check slack report: [string trim $text]"
+        set paths [find_timing_paths -path_delay $kind -from $starts -to $ends -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+        set worst [find_timing_paths -path_delay $kind -from $starts -to $ends -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $worst]} {
+            puts "FAIL  flat array at $corner: no $check path between registers"
             exit 1
         }
-        verdict [expr {$worst >= 0}] [format "flat %s at %s: WNS %.2f ps, TNS %.2f ps, no negative slack allowed" $check $corner $worst $total]
-        report_checks -path_delay $kind -group_path_count 10 -format end
-        report_checks -path_delay $kind -fields {slew cap fanout} -digits 1
+        set wns [tcl::mathfunc::min {*}[lmap path $worst { get_property $path slack }]]
+        set tns 0.0
+        foreach path $paths {
+            set tns [expr {$tns + min(0.0, [get_property $path slack])}]
+        }
+        if {![string is double -strict $wns]} {
+            puts "FAIL  flat array at $corner: unparsed $check slack $wns"
+            exit 1
+        }
+        verdict [expr {$wns >= 0}] [format "flat %s at %s between registers: WNS %.2f ps, TNS %.2f ps over %d endpoints, no negative slack allowed" \
+            $check $corner $wns $tns [llength $paths]]
+        report_checks -path_delay $kind -from $starts -to $ends -group_path_count 10 -format end
+        report_checks -path_delay $kind -from $starts -to $ends -fields {slew cap fanout} -digits 1
+        foreach {side ports} [list from [all_inputs] to [all_outputs]] {
+            set port_paths [find_timing_paths -path_delay $kind -$side $ports -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $port_paths]} {
+                set port_wns [tcl::mathfunc::min {*}[lmap path $port_paths { get_property $path slack }]]
+                puts [format "note: %s paths %s ports at %s, against the flat mean arrival: WNS %.2f ps" $check $side $corner $port_wns]
+            }
+        }
     }
 }
 

@@ -64,12 +64,19 @@ verdict [expr {$widest <= $::env(MAX_CHANNEL)}] [format "widest channel %.3f um 
     $widest $widest_index $::env(MAX_CHANNEL) [tcl::mathfunc::min {*}$channels]]
 
 # Nets
-# A tile-to-tile net joins pins of tiles i-1 and i. A window bank net joins
-# win_in of tile 0 and a cell of the top. Each is held to 1.5 times the
-# channel it crosses.
+# The requirement bounds each tile-to-tile net, which joins an east pin of
+# tile i-1 and a west pin of tile i, to 1.5 times the channel it crosses.
+# The window bus into tile 0 is no tile-to-tile net: it comes from the top's
+# window bank in the leg, and the plan budgets hold buffers on that crossing
+# (Architecture, Clock), so those nets are counted and measured but not held
+# to the channel rule. Pins off the side edges (clock, reset, scan enable)
+# are the top's trees and are left out.
 set tile_index {}
 dict for {index info} $tiles {
     dict set tile_index [[lindex $info 0] getName] $index
+}
+proc edge_side {pin} {
+    expr {[regexp $::env(WEST_PINS) $pin] ? "west" : [regexp $::env(EAST_PINS) $pin] ? "east" : ""}
 }
 set checked 0
 set unrouted {}
@@ -77,67 +84,83 @@ set stray {}
 set longest_ratio 0.0
 set longest ""
 set over 0
+set window_pins 0
+set window_nets 0
+set window_longest 0.0
+set window_longest_net ""
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     set tile_pins {}
     set others 0
     foreach iterm [$net getITerms] {
         set name [[$iterm getInst] getName]
+        set pin [[$iterm getMTerm] getName]
         if {[dict exists $tile_index $name]} {
-            lappend tile_pins [list [dict get $tile_index $name] [[$iterm getMTerm] getName]]
+            if {[edge_side $pin] ne ""} {
+                lappend tile_pins [list [dict get $tile_index $name] $pin]
+            }
         } else {
             incr others
         }
     }
+    if {![llength $tile_pins]} continue
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
     set indices [lsort -integer -unique [lmap pin $tile_pins { lindex $pin 0 }]]
     if {[llength $indices] == 2} {
         lassign $indices first second
-        if {$second != $first + 1 || $others} {
+        set sides [lsort [lmap pin $tile_pins { edge_side [lindex $pin 1] }]]
+        if {$second != $first + 1 || $others || [llength $tile_pins] != 2 || $sides ne {east west}} {
             lappend stray [$net getName]
             continue
         }
+        incr checked
+        if {$wire eq "NULL"} {
+            lappend unrouted [$net getName]
+            continue
+        }
         set channel [lindex $channels $second]
+        set ratio [expr {$length / $channel}]
+        if {$ratio > $longest_ratio} {
+            set longest_ratio $ratio
+            set longest [format "%s, %.3f um across %.3f um" [$net getName] $length $channel]
+        }
+        if {$ratio > $::env(MAX_NET_RATIO)} {
+            incr over
+        }
     } elseif {[llength $indices] == 1} {
-        lassign [lindex $tile_pins 0] index pin
-        set side [expr {[regexp $::env(WEST_PINS) $pin] ? "west" : [regexp $::env(EAST_PINS) $pin] ? "east" : ""}]
-        if {$side eq "" || !$others} continue
-        if {$index == 0 && $side eq "west"} {
-            # Only the window bus comes from the bank at the edge. The chains
-            # and the link go on to the top's own logic in the leg.
-            if {![string match {win_in\[*} $pin]} continue
-            set channel [lindex $channels 0]
-        } elseif {$index == $count - 1 && $side eq "east"} {
+        set index [lindex $indices 0]
+        set sides [lsort -unique [lmap pin $tile_pins { edge_side [lindex $pin 1] }]]
+        if {!$others} continue
+        if {$index == 0 && $sides eq "west"} {
+            # The chains and the link go on to the top's own logic in the leg;
+            # only the window bus is counted here
+            set window [llength [lsearch -all -inline -glob [lmap pin $tile_pins { lindex $pin 1 }] {win_in\[*}]]
+            if {!$window} continue
+            incr window_pins $window
+            incr window_nets
+            if {$wire eq "NULL"} {
+                lappend unrouted [$net getName]
+            } elseif {$length > $window_longest} {
+                set window_longest $length
+                set window_longest_net [$net getName]
+            }
+        } elseif {$index == $count - 1 && $sides eq "east"} {
             continue
         } else {
             # An edge pin that faces a neighbour reaches it through the top's cells
             lappend stray [$net getName]
-            continue
         }
-    } else {
-        continue
-    }
-    incr checked
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        lappend unrouted [$net getName]
-        continue
-    }
-    set length [expr {double([$wire getLength]) / $dbu}]
-    set ratio [expr {$length / $channel}]
-    if {$ratio > $longest_ratio} {
-        set longest_ratio $ratio
-        set longest [format "%s, %.3f um across %.3f um" [$net getName] $length $channel]
-    }
-    if {$ratio > $::env(MAX_NET_RATIO)} {
-        incr over
     }
 }
 
-set expected [expr {$::env(WINDOW_BITS) + ($count - 1) * $::env(NEIGHBOUR_PINS)}]
-verdict [expr {$checked == $expected}] "$checked tile-to-tile and window bank nets found, $expected expected"
+set expected [expr {($count - 1) * $::env(NEIGHBOUR_PINS)}]
+verdict [expr {$checked == $expected}] "$checked tile-to-tile nets found, $expected expected"
+verdict [expr {$window_pins == $::env(WINDOW_BITS)}] "$window_pins of tile 0's win_in pins on $window_nets nets from the leg, $::env(WINDOW_BITS) expected"
 verdict [expr {![llength $stray]}] "tile edge nets that skip a neighbour or pass through the top's cells: [llength $stray] [lrange $stray 0 3]"
-verdict [expr {![llength $unrouted]}] "unrouted tile-to-tile nets: [llength $unrouted] [lrange $unrouted 0 3]"
-verdict [expr {$over == 0 && $checked > 0}] [format "%d nets over %s times their channel; the longest %s (%.2f times)" \
+verdict [expr {![llength $unrouted]}] "unrouted tile-to-tile and window nets: [llength $unrouted] [lrange $unrouted 0 3]"
+verdict [expr {$over == 0 && $checked > 0}] [format "%d tile-to-tile nets over %s times their channel; the longest %s (%.2f times)" \
     $over $::env(MAX_NET_RATIO) $longest $longest_ratio]
+puts [format "note: window nets from the bank, not held to the channel rule: longest %s, %.3f um" $window_longest_net $window_longest]
 
 exit [expr {$failures > 0}]

@@ -627,6 +627,12 @@ set from the row's power density of about 2 to 3 W/mm2. The static IR-drop
 limit of 2.5% is shared as 0.4% in the tile and 2.1% in the top, since the
 drops of the two levels add.
 
+Inside the tile, the M1 and M2 rails are the main resistance. Each is only
+18 nm wide, so a rail carries current to an M5 strap over at most half the
+strap pitch. With M5 straps every 5.4 um a rail, the clock tree's leaf buffers
+dropped 0.53% of the supply, so the tile puts its M5 straps every 2.7 um and
+keeps the M6 stripes (its pins) at 5.4 um.
+
 Clocking
 ~~~~~~~~
 

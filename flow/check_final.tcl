@@ -46,12 +46,40 @@ foreach inst [$block getInsts] {
 verdict supply [expr {$floating == 0}] "$floating supply pins on no net"
 
 # Unconstrained endpoints
+# The timer's own list counts an endpoint bounded only by set_max_delay from
+# an unclocked port (scan inputs, reset synchronizers) as unconstrained, and
+# an input that nothing reads as an endpoint. Each listed endpoint is traced
+# again: it passes with a bounded path to it, or as an unread input that the
+# settings name.
 sta::with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints
 }
-puts $setup_report
-set open_ends [regexp -all -line {^\s+\S+} $setup_report]
-verdict constrained [expr {$open_ends == 0}] "$open_ends unconstrained endpoints"
+set open_ends {}
+set bounded 0
+set unread {}
+foreach line [split $setup_report \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"} {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+        if {![llength $loads] && $name in $::env(UNREAD_INPUTS)} {
+            lappend unread $name
+            continue
+        }
+    }
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        set pins $port
+    }
+    set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+    if {[llength $paths] && [string is double -strict [get_property [lindex $paths 0] slack]]} {
+        incr bounded
+    } else {
+        lappend open_ends $name
+    }
+}
+verdict constrained [expr {[llength $open_ends] == 0}] \
+    "[llength $open_ends] unconstrained endpoints [lrange $open_ends 0 3]; $bounded bounded by a maximum delay, [llength $unread] unread inputs ($unread)"
 
 # Slack, with the slow libraries
 set setup [sta::worst_slack -max]

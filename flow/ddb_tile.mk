@@ -4,6 +4,7 @@ export DESIGN = ddb_tile
 export RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 export SDC_FUNC = constraints/ddb_tile_func.sdc
 export SDC_SHIFT = constraints/ddb_tile_shift.sdc
+export UNREAD_INPUTS =
 export BLACKBOXES =
 export MACRO_LEFS =
 export MACRO_LIBS =
@@ -18,6 +19,8 @@ export CORE_MARGIN_X = 0.540
 export CORE_MARGIN_Y = 0.270
 export TAP_DISTANCE = 25
 export PDN_PITCH = 5.4
+# M5 straps at half the M6 pitch: the rails run at most 1.35 um to a strap
+export PDN_M5_PITCH = 2.7
 
 # Pins
 export SIDE_PIN_LAYERS = M4 M6

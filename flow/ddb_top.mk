@@ -7,6 +7,8 @@ export DESIGN = ddb_top
 export RTL_FILES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 export SDC_FUNC = constraints/ddb_top_func.sdc
 export SDC_SHIFT = constraints/ddb_top_shift.sdc
+# Inputs that the logic never reads, as the sign-off configuration allows them
+export UNREAD_INPUTS = htrans[0] ref_sol ref_eos
 export BLACKBOXES = ddb_tile
 export MACRO_LEFS = $(SRAM) $(TILE_VIEWS).lef
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)_slow.lib

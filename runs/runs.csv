@@ -12,3 +12,4 @@ ddb_top,p7,final,12.1,0,0.2,0,0,8561,4.79,7413659,hold repaired on extracted wir
 ddb_tile,t4,final,21.8,0,2.2,0,0,3024,6.82,fcb2800,shift-mode hold pass; port buffers after hold repair; sign-off slack +25.8/+3.7 ps and electrical pass
 ddb_top,p8,final,21.9,0,5.1,0,0,8245,6.75,fcb2800,tile tree balanced on extracted wires; sign-off setup +0.7 ps but hold -0.3 ps (func FF) and -7.6 ps (shift); insertion 649.5 ps
 ddb_top,p9,final,11.3,0,5.0,0,0,8637,6.03,d5c1ca5,bank registers at tile 0; scan input delay cells; sign-off slack +8.4/+1.2 ps and electrical pass; insertion 610 ps; skew 74 ps
+ddb_tile,t5,final,20.6,0,3.8,0,0,3024,6.83,3d62150,M5 straps at 2.7 um; whole sign-off PASS, drop 0.26%, setup +26.6 ps, hold +3.5 ps (FF)

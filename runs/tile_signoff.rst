@@ -21,3 +21,40 @@ runs/signoff.csv has no row yet. Both stand in ``signoff/pending``.
 Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, grid, routing, power, drc, lvs, corners,
 parasitics, slack, clocks, electrical, sdc, constrained, exceptions.
+
+Second whole run: the grid
+--------------------------
+
+The M1 and M2 rails are 18 nm wide, so most of the drop was along the rails
+between the clock leaf buffers and the nearest M5 strap, up to 2.7 um away.
+The tile now puts its M5 straps every 2.7 um and keeps the M6 stripes, which
+are its pins, at 5.4 um (t5, commit 3d62150). Routing stayed clean and the
+cell area did not change.
+
+``signoff run --record signoff/ddb_tile.toml`` on t5 ended with
+``SIGNOFF PASS ddb_tile: 26 passed``. Its figures are in runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (t4)
+     - second run (t5)
+   * - static drop, worst rail
+     - 0.57%
+     - 0.26% (1.84 mV)
+   * - setup slack, SS
+     - +25.8 ps
+     - +26.6 ps
+   * - hold slack, FF
+     - +3.7 ps
+     - +3.5 ps
+   * - power
+     - 10.91 mW
+     - 10.93 mW
+   * - placed cells, utilization
+     - 17,740
+     - 17,740, 70.3% of the core
+
+Frozen, macros, antenna, rebuilt, levels, goals, faults and record had
+nothing to judge at this level (antenna: ASAP7 has no antenna rules).

@@ -67,10 +67,10 @@ verdict [expr {$widest <= $::env(MAX_CHANNEL)}] [format "widest channel %.3f um 
 # The requirement bounds each tile-to-tile net, which joins an east pin of
 # tile i-1 and a west pin of tile i, to 1.5 times the channel it crosses.
 # The window bus into tile 0 is no tile-to-tile net: it comes from the top's
-# window bank in the leg, and the plan budgets hold buffers on that crossing
-# (Architecture, Clock), so those nets are counted and measured but not held
-# to the channel rule. Pins off the side edges (clock, reset, scan enable)
-# are the top's trees and are left out.
+# window bank in the leg, and the specification budgets hold buffers on that
+# crossing (Tamalpais-DDB specification, Clocking), so those nets are counted
+# and measured but not held to the channel rule. Pins off the side edges
+# (clock, reset, scan enable) are the top's trees and are left out.
 set tile_index {}
 dict for {index info} $tiles {
     dict set tile_index [[lindex $info 0] getName] $index

@@ -616,6 +616,254 @@ def top_swaths(rng):
                           "1 of every later swath run at zero shift.")
 
 
+# Solver swath
+
+SOLVER_LINES = 66
+SOLVER_FLAT = 120
+SOLVER_MARGIN = 1 << 19
+SOLVER_AMPLITUDES = [255, 208, 232, 96, 216, 48, 244, 160, 200, 24, 224, 128, 212, 16, 236, 64]
+SOLVER_SLANTS = [0.0, 0.3, -0.45, 0.15, -0.2, 0.5, 0.05, -0.35, 0.4, -0.1, 0.25, -0.5, 0.1, 0.35, -0.3, 0.2]
+SOLVER_KINDS = ["negative below", "negative below", "positive above", "negative below", "positive below",
+                "negative below"]
+PROBE_CONTRAST = 182
+PROBE_OFFSETS = [-8, -4, -2, -1, 0, 1, 2, 4, 8]
+
+
+def blocks(x, y, low, high, jitter, slant=0):
+    """2 x 2 checkerboard, or diagonal bars for a slant of +1 or -1, with each level pulled in by jitter.
+
+    The checkerboard gives |gx| and |gy| near high - low at every pixel with Sxy near 0. Diagonal bars give
+    gy = slant * gx, so the share of lines with bars sets Sxy.
+    """
+    if slant == 0:
+        phase = (x // 2 + y // 2) % 2
+    else:
+        phase = ((x + slant * y) // 2) % 2
+    return np.where(phase == 0, low + jitter, high - jitter)
+
+
+def solver_reference(rng):
+    lines = SOLVER_LINES
+    ref = np.zeros((lines, 2048), dtype=np.int64)
+    y = np.arange(lines)[:, None]
+    c = np.arange(32)
+    for p in range(model.PATCHES):
+        x = np.arange(32 * p, 32 * p + 32)[None, :]
+        amplitude = SOLVER_AMPLITUDES[p % 16]
+        slant = SOLVER_SLANTS[(p + p // 16) % 16]
+        low = (255 - amplitude) // 2
+        jitter = rng.integers(0, max(2, amplitude // 24) + 1, (lines, 32))
+        block = blocks(x, y, low, low + amplitude, jitter)
+        bars = int(round(abs(slant) * 29))
+        if bars:
+            block[3:3 + bars] = blocks(x, y, low, low + amplitude, jitter, 1 if slant > 0 else -1)[3:3 + bars]
+
+        # Tuning band: line 0 has gx = 0 and gy = c // 2, line 1 has gx = 1 and gy = 1 at even c and 0 at odd c
+        block[0] = SOLVER_FLAT
+        block[1] = SOLVER_FLAT + c // 2
+        block[2] = SOLVER_FLAT + ((c % 2 == 0) & (c > 0) & (c < 31))
+
+        # Probe lines: this contrast puts the magnitude near 360, whose threshold T(11) is the table's lowest
+        low = (255 - PROBE_CONTRAST) // 2
+        probe = blocks(x, y, low, low + PROBE_CONTRAST, rng.integers(0, 4, (lines, 32)))
+        block[60:] = probe[60:]
+        ref[:, 32 * p:32 * p + 32] = block
+    return ref
+
+
+def zero_shift_gradients(ref, lines, thresholds):
+    """gx, gy and threshold index of the first lines of a swath, which run with no shift."""
+    gx = np.zeros((lines, 2048), dtype=np.int64)
+    gy = np.zeros_like(gx)
+    index = np.zeros_like(gx)
+    zero = np.zeros(model.PATCHES_PER_TILE, dtype=np.int64)
+    for y in range(lines):
+        for tile in range(model.TILES):
+            window, die = model.window_line(ref, ref, y, tile)
+            line = model.tile_line(window, die, zero, zero, thresholds)
+            strip = slice(128 * tile, 128 * tile + 128)
+            gx[y, strip], gy[y, strip], index[y, strip] = line["gx"], line["gy"], line["index"]
+    return gx, gy, index
+
+
+def numerator_window(kind, k, det):
+    """Numerators whose 32 |n| / det lies within SOLVER_MARGIN of the boundary k.
+
+    A negative one just below k ends at k - 1 and reaches k when its product or det comes out 2^20 low. A
+    positive one at or just above k drops to k - 1 when its product comes out low, and a positive one just
+    below k reaches k when det does.
+    """
+    if kind == "negative below":
+        return -((k * det - 1) // 32), -((k * det - SOLVER_MARGIN + 31) // 32)
+    if kind == "positive above":
+        return (k * det + 31) // 32, (k * det + SOLVER_MARGIN) // 32
+    return (k * det - min(k, 32) * SOLVER_MARGIN + 31) // 32, (k * det - 1) // 32
+
+
+def boundary_sums(sxx, sxy, syy, window, armed_x, free_centre):
+    """Integer (Sxe, Sye) with nx (armed_x) or ny in window and the other sum nearest free_centre."""
+    low, high = window
+    span = np.arange(-400000, 400001, dtype=np.int64)
+    other = np.int64(round(free_centre)) + span
+    divisor = syy if armed_x else sxx
+    first = -((-(low + sxy * other)) // divisor)
+    last = (high + sxy * other) // divisor
+    fits = np.flatnonzero(first <= last)
+    if len(fits) == 0:
+        return None
+    best = fits[np.argmin(np.abs(span[fits]))]
+    if armed_x:
+        return int(first[best]), int(other[best])
+    return int(other[best]), int(first[best])
+
+
+def spread(total, cells, low, high, e):
+    """Put total into e over cells, each within its bounds; returns what is left."""
+    for y, x in cells:
+        step = int(np.clip(total, low[y, x], high[y, x]))
+        e[y, x] = step
+        total -= step
+    return total
+
+
+def tuned_residuals(target, gx, gy, low, high):
+    """Residuals within [low, high] of one patch's row with sum(gx e) and sum(gy e) exactly target."""
+    e = np.zeros(gx.shape, dtype=np.int64)
+
+    # a gradient field over lines 2 to 31 comes close
+    g = np.stack([gx[2:].ravel(), gy[2:].ravel()], axis=1).astype(float)
+    lo, hi = low[2:].ravel(), high[2:].ravel()
+    scale = np.zeros(2)
+    for _ in range(60):
+        value = np.clip(np.rint(g @ scale), lo, hi)
+        free = (value > lo) & (value < hi)
+        if free.sum() < 4:
+            break
+        scale += np.linalg.solve(g[free].T @ g[free] + 1e-9 * np.eye(2), np.asarray(target, float) - g.T @ value)
+    e[2:] = np.clip(np.rint(g @ scale), lo, hi).astype(np.int64).reshape(e[2:].shape)
+    left_x = target[0] - int(np.sum(gx * e))
+    left_y = target[1] - int(np.sum(gy * e))
+
+    # line 0 takes the bulk of Sye, line 1 the rest of both to the unit
+    for c in range(30, 1, -1):
+        if abs(left_y) < 1500:
+            break
+        step = c // 2
+        count = int(np.clip(int(np.trunc(left_y / step)), low[0, c], high[0, c]))
+        e[0, c] = count
+        left_y -= step * count
+    left_y = spread(left_y, [(1, c) for c in range(2, 31, 2)], low, high, e)
+    left_x -= int(np.sum(e[1, 2:31:2]))
+    left_x = spread(left_x, [(1, c) for c in range(1, 31, 2)], low, high, e)
+    if left_x or left_y:
+        return None
+    return e
+
+
+def probe_records(ref, die, y, applied, thresholds):
+    resampled = np.zeros(2048, dtype=np.int64)
+    index = np.zeros(2048, dtype=np.int64)
+    for tile in range(model.TILES):
+        window, pixels = model.window_line(ref, die, y, tile)
+        shifts = applied[4 * tile:4 * tile + 4]
+        line = model.tile_line(window, pixels, shifts[:, 0], shifts[:, 1], thresholds)
+        strip = slice(128 * tile, 128 * tile + 128)
+        resampled[strip], index[strip] = line["resampled"], line["index"]
+    return resampled, index
+
+
+def probe_pixels(ref, applied, thresholds, lines):
+    """Two probe pixels a patch, one in each line, whose records between them change under every offset.
+
+    A probe's die pixel is 0 or 255, whichever is farther from R, so it is a record at the true shift and
+    stays one or goes under any other. Columns 4 to 27 of a patch read only the patch's own shift.
+    """
+    thresholds = np.asarray(thresholds)
+    truth = {y: probe_records(ref, ref, y, applied, thresholds) for y in lines}
+    others = {}
+    for dx in PROBE_OFFSETS:
+        for dy in PROBE_OFFSETS:
+            if dx or dy:
+                moved = np.clip(applied + np.array([dx, dy]), -16, 16)
+                others[dx, dy] = {y: probe_records(ref, ref, y, moved, thresholds) for y in lines}
+    chosen = []
+    for p in range(model.PATCHES):
+        candidates = {y: [] for y in lines}
+        for y in lines:
+            resampled, index = truth[y]
+            for x in range(32 * p + 4, 32 * p + 28):
+                die = 255 if resampled[x] < 128 else 0
+                if abs(die - resampled[x]) <= thresholds[index[x]]:
+                    continue
+                seen = set()
+                for offset, records in others.items():
+                    moved_r, moved_i = records[y]
+                    if (moved_r[x], moved_i[x]) != (resampled[x], index[x]) or \
+                            abs(die - moved_r[x]) <= thresholds[moved_i[x]]:
+                        seen.add(offset)
+                candidates[y].append((len(seen), x, die, seen))
+        first, second = (sorted(candidates[y], key=lambda entry: -entry[0])[:12] for y in lines)
+        pairs = [(len(a[3] | b[3]), a, b) for a in first for b in second]
+        assert pairs, "patch %d has no probe" % p
+        covered, a, b = max(pairs, key=lambda entry: entry[0])
+        assert covered == len(others), "probes of patch %d see %d of %d offsets" % (p, covered, len(others))
+        chosen += [(lines[0], a[1], a[2]), (lines[1], b[1], b[2])]
+    return chosen, truth
+
+
+def solver_swath(rng, settings):
+    """Swath whose patch row 0 sets each patch's sums near a rounding boundary of the solver's quotient.
+
+    Row 0 runs with no shift, so R is the reference and e = D - R is free within each pixel's threshold,
+    and any Sxe and Sye near the row's reach can be met exactly. Row 2 applies the S(2) they give, and two
+    probe records a patch in its lines 64 and 65 show it.
+    """
+    thresholds = np.asarray(settings.thresholds)
+    ref = solver_reference(rng)
+    die = ref.copy()
+    gx, gy, index = zero_shift_gradients(ref, 32, thresholds)
+    plans = []
+    for p in range(model.PATCHES):
+        cols = slice(32 * p, 32 * p + 32)
+        px, py, pixels = gx[:, cols], gy[:, cols], ref[:32, cols]
+        sxx, sxy, syy = int(np.sum(px * px)), int(np.sum(px * py)), int(np.sum(py * py))
+        det = sxx * syy - sxy * sxy
+        low = np.maximum(-pixels, -thresholds[index[:, cols]])
+        high = np.minimum(255 - pixels, thresholds[index[:, cols]])
+        armed_x = p % 2 == 0
+        kind = SOLVER_KINDS[p % len(SOLVER_KINDS)]
+        amplitude = SOLVER_AMPLITUDES[p % 16]
+        reach = 4 if amplitude >= 200 else 8 if amplitude >= 64 else 15
+        plan = None
+        for k in rng.permutation(np.arange(1, reach + 1)):
+            k = int(k)
+            armed = (-1 if kind == "negative below" else 1) * k * det / 32
+            other = rng.uniform(0.5 - reach, reach - 0.5) * det / 32
+            nx, ny = (armed, other) if armed_x else (other, armed)
+            centre = (sxy * nx + syy * ny) / det if armed_x else (sxx * nx + sxy * ny) / det
+            sums = boundary_sums(sxx, sxy, syy, numerator_window(kind, k, det), armed_x, centre)
+            e = None if sums is None else tuned_residuals(sums, px, py, low, high)
+            if e is not None:
+                plan = dict(k=k, sums=sums, e=e)
+                break
+        assert plan is not None, "no sums found for patch %d" % p
+        sxe, sye = plan["sums"]
+        die[:32, cols] = pixels + plan["e"]
+        nx, ny = syy * sxe - sxy * sye, sxx * sye - sxy * sxe
+        plans.append(dict(kind=kind, det=det, sums=(sxx, sxy, syy, sxe, sye),
+                          shift=(model.quotient(nx, det), model.quotient(ny, det))))
+
+    # row 2 compares the die with the resampled reference, except at the probes
+    applied = model.run_top([(ref, die)], settings).shifts[0][2]
+    assert [tuple(int(v) for v in applied[p]) for p in range(model.PATCHES)] == [plan["shift"] for plan in plans]
+    probes, truth = probe_pixels(ref, applied, thresholds, (64, 65))
+    for y in (64, 65):
+        die[y] = truth[y][0]
+    for y, x, value in probes:
+        die[y, x] = value
+    return ref, die, plans, applied
+
+
 def top_limits(rng):
     thresholds = [int(t) for t in rng.permutation([120 + 6 * i for i in range(16)])]
     settings = top_settings(thresholds)
@@ -681,20 +929,36 @@ def top_limits(rng):
     plant(rng, die_c, 40, amplitude=(125, 190))
     die_c = np.clip(die_c, 0, 255)
 
-    case = write_top_case("top_limits", [(ref_a, die_a), (ref_b, die_b), (ref_c, die_c)], settings, "")
+    # swath D: patch sums near the limits of the solver's arithmetic and at its rounding boundaries
+    ref_d, die_d, solver, applied_d = solver_swath(rng, settings)
+
+    case = write_top_case("top_limits", [(ref_a, die_a), (ref_b, die_b), (ref_c, die_c), (ref_d, die_d)],
+                          settings, "")
     assert np.array_equal(case["result"].shifts[1], applied_b)
+    assert np.array_equal(case["result"].shifts[3][2], applied_d)
     applied_c = case["result"].shifts[2]
     negative = int(np.sum(applied_b[2:, :, 1] <= -9))
     clamped = int(np.sum(applied_c[2:, :, 0] == 16))
+    dets = [plan["det"] for plan in solver]
+    largest = max(max(plan["sums"][0], plan["sums"][2]) for plan in solver)
+    kinds = [sum(plan["kind"] == kind for plan in solver) for kind in
+             ("negative below", "positive above", "positive below")]
+    between = sum(1 << 50 < det < 1 << 51 for det in dets)
     case["summary"] = (
-        "Three swaths (40, 98 and 70 lines) with a threshold table that is a permutation of 120 to "
+        "Four swaths (40, 98, 70 and 66 lines) with a threshold table that is a permutation of 120 to "
         "210 in steps of 6. A is random pixels, half of them at 0 or 255, so that every index occurs "
         "in every strip, with residuals of exactly T(i) and T(i) + 1 (two of each in every strip and "
         "index). B is full scale with a die offset of (-11, -11) sixteenths, and %d patches of its "
         "rows 2 and 3 apply a dy of -9 or less. Those rows hold 12 residuals of T(i) + 1 in each strip "
         "on horizontal edges under such a dy, which no later shift depends on. C has an offset of "
-        "(+18, +10) at lower contrast, and %d patches of its rows 2 and 3 apply dx = +16."
-        % (negative, clamped))
+        "(+18, +10) at lower contrast, and %d patches of its rows 2 and 3 apply dx = +16. D (66 lines) "
+        "sets the sums of every patch of its row 0 for the solver: det runs from 2^%.1f to 2^%.1f (%d of them "
+        "between 2^50 and 2^51), Sxx and Syy reach %d, and one numerator n of each patch puts 32 |n| within "
+        "2^19 of k det for an integer k (k 2^19 for a positive n below k): n negative and below k in %d "
+        "patches, positive and at or above k in %d, and positive and below k in %d. A product or det 2^20 "
+        "too low moves such a quotient across k. Two probe records a patch in lines 64 and 65 change with any "
+        "change of S(2) by 1, 2, 4 or 8 sixteenths in either axis or both."
+        % ((negative, clamped, np.log2(min(dets)), np.log2(max(dets)), between, largest) + tuple(kinds)))
     return case
 
 
@@ -768,7 +1032,45 @@ def readme(tile_cases, top_cases, seconds):
              "initialisation, because the RTL's assertions cannot hold in the cycles before the "
              "synchronous reset reaches them. Its random start is tested at gate level, where sign-off "
              "repeats every run on the synthesized and final netlists from three random starts and from "
-             "all ones.", ""]
+             "all ones.", "",
+             "Mutants that no case can catch", "------------------------------", "",
+             "Five mutants of the sign-off draws survive every run, because no input that the "
+             "specifications allow, or none that a run can afford, makes them visible at a port.", "",
+             "Two in the tile are equivalent for every legal shift. Both decode a shift d from the top two "
+             "bits of a 6-bit value, and d from -16 to +16 never gives the code 10 on which they differ.", "",
+             "* ``rtl/tile/ddb_dp_gradient.sv:53`` (bit 0 of the rounded dy stuck at 1 in the arm for 11). The "
+             "rounded shift floor((d + 8) / 16) is bits 5:4 of d + 8, which runs from -8 to 24 and so gives 11 "
+             "(-8 to -1), 00 (0 to 15) or 01 (16 to 24). The mutant also takes the arm for 11 on 10, which needs "
+             "d + 8 below -16, that is d of -25 or less.",
+             "* ``rtl/tile/ddb_dp_vertical.sv:65`` (bit 1 of unit B's integer dy stuck at 0 in the arm for 00). "
+             "The integer part floor(d / 16) is bits 5:4 of d, which give 11 for d from -16 to -1, 00 for 0 to 15 "
+             "and 01 for 16. The mutant also takes the arm for 00 on 10, which needs d from -32 to -17. Unit B "
+             "reads the neighbouring patch's dy from the same shift banks as unit A, and the solver clamps every "
+             "shift to -16..+16 before it is written there.", "",
+             "Three in the top:", "",
+             "* ``rtl/top/ddb_status_xfer.sv:66`` (bit 4 of the upper half of the records counter stuck at 0). "
+             "That is bit 20 of ``RECORDS``, which first changes at the 1,048,576th record. ``RECORDS`` is "
+             "read-only, only a delivered record advances it and a core reset clears it, and ``rec_*`` delivers "
+             "at most one record a cycle, so the bit needs at least 1,048,576 core cycles (749 us). The top "
+             "testbench simulates about 10,000 core cycles a second in Verilator, so the count alone would take "
+             "about 100 s, against 40 s for all twelve runs together (25 s now). ``LOST`` can rise by up to 255 "
+             "a record, but it has its own counter.",
+             "* ``rtl/top/ddb_solver.sv:287`` (the solver's finish, ``solving && step == STEP_RESULT`` "
+             "inverted). The result register then loads in every free cycle except the result step. The solver "
+             "still sends each patch's result, one cycle later than normal, and besides that repeats it while "
+             "idle and sends intermediate words for the patch it is solving. A tile keeps the last word written "
+             "for a target row, so these change nothing as long as the correct result reaches the tile before "
+             "that row begins. It always does: the results of patch row r are needed by row r + 2, and the 64 "
+             "of them take at most 64 x 26 = 1,664 cycles, or about 1,900 with a 17-cycle settings send in every "
+             "134-cycle sweep, against the 4,288 cycles of row r + 1. The intermediate word for the first patch "
+             "of a row still carries the previous row's target, and it reaches its tile after that target row "
+             "has begun, so it is dropped as late.",
+             "* ``rtl/tile/ddb_tile_link.sv:124`` in ``u_tile_11`` (the link's ``sum_turn_own`` stuck at 1). "
+             "Tile 11 then sends its own sums ahead of passing ones whenever both wait, instead of taking turns. "
+             "That changes only the order in which the solver takes a row's patches and the time of each "
+             "result, and with the margin above every result still arrives before its target row. Records still "
+             "wait for the same sum words on every hop, and no port shows the order of the sums. The tile "
+             "testbench checks the turns at the tile's own link ports.", ""]
     with open(os.path.join(CASES, "README.rst"), "w") as out:
         out.write("\n".join(text))
 

@@ -87,8 +87,15 @@ module ddb_tile_send_buffer (
   assign word_valid = busy;
   assign word = {word_number, tile_index, patch, 2'b00, payload};
 
+  // Checks start with the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // A copy must never find the previous row still being sent
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && busy))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load && busy))
     else $error("send buffer: patch row copied while the previous one is still being sent");
 
 endmodule

@@ -67,10 +67,17 @@ module ddb_tile_word_fifo #(
 
   assign head = entry[read_pointer];
 
+  // Checks start with the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Overrun and underrun
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && full))
     else $error("word FIFO: push while full");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !not_empty))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && !not_empty))
     else $error("word FIFO: pop while empty");
 
 endmodule

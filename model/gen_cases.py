@@ -1053,7 +1053,7 @@ def readme(tile_cases, top_cases, seconds):
              "read-only, only a delivered record advances it and a core reset clears it, and ``rec_*`` delivers "
              "at most one record a cycle, so the bit needs at least 1,048,576 core cycles (749 us). The top "
              "testbench simulates about 10,000 core cycles a second in Verilator, so the count alone would take "
-             "about 100 s, against 40 s for all twelve runs together (25 s now). ``LOST`` can rise by up to 255 "
+             "about 100 s, against 40 s for all twelve runs together (24 s now). ``LOST`` can rise by up to 255 "
              "a record, but it has its own counter.",
              "* ``rtl/top/ddb_solver.sv:287`` (the solver's finish, ``solving && step == STEP_RESULT`` "
              "inverted). The result register then loads in every free cycle except the result step. The solver "

@@ -165,15 +165,18 @@ module ddb_tile_link (
       lnk_out_data <= pick_own_record ? own_record : through_record;
   end
 
-  // Checks start with the first reset, since the state before it is arbitrary
-  logic reset_seen = 1'b0;
+  // Checks start once a reset has lasted 8 cycles. The state before it is
+  // arbitrary, and at power-up the reset tree can pass shorter random pulses.
+  logic [3:0] reset_cycles = 4'd0;
 
   always_ff @(posedge clk)
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (rst_n === 1'b1 && !reset_cycles[3])
+      reset_cycles <= 4'd0;
+    else if (rst_n === 1'b0 && !reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
 
   // Credit counters stay within the west neighbour's buffers
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) record_credits <= 3'd4 && sum_credits <= 2'd2)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_cycles[3]) record_credits <= 3'd4 && sum_credits <= 2'd2)
     else $error("link: more credits returned than buffer entries");
 
 endmodule

@@ -87,15 +87,18 @@ module ddb_tile_send_buffer (
   assign word_valid = busy;
   assign word = {word_number, tile_index, patch, 2'b00, payload};
 
-  // Checks start with the first reset, since the state before it is arbitrary
-  logic reset_seen = 1'b0;
+  // Checks start once a reset has lasted 8 cycles. The state before it is
+  // arbitrary, and at power-up the reset tree can pass shorter random pulses.
+  logic [3:0] reset_cycles = 4'd0;
 
   always_ff @(posedge clk)
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (rst_n === 1'b1 && !reset_cycles[3])
+      reset_cycles <= 4'd0;
+    else if (rst_n === 1'b0 && !reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
 
   // A copy must never find the previous row still being sent
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(load && busy))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_cycles[3]) !(load && busy))
     else $error("send buffer: patch row copied while the previous one is still being sent");
 
 endmodule

@@ -67,17 +67,20 @@ module ddb_tile_word_fifo #(
 
   assign head = entry[read_pointer];
 
-  // Checks start with the first reset, since the state before it is arbitrary
-  logic reset_seen = 1'b0;
+  // Checks start once a reset has lasted 8 cycles. The state before it is
+  // arbitrary, and at power-up the reset tree can pass shorter random pulses.
+  logic [3:0] reset_cycles = 4'd0;
 
   always_ff @(posedge clk)
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (rst_n === 1'b1 && !reset_cycles[3])
+      reset_cycles <= 4'd0;
+    else if (rst_n === 1'b0 && !reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
 
   // Overrun and underrun
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && full))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_cycles[3]) !(push && full))
     else $error("word FIFO: push while full");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pop && !not_empty))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_cycles[3]) !(pop && !not_empty))
     else $error("word FIFO: pop while empty");
 
 endmodule

@@ -48,7 +48,7 @@ CTS = $(BUILD_DIR)/cts/$(LEVEL).odb
 ROUTE = $(BUILD_DIR)/route/$(LEVEL).odb
 FINAL = $(BUILD_DIR)/final/$(LEVEL).odb
 
-.PHONY: synth floorplan scan place cts route final report gds abstract handoff picture check final-check clean
+.PHONY: synth floorplan scan place cts route eco final report gds abstract handoff picture check final-check clean
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 scan: $(SCAN)
@@ -88,7 +88,16 @@ $(CTS): $(PLACE) $(CTS_TCL) flow/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTI
 $(ROUTE): $(CTS) flow/route.tcl $(ROUTED_CLOCK_TCL) $(SETTINGS)
 	$(call run_stage,route,$(PNR_RUN) flow/route.tcl)
 
-$(FINAL): $(ROUTE) flow/final.tcl
+# Hold ECO on the routed database, where the level asks for one
+ECO = $(BUILD_DIR)/eco/$(LEVEL).odb
+eco: $(ECO)
+$(ECO): $(ROUTE) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS)
+	$(call run_stage,eco_guard,env ECO_MODE=guard $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,eco_func,env ECO_MODE=func $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,eco_shift,env ECO_MODE=shift $(PNR_RUN) flow/eco.tcl)
+
+export FINAL_FROM ?= route
+$(FINAL): $(BUILD_DIR)/$(FINAL_FROM)/$(LEVEL).odb flow/final.tcl
 	$(call run_stage,final,$(PNR_RUN) flow/final.tcl)
 
 # Timing of the final layout, one session a corner

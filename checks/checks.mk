@@ -7,8 +7,8 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVEL = $(or $(LEVEL),ddb_tile)
 CHECK_BUILD ?= build/$(CHECK_LEVEL)
-CHECK_STAGES ?= final route cts place
-CHECK_HOLD_STAGES ?= final route cts
+CHECK_STAGES ?= final eco route cts place
+CHECK_HOLD_STAGES ?= final eco route cts
 LEVEL_ENV = DESIGN=$(CHECK_LEVEL) CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGES="$(CHECK_STAGES)"
 
 # Runs one check into its log and shows its verdict lines. A run that ends
@@ -44,8 +44,8 @@ check-slvt_share:
 	$(call run_check,slvt_share,python3 checks/slvt_share.py --limit 28 --stages "$(CHECK_STAGES)" \
 	    $(if $(LEVEL),$(LEVEL)=build/$(LEVEL),--chip ddb_top $(SLVT_LEVELS)))
 
-# Hold buffers, by the names that the resizer gives the buffers of hold repair
-HOLD_BUFFER_PATTERN ?= ^hold[0-9]+$$
+# Hold buffers, by the names that hold repair and the hold ECO give them
+HOLD_BUFFER_PATTERN ?= ^(hold|eco_hold)[0-9]+$$
 check-hold_buffer_area:
 	$(call run_check,$(CHECK_LEVEL)_hold_buffer_area,env $(LEVEL_ENV) CHECK_MAX_HOLD_AREA=7 \
 	    CHECK_HOLD_STAGES="$(CHECK_HOLD_STAGES)" HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \

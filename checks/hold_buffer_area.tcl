@@ -1,4 +1,4 @@
-# Area of the buffers that hold repair inserted, over the logic cell area
+# Area of the buffers that hold repair and the hold ECO inserted, over the logic cell area
 source checks/stage.tcl
 
 set stage [latest_stage "hold buffers"]

@@ -113,6 +113,18 @@ export ROUTED_HOLD_MARGIN = 8
 # The trunk and the leg are aligned again on extracted wires
 export ROUTED_CLOCK_TCL = flow/ddb_top_align.tcl
 
+# Hold ECO
+# Sign-off read the port paths up to 9 ps worse at the fast corner than the
+# router's own extraction in a session of that corner alone (3 func and 5
+# shift endpoints missed by up to 6.8 ps on the p10 layout), so paths from
+# ports keep 12 ps here. Endpoints within 60 ps of setup at the slow corner
+# take no delay cell.
+export ECO_PORT_HOLD_MARGIN = 12
+export ECO_SETUP_FLOOR = 60
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_L
+export ECO_ROUNDS = 3
+export FINAL_FROM = eco
+
 # Final
 export FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 

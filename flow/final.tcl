@@ -1,6 +1,6 @@
 # Fill, supply connections, final views of the routed level
 source flow/common.tcl
-read_stage_corners route
+read_stage_corners $::env(FINAL_FROM)
 
 set out $::env(BUILD_DIR)/final
 set name $::env(DESIGN)

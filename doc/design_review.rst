@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was found later by
-reading the plan and the requirements. Every finding below held for the plan as
-written. The table gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. Test names are tile bench
-runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
-``tests/cases`` and flow runs recorded in ``runs/``.
+Findings DR-01 to DR-12 were raised against the plan before design work, and
+the cases R2-1 to R2-6 were found later by reading the plan against the
+requirements. Every one of them held for the plan as written. The R3 findings
+came from layout and sign-off runs of this design. The table gives the failing
+case, its severity, the fix now in the specification or the flow, and the test
+or run that covers it. Test names are tile testbench runs (``ddb_tile_tb``),
+top testbench runs (``ddb_top_tb``), generated cases in ``tests/cases`` and
+flow runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,24 @@ runs (``ddb_tile_tb``), top bench runs (``ddb_top_tb``), generated cases in
        12 ps. Hold cells fell to 6.8%.
      - tile layout runs (``runs/tile_hold.rst``); ``signoff run`` hold slack
        at both levels; the flat-array timing check
+   * - R3-2
+     - At power-up the synthesized reset tree can pass a short random low
+       pulse to a tile before the real reset arrives. The tile's credit
+       assertion then judged state that no reset had cleared, and every
+       gate-level run of the top stopped at its start.
+     - minor
+     - The tile's assertions wait until a reset has lasted 8 cycles, longer
+       than any pulse that the tree's six stages can hold from a random start.
+       The logic is unchanged.
+     - ``signoff run`` of the top, check gatesim (24 runs from three random
+       starts and from all ones)
+   * - R3-3
+     - Paths from input ports to registers behind a clock gate and four more
+       buffer levels met hold in the flow's timing but missed it at sign-off
+       by up to 6.8 ps, since sign-off extracts those branches later and
+       times one corner a session.
+     - serious
+     - A scripted hold ECO on the routed top gives every such endpoint with
+       under 12 ps of hold a delay cell, judged one corner a session
+       (``runs/top_signoff.rst``).
+     - ``signoff run`` of the top, check slack, modes func and shift

@@ -13,3 +13,6 @@ ddb_tile,t4,final,21.8,0,2.2,0,0,3024,6.82,fcb2800,shift-mode hold pass; port bu
 ddb_top,p8,final,21.9,0,5.1,0,0,8245,6.75,fcb2800,tile tree balanced on extracted wires; sign-off setup +0.7 ps but hold -0.3 ps (func FF) and -7.6 ps (shift); insertion 649.5 ps
 ddb_top,p9,final,11.3,0,5.0,0,0,8637,6.03,d5c1ca5,bank registers at tile 0; scan input delay cells; sign-off slack +8.4/+1.2 ps and electrical pass; insertion 610 ps; skew 74 ps
 ddb_tile,t5,final,20.6,0,3.8,0,0,3024,6.83,3d62150,M5 straps at 2.7 um; whole sign-off PASS, drop 0.26%, setup +26.6 ps, hold +3.5 ps (FF)
+ddb_top,p10,final,4.6,0,4.1,0,0,8087,4.72,3d62150,on tile t5; whole sign-off: hold -2.5 ps (func FF) and -6.8 ps (shift FF) from ports; gate-level runs stopped by a tile assertion before reset
+ddb_top,p11,final,1.0,0,7.8,0,0,8091,4.77,dadef7f,hold ECO judged with both corners loaded (74 cells); whole sign-off: hold -0.36 ps at one endpoint
+ddb_top,p12,final,4.6,0,6.4,0,0,8097,4.84,25da6e4,hold ECO one corner a session (173 cells); whole sign-off PASS: setup +12.2 ps, hold +3.2 ps, drop 1.78%

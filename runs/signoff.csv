@@ -11,3 +11,17 @@ ddb_tile,setup_slack_ns,0.026598
 ddb_tile,synth_cells,13953
 ddb_tile,timed_endpoints,21390
 ddb_tile,wire_length_um,119223
+ddb_top,bench_line_cycles,134
+ddb_top,cell_area_um2,8096.93
+ddb_top,core_area_um2,253723
+ddb_top,die_area_um2,255325
+ddb_top,excepted_endpoints,1420
+ddb_top,exceptions,18
+ddb_top,hold_slack_ns,0.003206
+ddb_top,max_delays_ns,13.714
+ddb_top,period_ns,0.714
+ddb_top,power_mw,289.294
+ddb_top,setup_slack_ns,0.012221
+ddb_top,synth_cells,35183
+ddb_top,timed_endpoints,88336
+ddb_top,wire_length_um,819998

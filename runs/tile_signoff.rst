@@ -58,3 +58,14 @@ cell area did not change.
 
 Frozen, macros, antenna, rebuilt, levels, goals, faults and record had
 nothing to judge at this level (antenna: ASAP7 has no antenna rules).
+
+The tile's assertions changed twice afterwards (commits dadef7f and 561bd6f),
+which left its synthesized netlist and layout as they were (the same DEF). The
+whole run was repeated on that RTL, since the top's levels check asks for the
+tile's run on the same RTL, and ended::
+
+    SIGNOFF PASS ddb_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Coverage is now 98.6% of lines and 98.2% of branches, with the assertions'
+reset counters among the lines counted. 28 of 30 mutants are caught, and 20
+of 20 in control logic.

@@ -220,6 +220,6 @@ pictures:
 endif
 
 # Equivalence, project checks and continuous integration
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include checks/checks.mk
 include ci.mk

@@ -7,10 +7,10 @@ EQ_TIMEOUT ?= 3600
 
 .PHONY: eq-tile eq-top
 eq-tile:
-	@$(MAKE) --no-print-directory -f Makefile -f tools/eqcheck.mk LEVEL=ddb_tile eq
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile eq
 
 eq-top:
-	@$(MAKE) --no-print-directory -f Makefile -f tools/eqcheck.mk LEVEL=ddb_top eq
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq
 
 ifdef LEVEL
 

@@ -22,7 +22,7 @@ EQ_DIR = $(EQ_BUILD)/eq
 EQ_IN = $(EQ_DIR)/in
 
 # Netlist under test: EQ_NETLIST if given, else one written from the last layout
-EQ_DEF ?= $(lastword $(wildcard $(foreach stage,place cts route final,build/$(LEVEL)/$(stage)/$(LEVEL).def)))
+EQ_DEF ?= $(lastword $(wildcard $(foreach stage,place cts route final grid_final,build/$(LEVEL)/$(stage)/$(LEVEL).def)))
 EQ_NETLIST ?=
 EQ_SOURCE = $(or $(EQ_NETLIST),$(EQ_DEF))
 

@@ -21,6 +21,11 @@ export SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
+# The stage whose layout each level hands off and signs off: the tile's final
+# layout, and for the top (release 1.1) the supply ECO on its final layout
+RELEASE_STAGE_ddb_tile = final
+RELEASE_STAGE_ddb_top = grid_final
+
 .PHONY: tile-% top-% all
 all: tile-place top-place
 
@@ -36,6 +41,11 @@ top-%:
 
 ifdef LEVEL
 include flow/$(LEVEL).mk
+# The supply ECO's settings, for the levels that have one
+ECO_SETTINGS = $(wildcard flow/$(LEVEL)_eco.mk)
+ifneq ($(ECO_SETTINGS),)
+include $(ECO_SETTINGS)
+endif
 
 export BUILD_DIR = build/$(LEVEL)
 export SLOW_MACRO_LIBS = $(MACRO_LIBS)
@@ -98,20 +108,52 @@ $(ECO): $(ROUTE) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS)
 
 export FINAL_FROM ?= route
 $(FINAL): $(BUILD_DIR)/$(FINAL_FROM)/$(LEVEL).odb flow/final.tcl
-	$(call run_stage,final,$(PNR_RUN) flow/final.tcl)
+	$(call run_stage,final,env FINAL_TO=final $(PNR_RUN) flow/final.tcl)
+
+# Supply ECO on the final layout: M5 straps and their vias added where the
+# level's settings place them, the signal wires that they displace routed
+# again and nothing else; then fill, views and extraction as for the final
+# layout. No cell is added, removed, moved or resized.
+# Nets near their limit are held, timed on sign-off's own extraction of the
+# final layout, one mode and corner a session.
+GRID_ECO = $(BUILD_DIR)/grid_eco/$(LEVEL).odb
+GRID_FINAL = $(BUILD_DIR)/grid_final/$(LEVEL).odb
+START_SIGNOFF = build/signoff/$(LEVEL)_start
+export START_PARASITICS = $(START_SIGNOFF)/parasitics
+GRID_HELD = $(foreach case,func_slow func_fast shift_fast,$(BUILD_DIR)/grid_eco/held_$(case).txt)
+.PHONY: grid-eco
+grid-eco: $(GRID_FINAL)
+$(START_PARASITICS)/FF.spef: $(FINAL)
+	signoff run signoff/$(LEVEL).toml --only parasitics --out $(START_SIGNOFF) > $(BUILD_DIR)/final/start_parasitics.log 2>&1 || \
+	    { tail -20 $(BUILD_DIR)/final/start_parasitics.log; exit 1; }
+	@test -f $(START_PARASITICS)/SS.spef && test -f $@
+$(BUILD_DIR)/grid_eco/held_%.txt: $(FINAL) $(START_PARASITICS)/FF.spef flow/grid_protect.tcl $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SETTINGS)
+	$(call run_stage,held_$*,env PROTECT_MODE=$(word 1,$(subst _, ,$*)) PROTECT_CORNER=$(word 2,$(subst _, ,$*)) \
+	    PROTECT_OUT=$@ $(PNR_RUN) flow/grid_protect.tcl)
+$(GRID_ECO): $(FINAL) $(GRID_HELD) flow/grid_eco.tcl $(ECO_SETTINGS)
+	$(call run_stage,grid_eco,env GRID_PROTECT_FILES="$(GRID_HELD)" $(PNR_RUN) flow/grid_eco.tcl)
+$(GRID_FINAL): $(GRID_ECO) flow/final.tcl
+	$(call run_stage,grid_final,env FINAL_FROM=grid_eco FINAL_TO=grid_final $(PNR_RUN) flow/final.tcl)
+
+# The layout that the level hands off
+RELEASE_STAGE ?= $(RELEASE_STAGE_$(LEVEL))
+export RELEASE_DIR = $(BUILD_DIR)/$(RELEASE_STAGE)
+RELEASE = $(RELEASE_DIR)/$(LEVEL).odb
+.PHONY: release
+release: $(RELEASE)
 
 # Timing of the final layout, one session a corner
-REPORTS = $(BUILD_DIR)/final/report_slow.log $(BUILD_DIR)/final/report_fast.log
+REPORTS = $(RELEASE_DIR)/report_slow.log $(RELEASE_DIR)/report_fast.log
 report: $(REPORTS)
-$(BUILD_DIR)/final/report_%.log: $(FINAL) flow/report.tcl
+$(RELEASE_DIR)/report_%.log: $(RELEASE) flow/report.tcl
 	@env REPORT_CORNER=$* $(PNR_RUN) flow/report.tcl > $@ 2>&1 || (tail -20 $@; rm -f $@; exit 1)
 	@grep -E '^(corner|worst slack|tns)' $@
 
 # GDS, streamed from the final DEF with the cells' and macros' layouts merged
-GDS = $(BUILD_DIR)/final/$(LEVEL).gds
+GDS = $(RELEASE_DIR)/$(LEVEL).gds
 gds: $(GDS)
-$(GDS): $(FINAL) flow/stream_gds.py
-	$(call run_stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/final/$(LEVEL).def $@ $(MACRO_GDS))
+$(BUILD_DIR)/%/$(LEVEL).gds: $(BUILD_DIR)/%/$(LEVEL).odb flow/stream_gds.py
+	$(call run_stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/$*/$(LEVEL).def $@ $(MACRO_GDS))
 
 # Picture of the final layout
 PICTURE = doc/images/$(LEVEL).png
@@ -122,22 +164,22 @@ $(PICTURE): $(GDS) flow/picture.py
 
 # Hand-off views: GDS, netlist, SPEF, SDC and the pin order, and the tile's
 # LEF and Liberty
-PINS = $(BUILD_DIR)/final/$(LEVEL)_pins.csv
+PINS = $(RELEASE_DIR)/$(LEVEL)_pins.csv
 pins: $(PINS)
 
 # Bump model of the top for sign-off's IR drop, from the final mesh
-BUMPS = $(BUILD_DIR)/final/$(LEVEL)_bumps.toml
+BUMPS = $(RELEASE_DIR)/$(LEVEL)_bumps.toml
 bumps: $(BUMPS)
-$(BUMPS): $(FINAL) flow/bumps.py
-	python3 flow/bumps.py $(BUILD_DIR)/final/$(LEVEL).def $@
+$(BUMPS): $(RELEASE) flow/bumps.py
+	python3 flow/bumps.py $(RELEASE_DIR)/$(LEVEL).def $@
 HANDOFF = $(BUILD_DIR)/handoff/$(LEVEL)
 handoff: $(GDS) $(REPORTS) $(PINS) $(HANDOFF)_func.sdc $(HANDOFF)_shift.sdc \
     $(if $(filter ddb_tile,$(LEVEL)),abstract,$(HANDOFF).lef)
-$(HANDOFF).lef: $(FINAL) flow/handoff.tcl
+$(HANDOFF).lef: $(RELEASE) flow/handoff.tcl
 	$(call run_stage,handoff_lef,env HANDOFF_VIEW=lef $(PNR_RUN) flow/handoff.tcl)
-$(HANDOFF)_%.sdc: $(FINAL) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(HANDOFF)_%.sdc: $(RELEASE) flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	$(call run_stage,handoff_$*,env HANDOFF_VIEW=$* $(PNR_RUN) flow/handoff.tcl)
-$(PINS): $(FINAL) flow/pin_order.tcl
+$(PINS): $(RELEASE) flow/pin_order.tcl
 	$(call run_stage,pin_order,$(PNR_RUN) flow/pin_order.tcl)
 
 # Tile views from the routed tile, each in its own session
@@ -156,14 +198,14 @@ $(ABSTRACT)_%.lib: $(FINAL) flow/abstract.tcl $(SDC_FUNC)
 SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 WORST_DIR = $(BUILD_DIR)/worst
 .PHONY: worst-paths
-worst-paths: $(FINAL) flow/worst_paths.py flow/worst_paths.tcl
+worst-paths: $(RELEASE) flow/worst_paths.py flow/worst_paths.tcl
 	python3 flow/worst_paths.py select $(LEVEL) $(SIGNOFF_DIR) $(WORST_DIR)
 	@for c in func_SS_max func_FF_min shift_FF_min; do \
 	    mode=$${c%%_*}; rest=$${c#*_}; corner=$${rest%%_*}; side=$${rest#*_}; \
 	    sdc=$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
 	    view=$$([ $$corner = SS ] && echo slow || echo fast); \
 	    for x in signoff flow; do \
-	        spef=$$([ $$x = signoff ] && echo $(SIGNOFF_DIR)/parasitics/$$corner.spef || echo $(BUILD_DIR)/final/$(LEVEL).spef); \
+	        spef=$$([ $$x = signoff ] && echo $(SIGNOFF_DIR)/parasitics/$$corner.spef || echo $(RELEASE_DIR)/$(LEVEL).spef); \
 	        env REPORT_CORNER=$$view WORST_SDC=$$sdc WORST_SPEF=$$spef \
 	            WORST_SIDE=$$side WORST_ENDS=$(WORST_DIR)/$$c.ends WORST_OUT=$(WORST_DIR)/$$c.$$x.rpt \
 	            $(PNR_RUN) flow/worst_paths.tcl > $(WORST_DIR)/$$c.$$x.log 2>&1 || { tail -5 $(WORST_DIR)/$$c.$$x.log; exit 1; }; \
@@ -173,7 +215,7 @@ worst-paths: $(FINAL) flow/worst_paths.py flow/worst_paths.tcl
 
 # Hold cells and the worst hold path to each endpoint they feed
 .PHONY: hold-cells
-hold-cells: $(FINAL) flow/hold_cells.tcl
+hold-cells: $(RELEASE) flow/hold_cells.tcl
 	@mkdir -p $(BUILD_DIR)/holdcells
 	@env HOLD_OUT=$(BUILD_DIR)/holdcells/$(LEVEL) \
 	    HOLD_CELL_MASTERS='^HB[0-9]+xp67_ASAP7_75t_(L|SL|R)$$' HOLD_NAMES='^(hold|eco_hold|scan_delay)[0-9]+$$' \
@@ -186,10 +228,10 @@ check: $(PLACE) flow/check_floorplan.tcl
 
 # Final layout: legal, routed, supplied, constrained, and no negative slack
 # unless signoff/pending lists it
-final-check: $(FINAL) flow/check_final.tcl
-	@$(PNR_RUN) flow/check_final.tcl > $(BUILD_DIR)/final/check.log 2>&1; \
-	grep -E '^(PASS|FAIL) ' $(BUILD_DIR)/final/check.log || { tail -20 $(BUILD_DIR)/final/check.log; exit 1; }; \
-	python3 flow/pending_gate.py $(BUILD_DIR)/final/check.log:6
+final-check: $(RELEASE) flow/check_final.tcl
+	@$(PNR_RUN) flow/check_final.tcl > $(RELEASE_DIR)/check.log 2>&1; \
+	grep -E '^(PASS|FAIL) ' $(RELEASE_DIR)/check.log || { tail -20 $(RELEASE_DIR)/check.log; exit 1; }; \
+	python3 flow/pending_gate.py $(RELEASE_DIR)/check.log:6
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -14,12 +14,12 @@ ci-function:
 	signoff run signoff/ddb_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
 	signoff run signoff/ddb_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
 
-# Both levels at full size through detailed routing and the final stage
+# Both levels at full size through detailed routing and the released layout
 ci-flow:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-check
 	$(MAKE) --no-print-directory tile-final-check
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-release
 	$(MAKE) --no-print-directory top-check
 	$(MAKE) --no-print-directory top-final-check
 
@@ -43,18 +43,20 @@ ci-checks:
 	-$(MAKE) --no-print-directory -k checks CHECK_TIMEOUT=3600
 	python3 flow/pending_gate.py $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
 
-# Sign-off: every level from its sources to its GDS and pin order, the
-# sign-off command on each, tile first, then equivalence and the project's
-# checks. Every step after the layouts runs even when one before it fails,
-# and the target fails if any did. SIGNOFF_FLAGS takes --release.
+# Sign-off: every level from its sources to its released layout, GDS, pin
+# order and (for the top) bump sources, the sign-off command on each, tile
+# first, then equivalence and the project's checks. The top's released layout
+# is release 1.1, the supply ECO on its final layout (ddb_top_eco.toml). Every
+# step after the layouts runs even when one before it fails, and the target
+# fails if any did. SIGNOFF_FLAGS takes --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory tile-final tile-gds tile-pins
-	$(MAKE) --no-print-directory top-final top-gds top-pins
+	$(MAKE) --no-print-directory tile-release tile-gds tile-pins
+	$(MAKE) --no-print-directory top-release top-gds top-pins top-bumps
 	@status=0; \
 	signoff run signoff/ddb_tile.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ddb_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ddb_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eq-tile eq-top || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every step passed || echo a step failed)"; \

@@ -7,8 +7,8 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVEL = $(or $(LEVEL),ddb_tile)
 CHECK_BUILD ?= build/$(CHECK_LEVEL)
-CHECK_STAGES ?= final eco route cts place
-CHECK_HOLD_STAGES ?= final eco route cts
+CHECK_STAGES ?= grid_final final eco route cts place
+CHECK_HOLD_STAGES ?= grid_final final eco route cts
 LEVEL_ENV = DESIGN=$(CHECK_LEVEL) CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGES="$(CHECK_STAGES)"
 
 # Runs one check into its log and shows its verdict lines. A run that ends
@@ -90,7 +90,7 @@ check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
 
 # Four-state reset, on the RTL and on the netlists of both levels
 RESET_TILE_NETLIST ?= $(firstword $(wildcard build/ddb_tile/final/ddb_tile.v) build/ddb_tile/synth/ddb_tile.v)
-RESET_TOP_NETLIST ?= $(firstword $(wildcard build/ddb_top/final/ddb_top.v) build/ddb_top/synth/ddb_top.v)
+RESET_TOP_NETLIST ?= $(firstword $(wildcard build/ddb_top/grid_final/ddb_top.v build/ddb_top/final/ddb_top.v) build/ddb_top/synth/ddb_top.v)
 TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(SRAM_MODEL)
 CLOCK_GATE_MODEL = $(wildcard $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
@@ -108,9 +108,9 @@ check-reset_4state: $(CELL_MODELS)/asap7_cells_L.v
 	exit $$status
 
 # Flat array at both corners: the top's and the tiles' final netlists and parasitics
-FLAT_TOP_NETLIST ?= build/ddb_top/final/ddb_top.v
+FLAT_TOP_NETLIST ?= build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.v
 FLAT_TILE_NETLIST ?= build/ddb_tile/final/ddb_tile.v
-FLAT_TOP_SPEF ?= build/ddb_top/final/ddb_top.spef
+FLAT_TOP_SPEF ?= build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.spef
 FLAT_TILE_SPEF ?= build/ddb_tile/final/ddb_tile.spef
 FLAT_SDC ?= constraints/ddb_top_func.sdc
 FLAT_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -135,6 +135,6 @@ check-array_timing:
 NEIGHBOUR_BUILD ?= build/ddb_top
 check-neighbour_nets:
 	$(call run_check,neighbour_nets,env DESIGN=ddb_top CHECK_BUILD=$(NEIGHBOUR_BUILD) CHECK_STAGES="$(CHECK_STAGES)" \
-	    CHECK_ROUTED_STAGES="final route" MAX_CHANNEL=8 MAX_NET_RATIO=$(or $(NEIGHBOUR_MAX_RATIO),1.5) WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
+	    CHECK_ROUTED_STAGES="grid_final final route" MAX_CHANNEL=8 MAX_NET_RATIO=$(or $(NEIGHBOUR_MAX_RATIO),1.5) WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
 	    WEST_PINS='^(win_in|cfg_in|lnk_out_.*|scan_in)(\[|$$)' EAST_PINS='^(win_out|cfg_out|lnk_in_.*|scan_out)(\[|$$)' \
 	    $(PNR_RUN) checks/neighbour_nets.tcl)

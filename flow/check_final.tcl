@@ -2,10 +2,10 @@
 source flow/common.tcl
 
 read_platform
-read_db $::env(BUILD_DIR)/final/$::env(DESIGN).odb
+read_db $::env(RELEASE_DIR)/$::env(DESIGN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-read_spef $::env(BUILD_DIR)/final/$::env(DESIGN).spef
+read_spef $::env(RELEASE_DIR)/$::env(DESIGN).spef
 
 set block [ord::get_db_block]
 set level $::env(DESIGN)

@@ -11,7 +11,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 
 if {$view eq "lef"} {
-    read_db $::env(BUILD_DIR)/final/$::env(DESIGN).odb
+    read_db $::env(RELEASE_DIR)/$::env(DESIGN).odb
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
     exit
 }
@@ -21,8 +21,8 @@ if {$view eq "lef"} {
 foreach lib [concat $::env(SLOW_LIBS) $::env(SLOW_MACRO_LIBS)] {
     read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/final/$::env(DESIGN).odb
+read_db $::env(RELEASE_DIR)/$::env(DESIGN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $view])
-read_spef $::env(BUILD_DIR)/final/$::env(DESIGN).spef
+read_spef $::env(RELEASE_DIR)/$::env(DESIGN).spef
 write_sdc -no_timestamp $out/$::env(DESIGN)_$view.sdc

@@ -14,10 +14,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
     read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/final/$::env(DESIGN).odb
+read_db $::env(RELEASE_DIR)/$::env(DESIGN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-read_spef $::env(BUILD_DIR)/final/$::env(DESIGN).spef
+read_spef $::env(RELEASE_DIR)/$::env(DESIGN).spef
 
 set block [ord::get_db_block]
 set master_pattern $::env(HOLD_CELL_MASTERS)

@@ -9,10 +9,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib [concat $::env([string toupper $corner]_LIBS) $::env([string toupper $corner]_MACRO_LIBS)] {
     read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/final/$::env(DESIGN).odb
+read_db $::env(RELEASE_DIR)/$::env(DESIGN).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-read_spef $::env(BUILD_DIR)/final/$::env(DESIGN).spef
+read_spef $::env(RELEASE_DIR)/$::env(DESIGN).spef
 
 puts "corner $corner"
 report_worst_slack -max -digits 1

@@ -12,7 +12,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 foreach lib [concat $::env([string toupper $corner]_LIBS) $::env([string toupper $corner]_MACRO_LIBS)] {
     read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/final/$::env(DESIGN).odb
+read_db $::env(RELEASE_DIR)/$::env(DESIGN).odb
 set ::clock_tree_built 1
 read_sdc $::env(WORST_SDC)
 read_spef $::env(WORST_SPEF)

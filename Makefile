@@ -120,7 +120,7 @@ GRID_ECO = $(BUILD_DIR)/grid_eco/$(LEVEL).odb
 GRID_FINAL = $(BUILD_DIR)/grid_final/$(LEVEL).odb
 START_SIGNOFF = build/signoff/$(LEVEL)_start
 export START_PARASITICS = $(START_SIGNOFF)/parasitics
-GRID_HELD = $(foreach case,func_slow func_fast shift_fast,$(BUILD_DIR)/grid_eco/held_$(case).txt)
+GRID_HELD = $(foreach case,func_slow func_fast shift_slow shift_fast,$(BUILD_DIR)/grid_eco/held_$(case).txt)
 .PHONY: grid-eco
 grid-eco: $(GRID_FINAL)
 $(START_PARASITICS)/FF.spef: $(FINAL)

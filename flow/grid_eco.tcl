@@ -1,18 +1,27 @@
 # Supply ECO on the released top: metal only
 #
-# Adds M5 straps half way between the grid's own, inside the boxes of
-# GRID_ECO_BOXES and off the macros, each with the grid's own via stacks to
-# the M2 rails of its net and its vias to the M6 stripes of its net. Every new
-# shape copies one of the grid's at a shift of GRID_ECO_SHIFT in x, and lands
-# only where the rail or stripe that it joins runs under the new place.
+# Three kinds of supply metal, each a copy of the grid's own shapes moved to
+# a new place, and each landing only where the rail, stripe or strap that it
+# joins runs under or over that place:
+# - M5 straps half way between the grid's own (GRID_ECO_SHIFTS), inside the
+#   boxes of GRID_ECO_BOXES and off the macros, with the grid's via stacks to
+#   the M2 rails and its vias to the M6 stripes of their net;
+# - rail ends: M2 rails that stop within GRID_ECO_RAIL_REACH of an M5 strap
+#   of their net over a macro's halo are carried on to it, with one of that
+#   strap's via stacks (GRID_ECO_RAIL_BOXES);
+# - M7 straps half way between the grid's own (GRID_ECO_M7_SHIFT), inside
+#   GRID_ECO_M7_BOXES, with the grid's vias to the M6 pins and stripes and to
+#   the M8 straps of their net.
 #
-# Nets near their timing limit on sign-off's extraction of the start, and the
-# clock network, are held (flow/grid_protect.tcl lists them): a via stack
-# that would come within the layer's spacing and GRID_ECO_CLEARANCE of a
-# held net's wires is left out, and a strap is cut around such a wire.
+# Nets near their timing limit on sign-off's extraction of the start, the
+# clock network and the nets at delay cells are held (flow/grid_protect.tcl
+# lists them): new metal that would come within the layer's spacing and
+# GRID_ECO_CLEARANCE of a held wire is left out, and a strap is cut around it.
 # The signal nets that the new metal displaces, by overlap or by less than
-# that distance, lose their wires and are routed again; no other net is
-# ripped up. No cell is added, removed, moved or resized.
+# that distance, lose their wires and are routed again with twice each
+# layer's spacing; every other signal net stands in as fixed special shapes
+# meanwhile, so no other net moves. No cell is added, removed, moved or
+# resized.
 source flow/common.tcl
 
 set out $::env(BUILD_DIR)/grid_eco
@@ -23,7 +32,6 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 proc dbu {value} {expr {round($value * $::dbu)}}
-set shift [dbu $::env(GRID_ECO_SHIFT)]
 set clearance [dbu $::env(GRID_ECO_CLEARANCE)]
 set min_piece [dbu $::env(GRID_ECO_MIN_STRAP)]
 
@@ -161,21 +169,30 @@ proc reach {layer} {
     dict get $::reach $layer
 }
 
-# Rectangles indexed by layer and by 2 um bins in x
+# Rectangles indexed by layer and by 2 um bins in x, each index with its
+# own extra reach beyond the layer's (none for the plain indexes)
 set bin [dbu 2.0]
+set index_extra [dict create]
+proc index_reach {name layer} {
+    set extra [expr {[dict exists $::index_extra $name] ? [dict get $::index_extra $name] : 0}]
+    expr {[reach $layer] + $extra}
+}
 proc index_add {name layer x1 y1 x2 y2} {
     upvar #0 $name index
-    set r [reach $layer]
+    set r [index_reach $name $layer]
     for {set b [expr {($x1 - $r) / $::bin}]} {$b <= ($x2 + $r) / $::bin} {incr b} {
         dict lappend index $layer,$b [list $x1 $y1 $x2 $y2]
     }
 }
 # The indexed rectangles within reach of a rectangle on its layer
+# (query_extra widens the reach of clock wires for one kind of new metal)
+set query_extra 0
 proc index_hits {name layer x1 y1 x2 y2} {
     upvar #0 $name index
-    set r [reach $layer]
+    set extra [expr {$name eq "clock_index" ? $::query_extra : 0}]
+    set r [expr {[index_reach $name $layer] + $extra}]
     set hits {}
-    for {set b [expr {$x1 / $::bin}]} {$b <= $x2 / $::bin} {incr b} {
+    for {set b [expr {($x1 - $extra) / $::bin}]} {$b <= ($x2 + $extra) / $::bin} {incr b} {
         if {![dict exists $index $layer,$b]} continue
         foreach rect [dict get $index $layer,$b] {
             lassign $rect nx1 ny1 nx2 ny2
@@ -212,8 +229,12 @@ proc wire_rects {net} {
     return $rects
 }
 
-# Held nets
+# Held nets. Clock nets are kept GRID_ECO_CLOCK_CLEARANCE further from new
+# metal than other held nets, since the coupling of a long parallel strap
+# would move their arrivals.
 set held_index [dict create]
+set clock_index [dict create]
+dict set index_extra clock_index [expr {[dbu $::env(GRID_ECO_CLOCK_CLEARANCE)] - $clearance}]
 set held {}
 foreach list_file $::env(GRID_PROTECT_FILES) {
     set file [open $list_file]
@@ -236,8 +257,9 @@ foreach name $held {
         puts "grid eco: held net $name is not in the layout"
         exit 1
     }
+    set index [expr {[$net getSigType] eq "CLOCK" ? "clock_index" : "held_index"}]
     foreach rect [wire_rects $net] {
-        index_add held_index {*}$rect
+        index_add $index {*}$rect
         incr held_wires
     }
 }
@@ -245,7 +267,7 @@ puts "grid eco: [llength $held] nets held, $held_wires wire shapes"
 
 proc held_near {rects} {
     foreach rect $rects {
-        if {[llength [index_hits held_index {*}$rect]]} {
+        if {[llength [index_hits held_index {*}$rect]] || [llength [index_hits clock_index {*}$rect]]} {
             return 1
         }
     }
@@ -253,60 +275,181 @@ proc held_near {rects} {
 }
 
 # New metal
+# A new strap is planned at each shift that GRID_ECO_SHIFTS allows (the first
+# is half way between the grid's own; the others step by M5 tracks to either
+# side), and each column of the grid, its VDD and VSS straps together, takes
+# the shift whose pieces join the most rails and stripes: a held wire that
+# runs along the column would otherwise cut the strap where it is needed.
 set new_index [dict create]
-set added [dict create straps 0 stacks 0 m6vias 0 length 0 held_stacks 0 held_m6vias 0 held_cuts 0]
-foreach name {VDD VSS} {
-    set net [$block findNet $name]
-    set shapes [grid_shapes $net]
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach strap [dict get $shapes straps] {
-        set x1 [expr {[$strap xMin] + $shift}]
-        set x2 [expr {[$strap xMax] + $shift}]
-        set spans [strap_spans $x1 $x2 [$strap yMin] [$strap yMax]]
-        # Cut around held wires on M5
-        set r [reach M5]
+set added [dict create straps 0 stacks 0 m6vias 0 length 0 held_stacks 0 held_m6vias 0 held_cuts 0 unjoined 0]
+set shifts {}
+foreach value $::env(GRID_ECO_SHIFTS) {
+    lappend shifts [dbu $value]
+}
+set column_pitch [dbu $::env(GRID_ECO_COLUMN_PITCH)]
+
+# The pieces of one strap moved by dx, each with the stacks and M6 vias that
+# it would take: {y1 y2 stacks m6vias} ..., and the counts it left out
+proc plan_strap {shapes strap dx} {
+    set x1 [expr {[$strap xMin] + $dx}]
+    set x2 [expr {[$strap xMax] + $dx}]
+    set spans [strap_spans $x1 $x2 [$strap yMin] [$strap yMax]]
+    # Cut around held wires on M5, and around clock wires that cross the
+    # strap on the layers of GRID_ECO_CLOCK_CROSSINGS: a crossing adds the
+    # overlap's capacitance to a clock net
+    set cuts {held_index M5 clock_index M5}
+    foreach layer $::env(GRID_ECO_CLOCK_CROSSINGS) {
+        lappend cuts clock_index $layer
+    }
+    set held_cuts 0
+    foreach {index layer} $cuts {
+        set r [index_reach $index $layer]
         foreach span $spans {
-            foreach rect [index_hits held_index M5 $x1 [lindex $span 0] $x2 [lindex $span 1]] {
+            foreach rect [index_hits $index $layer $x1 [lindex $span 0] $x2 [lindex $span 1]] {
                 lassign $rect hx1 hy1 hx2 hy2
                 set spans [cut_spans $spans [expr {$hy1 - $r}] [expr {$hy2 + $r}]]
-                dict incr added held_cuts
+                incr held_cuts
             }
         }
-        foreach span $spans {
-            lassign $span y1 y2
-            if {$y2 - $y1 < $min_piece} continue
+    }
+    set pieces {}
+    set held_stacks 0
+    set held_m6vias 0
+    set unjoined 0
+    set key [$strap getId]
+    foreach span $spans {
+        lassign $span y1 y2
+        if {$y2 - $y1 < $::min_piece} continue
+        # Via stacks to the rails, copied from the strap's own where the
+        # rail runs under the new place
+        set stacks {}
+        foreach {cx cy group} [dict get $::strap_stacks $key] {
+            if {$cy < $y1 || $cy > $y2} continue
+            set rects {}
+            foreach sbox $group {
+                lappend rects {*}[moved_rects $sbox $dx]
+            }
+            set inside 1
+            foreach rect $rects {
+                if {[lindex $rect 0] eq "M5" && ([lindex $rect 2] < $y1 || [lindex $rect 4] > $y2)} {
+                    set inside 0
+                }
+            }
+            if {!$inside} continue
+            if {![covers [dict get $shapes rails] [expr {$cx + $dx - 1}] [expr {$cx + $dx + 1}] $cy]} continue
+            if {[held_near $rects]} {
+                incr held_stacks
+                continue
+            }
+            lappend stacks $group $rects
+        }
+        # Vias to the M6 stripes
+        set m6vias {}
+        foreach sbox [dict get $::strap_m6vias $key] {
+            if {[$sbox yMin] < $y1 || [$sbox yMax] > $y2} continue
+            set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            if {![covers [dict get $shapes stripes] [expr {[$sbox xMin] + $dx}] [expr {[$sbox xMax] + $dx}] $cy]} continue
+            set rects [moved_rects $sbox $dx]
+            if {[held_near $rects]} {
+                incr held_m6vias
+                continue
+            }
+            lappend m6vias $sbox $rects
+        }
+        # A piece that joins neither a rail nor a stripe would float
+        if {![llength $stacks] || ![llength $m6vias]} {
+            incr unjoined
+            continue
+        }
+        lappend pieces [list $y1 $y2 $stacks $m6vias]
+    }
+    return [list $pieces $held_cuts $held_stacks $held_m6vias $unjoined]
+}
+
+# The grid's shapes of each net, its straps' own stacks and M6 vias, and the
+# straps by column
+set net_shapes [dict create]
+set strap_stacks [dict create]
+set strap_m6vias [dict create]
+set columns [dict create]
+foreach name {VDD VSS} {
+    set shapes [grid_shapes [$block findNet $name]]
+    dict set net_shapes $name $shapes
+    foreach strap [dict get $shapes straps] {
+        dict set strap_stacks [$strap getId] {}
+        dict set strap_m6vias [$strap getId] {}
+        dict lappend columns [expr {([$strap xMin] + $column_pitch / 2) / $column_pitch}] [list $name $strap]
+    }
+    dict for {place group} [dict get $shapes stacks] {
+        lassign [split $place ,] cx cy
+        foreach strap [dict get $shapes straps] {
+            if {$cx >= [$strap xMin] && $cx <= [$strap xMax] && $cy >= [$strap yMin] && $cy <= [$strap yMax]} {
+                dict lappend strap_stacks [$strap getId] $cx $cy $group
+                break
+            }
+        }
+    }
+    foreach sbox [dict get $shapes m6vias] {
+        foreach strap [dict get $shapes straps] {
+            if {[$sbox xMin] >= [$strap xMin] && [$sbox xMax] <= [$strap xMax] && [$sbox yMin] >= [$strap yMin] && [$sbox yMax] <= [$strap yMax]} {
+                dict lappend strap_m6vias [$strap getId] $sbox
+                break
+            }
+        }
+    }
+}
+
+set swires [dict create]
+foreach name {VDD VSS} {
+    dict set swires $name [odb::dbSWire_create [$block findNet $name] ROUTED]
+}
+set shift_use [dict create]
+dict for {column members} $columns {
+    # The shift whose pieces take the most stacks and vias; the first on a tie
+    set best ""
+    set best_score -1
+    foreach dx $shifts {
+        set plans {}
+        set score 0
+        foreach member $members {
+            lassign $member name strap
+            set plan [plan_strap [dict get $net_shapes $name] $strap $dx]
+            lappend plans $name $strap $plan
+            foreach piece [lindex $plan 0] {
+                incr score [expr {[llength [lindex $piece 2]] / 2 + [llength [lindex $piece 3]] / 2}]
+            }
+        }
+        if {$score > $best_score} {
+            set best_score $score
+            set best [list $dx $plans]
+        }
+    }
+    lassign $best dx plans
+    if {$best_score <= 0} continue
+    dict incr shift_use [um $dx]
+    foreach {name strap plan} $plans {
+        lassign $plan pieces held_cuts held_stacks held_m6vias unjoined
+        dict incr added held_cuts $held_cuts
+        dict incr added held_stacks $held_stacks
+        dict incr added held_m6vias $held_m6vias
+        dict incr added unjoined $unjoined
+        set swire [dict get $swires $name]
+        set x1 [expr {[$strap xMin] + $dx}]
+        set x2 [expr {[$strap xMax] + $dx}]
+        foreach piece $pieces {
+            lassign $piece y1 y2 stacks m6vias
             odb::dbSBox_create $swire [$strap getTechLayer] $x1 $y1 $x2 $y2 STRIPE
             index_add new_index M5 $x1 $y1 $x2 $y2
             dict incr added straps
             dict set added length [expr {[dict get $added length] + $y2 - $y1}]
-            # Via stacks to the rails, copied from the strap's own where the
-            # rail runs under the new place
-            dict for {place group} [dict get $shapes stacks] {
-                lassign [split $place ,] cx cy
-                if {$cx < [$strap xMin] || $cx > [$strap xMax]} continue
-                set rects {}
-                foreach sbox $group {
-                    lappend rects {*}[moved_rects $sbox $shift]
-                }
-                set inside 1
-                foreach rect $rects {
-                    if {[lindex $rect 0] eq "M5" && ([lindex $rect 2] < $y1 || [lindex $rect 4] > $y2)} {
-                        set inside 0
-                    }
-                }
-                if {!$inside} continue
-                if {![covers [dict get $shapes rails] [expr {$cx + $shift - 1}] [expr {$cx + $shift + 1}] $cy]} continue
-                if {[held_near $rects]} {
-                    dict incr added held_stacks
-                    continue
-                }
+            foreach {group rects} $stacks {
                 foreach sbox $group {
                     if {[$sbox isVia]} {
                         lassign [$sbox getViaXY] vx vy
-                        odb::dbSBox_create $swire [via_of $sbox] [expr {$vx + $shift}] $vy STRIPE
+                        odb::dbSBox_create $swire [via_of $sbox] [expr {$vx + $dx}] $vy STRIPE
                     } else {
-                        odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $shift}] [$sbox yMin] \
-                            [expr {[$sbox xMax] + $shift}] [$sbox yMax] DRCFILL
+                        odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $dx}] [$sbox yMin] \
+                            [expr {[$sbox xMax] + $dx}] [$sbox yMax] DRCFILL
                     }
                 }
                 foreach rect $rects {
@@ -314,19 +457,9 @@ foreach name {VDD VSS} {
                 }
                 dict incr added stacks
             }
-            # Vias to the M6 stripes
-            foreach sbox [dict get $shapes m6vias] {
-                if {[$sbox xMin] < [$strap xMin] || [$sbox xMax] > [$strap xMax]} continue
-                if {[$sbox yMin] < $y1 || [$sbox yMax] > $y2} continue
-                set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-                if {![covers [dict get $shapes stripes] [expr {[$sbox xMin] + $shift}] [expr {[$sbox xMax] + $shift}] $cy]} continue
-                set rects [moved_rects $sbox $shift]
-                if {[held_near $rects]} {
-                    dict incr added held_m6vias
-                    continue
-                }
+            foreach {sbox rects} $m6vias {
                 lassign [$sbox getViaXY] vx vy
-                odb::dbSBox_create $swire [via_of $sbox] [expr {$vx + $shift}] $vy STRIPE
+                odb::dbSBox_create $swire [via_of $sbox] [expr {$vx + $dx}] $vy STRIPE
                 foreach rect $rects {
                     index_add new_index {*}$rect
                 }
@@ -335,11 +468,236 @@ foreach name {VDD VSS} {
         }
     }
 }
+puts "grid eco: columns by shift (um): $shift_use"
+
+# Rail ends. The rows beside an SRAM column stop at the SRAM's halo, and
+# the M5 strap that runs over the halo has no via stack on their rails, so
+# those rows draw from the next strap of their net, 3 to 4 um away, through
+# the rail alone. Where a rail of the net ends within GRID_ECO_RAIL_REACH of
+# such a strap, and no macro lies between, the M2 rail is carried on to the
+# strap and one of the strap's own via stacks is copied onto it, inside the
+# boxes of GRID_ECO_RAIL_BOXES.
+set rail_reach [dbu $::env(GRID_ECO_RAIL_REACH)]
+# Rail ends sit in the bank column's clock hub: their metal keeps
+# GRID_ECO_RAIL_CLOCK_CLEARANCE from clock wires, whose arrivals at the
+# reference port moved by 5 ps at the fast corner with the plain clearance
+set query_extra [expr {max(0, [dbu $::env(GRID_ECO_RAIL_CLOCK_CLEARANCE)] - [dbu $::env(GRID_ECO_CLOCK_CLEARANCE)])}]
+set rail_boxes {}
+foreach {x1 y1 x2 y2} $::env(GRID_ECO_RAIL_BOXES) {
+    lappend rail_boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+}
+set rail_added [dict create rails 0 length 0 held 0]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set shapes [dict get $net_shapes $name]
+    set swire [dict get $swires $name]
+    # Rail heights that a stack on each strap already serves
+    set served [dict create]
+    foreach strap [dict get $shapes straps] {
+        foreach {cx cy group} [dict get $strap_stacks [$strap getId]] {
+            dict set served [$strap getId],$cy 1
+        }
+    }
+    foreach rail [dict get $shapes rails] {
+        set cy [expr {([$rail yMin] + [$rail yMax]) / 2}]
+        foreach strap [dict get $shapes straps] {
+            if {[$strap yMin] > $cy || [$strap yMax] < $cy} continue
+            set sx [expr {([$strap xMin] + [$strap xMax]) / 2}]
+            if {$sx < [$rail xMin] && [$rail xMin] - $sx <= $rail_reach} {
+                set ex1 [$strap xMin]
+                set ex2 [expr {[$rail xMin] + ([$rail yMax] - [$rail yMin])}]
+            } elseif {$sx > [$rail xMax] && $sx - [$rail xMax] <= $rail_reach} {
+                set ex1 [expr {[$rail xMax] - ([$rail yMax] - [$rail yMin])}]
+                set ex2 [$strap xMax]
+            } else {
+                continue
+            }
+            if {[dict exists $served [$strap getId],$cy]} continue
+            set inside 0
+            foreach box $rail_boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$ex1 >= $bx1 && $ex2 <= $bx2 && $cy >= $by1 && $cy <= $by2} {
+                    set inside 1
+                }
+            }
+            if {!$inside} continue
+            set groups [dict get $strap_stacks [$strap getId]]
+            if {![llength $groups]} continue
+            set blocked 0
+            foreach macro $macro_boxes {
+                lassign $macro mx1 my1 mx2 my2
+                if {$ex1 < $mx2 && $ex2 > $mx1 && [$rail yMin] < $my2 && [$rail yMax] > $my1} {
+                    set blocked 1
+                }
+            }
+            if {$blocked} continue
+            lassign $groups gx gy group
+            set dy [expr {$cy - $gy}]
+            set rects [list [list M2 $ex1 [$rail yMin] $ex2 [$rail yMax]]]
+            foreach sbox $group {
+                foreach rect [moved_rects $sbox 0] {
+                    lassign $rect layer x1 y1 x2 y2
+                    lappend rects [list $layer $x1 [expr {$y1 + $dy}] $x2 [expr {$y2 + $dy}]]
+                }
+            }
+            if {[held_near $rects]} {
+                dict incr rail_added held
+                continue
+            }
+            odb::dbSBox_create $swire [$rail getTechLayer] $ex1 [$rail yMin] $ex2 [$rail yMax] FOLLOWPIN
+            foreach sbox $group {
+                if {[$sbox isVia]} {
+                    lassign [$sbox getViaXY] vx vy
+                    odb::dbSBox_create $swire [via_of $sbox] $vx [expr {$vy + $dy}] STRIPE
+                } else {
+                    odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [expr {[$sbox yMin] + $dy}] \
+                        [$sbox xMax] [expr {[$sbox yMax] + $dy}] DRCFILL
+                }
+            }
+            foreach rect $rects {
+                index_add new_index {*}$rect
+            }
+            dict set served [$strap getId],$cy 1
+            dict incr rail_added rails
+            dict set rail_added length [expr {[dict get $rail_added length] + $ex2 - $ex1}]
+        }
+    }
+}
+set query_extra 0
+puts [format "grid eco: %d rails carried on to a strap over a halo, %.1f um of M2, each with a via stack; %d left out near held nets" \
+          [dict get $rail_added rails] [expr {[dict get $rail_added length] / double($dbu)}] [dict get $rail_added held]]
+
+# M7 straps over the tile row, half way between the grid's own: the tiles
+# draw their current from their M6 supply pins into the M7 straps, which
+# carry it to the M8 straps, so a second M7 strap of each net halves the
+# current and the run of each. Each new strap copies one of the grid's at
+# GRID_ECO_M7_SHIFT in x, with the grid's vias to the M6 pins and stripes and
+# to the M8 straps of its net wherever those run under or over the new place.
+set m7_boxes {}
+foreach {x1 y1 x2 y2} $::env(GRID_ECO_M7_BOXES) {
+    lappend m7_boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+}
+set m7_shift [dbu $::env(GRID_ECO_M7_SHIFT)]
+set m7_added [dict create straps 0 length 0 m6vias 0 m8vias 0 held_vias 0 unjoined 0]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    # Shapes of the net on M6 (the top's stripes and the tiles' pins) and M8
+    set m6_shapes {}
+    set m8_shapes {}
+    set m7_straps {}
+    set m7_vias {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set vname [[via_of $sbox] getName]
+                if {[string match via6_7_* $vname] || [string match via7_8_* $vname]} {
+                    lappend m7_vias $sbox
+                }
+                continue
+            }
+            set layer [[$sbox getTechLayer] getName]
+            if {$layer eq "M6"} {
+                lappend m6_shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            } elseif {$layer eq "M8"} {
+                lappend m8_shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            } elseif {$layer eq "M7" && [$sbox getWireShapeType] eq "STRIPE"} {
+                lappend m7_straps $sbox
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] ix iy
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6"} continue
+                lappend m6_shapes [list [expr {[$box xMin] + $ix}] [expr {[$box yMin] + $iy}] \
+                                       [expr {[$box xMax] + $ix}] [expr {[$box yMax] + $iy}]]
+            }
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach strap $m7_straps {
+        set x1 [expr {[$strap xMin] + $m7_shift}]
+        set x2 [expr {[$strap xMax] + $m7_shift}]
+        foreach box $m7_boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {$x1 < $bx1 || $x2 > $bx2} continue
+            set spans [list [list [expr {max([$strap yMin], $by1)}] [expr {min([$strap yMax], $by2)}]]]
+            foreach index {held_index clock_index} {
+                set r [index_reach $index M7]
+                foreach span $spans {
+                    foreach rect [index_hits $index M7 $x1 [lindex $span 0] $x2 [lindex $span 1]] {
+                        lassign $rect hx1 hy1 hx2 hy2
+                        set spans [cut_spans $spans [expr {$hy1 - $r}] [expr {$hy2 + $r}]]
+                    }
+                }
+            }
+            foreach span $spans {
+                lassign $span y1 y2
+                if {$y2 - $y1 < $min_piece} continue
+                set down {}
+                set up {}
+                foreach sbox $m7_vias {
+                    if {[$sbox xMin] < [$strap xMin] || [$sbox xMax] > [$strap xMax]} continue
+                    if {[$sbox yMin] < $y1 || [$sbox yMax] > $y2} continue
+                    set rects [moved_rects $sbox $m7_shift]
+                    set below [expr {[string match via6_7_* [[via_of $sbox] getName]] ? "M6" : "M8"}]
+                    set landed 0
+                    foreach rect $rects {
+                        lassign $rect layer rx1 ry1 rx2 ry2
+                        if {$layer ne $below} continue
+                        foreach under_rect [expr {$below eq "M6" ? $m6_shapes : $m8_shapes}] {
+                            lassign $under_rect sx1 sy1 sx2 sy2
+                            if {$sx1 <= $rx1 && $sx2 >= $rx2 && $sy1 <= $ry1 && $sy2 >= $ry2} {
+                                set landed 1
+                                break
+                            }
+                        }
+                    }
+                    if {!$landed} continue
+                    if {[held_near $rects]} {
+                        dict incr m7_added held_vias
+                        continue
+                    }
+                    if {$below eq "M6"} {
+                        lappend down $sbox $rects
+                    } else {
+                        lappend up $sbox $rects
+                    }
+                }
+                if {![llength $down] || ![llength $up]} {
+                    dict incr m7_added unjoined
+                    continue
+                }
+                odb::dbSBox_create $swire [$strap getTechLayer] $x1 $y1 $x2 $y2 STRIPE
+                index_add new_index M7 $x1 $y1 $x2 $y2
+                dict incr m7_added straps
+                dict set m7_added length [expr {[dict get $m7_added length] + $y2 - $y1}]
+                foreach {kind list} [list m6vias $down m8vias $up] {
+                    foreach {sbox rects} $list {
+                        lassign [$sbox getViaXY] vx vy
+                        odb::dbSBox_create $swire [via_of $sbox] [expr {$vx + $m7_shift}] $vy STRIPE
+                        foreach rect $rects {
+                            index_add new_index {*}$rect
+                        }
+                        dict incr m7_added $kind
+                    }
+                }
+            }
+        }
+    }
+}
+puts [format "grid eco: %d M7 straps, %.1f um, %d vias to M6, %d vias to M8; left out: %d vias near held nets, %d pieces that joined nothing" \
+          [dict get $m7_added straps] [expr {[dict get $m7_added length] / double($dbu)}] \
+          [dict get $m7_added m6vias] [dict get $m7_added m8vias] [dict get $m7_added held_vias] [dict get $m7_added unjoined]]
+
 puts [format "grid eco: %d M5 straps, %.1f um, %d via stacks to the rails, %d vias to M6" \
           [dict get $added straps] [expr {[dict get $added length] / double($dbu)}] \
           [dict get $added stacks] [dict get $added m6vias]]
-puts [format "grid eco: left out for held nets: %d via stacks, %d vias to M6, %d strap cuts" \
-          [dict get $added held_stacks] [dict get $added held_m6vias] [dict get $added held_cuts]]
+puts [format "grid eco: left out for held nets: %d via stacks, %d vias to M6, %d strap cuts; %d strap pieces left out that joined no rail or no stripe" \
+          [dict get $added held_stacks] [dict get $added held_m6vias] [dict get $added held_cuts] [dict get $added unjoined]]
 
 # Displaced signal wires: any wire or via shape within reach of a new shape
 # on its layer
@@ -402,15 +760,38 @@ foreach net [$block getNets] {
 }
 puts "grid eco: [expr {[llength $standins] / 3}] signal nets stand as fixed special shapes while the displaced ones are routed"
 
+# A displaced net rerouted on the track beside a held wire would add its
+# coupling to that net (clock roots gained half their capacitance so), so the
+# displaced nets are routed with twice each layer's spacing and keep a free
+# track to every wire; the rule is taken off again after routing
+set ndr_width {}
+set ndr_spacing {}
+foreach layer {M2 M3 M4 M5 M6 M7} {
+    set tech_layer [$tech findLayer $layer]
+    lappend ndr_width $layer [um [$tech_layer getWidth]]
+    lappend ndr_spacing $layer [expr {2 * [um [$tech_layer getSpacing]]}]
+}
+create_ndr -name eco_spacing -width $ndr_width -spacing $ndr_spacing
+foreach net $displaced {
+    assign_ndr -ndr eco_spacing -net [$net getName]
+}
+
+# The displaced nets are routed no higher than GRID_ECO_TOP_LAYER, below
+# the leg's clock branches
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GRID_ECO_TOP_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 foreach net $displaced {
     odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/drc.rpt -droute_end_iter 64
+detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -top_routing_layer $::env(GRID_ECO_TOP_LAYER)
 set_thread_count $::env(THREADS)
 
+foreach net $displaced {
+    $net setNonDefaultRule NULL
+}
 foreach {net wire swire} $standins {
     odb::dbSWire_destroy $swire
     $net clearSpecial

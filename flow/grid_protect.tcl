@@ -1,7 +1,8 @@
 # Nets that the supply ECO keeps as they are, timed on sign-off's own
 # extraction of the start layout, one mode and one corner a session:
-# every net of the clock network, and every net on a path whose slack at this
-# corner lies within the margin (setup at the slow corner, hold at the fast).
+# every net of the clock network, every net at a delay cell (GRID_PROTECT_CELLS),
+# and every net on a path whose slack at this corner lies within the margin
+# (setup and hold at the slow corner, hold at the fast).
 # New supply metal that would displace such a net is left out where it
 # would stand, so no path near its limit changes.
 source flow/common.tcl
@@ -25,9 +26,8 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 
-set side [expr {$corner eq "slow" ? "max" : "min"}]
-set margin [expr {$corner eq "slow" ? $::env(GRID_PROTECT_SETUP) : $::env(GRID_PROTECT_HOLD)}]
-report_worst_slack -$side -digits 1
+# Setup at the slow corner, hold at both
+set sides [expr {$corner eq "slow" ? {max min} : {min}}]
 
 set nets {}
 # The clock network: the nets that the tree builder and the trunk marked as
@@ -38,20 +38,39 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 set clock_nets [llength $nets]
-# Paths within the margin
-set ends 0
-foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
-    incr ends
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-            lappend nets [get_full_name $net]
+# Every net at a delay cell: its delay follows its load closely, so a
+# shorter route on its output takes hold margin from the path it serves
+set delay_cell_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(GRID_PROTECT_CELLS) [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+            incr delay_cell_nets
         }
     }
+}
+# Paths within the margin
+set ends {}
+foreach side $sides {
+    set margin [expr {$side eq "max" ? $::env(GRID_PROTECT_SETUP) : $::env(GRID_PROTECT_HOLD)}]
+    report_worst_slack -$side -digits 1
+    set count 0
+    foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+        incr count
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                lappend nets [get_full_name $net]
+            }
+        }
+    }
+    lappend ends "$count within $margin ps of $side slack"
 }
 set nets [lsort -unique $nets]
 set file [open $::env(PROTECT_OUT) w]
 puts $file [join $nets \n]
 close $file
-puts "grid protect $mode $corner: $clock_nets clock nets, $ends endpoints within $margin ps of $side slack, [llength $nets] nets in all"
+puts "grid protect $mode $corner: $clock_nets clock nets, $delay_cell_nets delay cell pins, endpoints [join $ends {, }], [llength $nets] nets in all"

@@ -1,8 +1,9 @@
 # Release 1.1: the supply ECO on the top's released final layout (make
-# top-grid-eco). Metal only: M5 straps and their vias over the leg's rows,
-# and the signal wires that they displaced routed again. The drop is judged
-# with the bump model of the specification (Layers and power), whose sources
-# signoff/ddb_top_bumps.toml lists.
+# top-grid-eco). Metal only: the bank column's M2 rails carried on to the M5
+# strap over the SRAM halo with its via stacks, M7 straps between the grid's
+# own over the tile row, and the signal wires that they displaced routed
+# again. The drop is judged with the bump model of the specification (Layers
+# and power), whose sources signoff/ddb_top_bumps.toml lists.
 include = ["signoff/ddb_top.limits.toml", "signoff/ddb_top.common.toml", "signoff/ddb_top_bumps.toml"]
 design = "design.json"
 
@@ -13,14 +14,15 @@ gds = "build/ddb_top/grid_final/ddb_top.gds"
 
 # The start is release 1.0's final layout as make rebuilds it (its DEF: the
 # sign-off tools read an older database schema than the flow writes). Supply
-# metal was added on M2 to M6 and the vias between them, and the displaced
-# signal nets were routed again on M2 to M7, so the cells, the clock tree, the
-# pins and the outline are those of the start, and the mesh above M7 is
-# unchanged: the M7 to M8 vias, M8, the M8 to M9 vias and M9.
+# metal was added on M2 to M5 (rail ends and their via stacks) and on M7 with
+# its vias to M6 and M8, and the displaced signal nets were routed again on
+# M2 to M7, so the cells, the clock tree, the pins and the outline are those
+# of the start, and the mesh above M7 is unchanged: M8, the M8 to M9 vias
+# and M9.
 [frozen]
 start = "build/ddb_top/final/ddb_top.def"
 keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["M8", "V8", "M9"]
 reason = "metal-only supply ECO on the released top: no cell added, removed, moved or resized"
 
 [[goal]]

@@ -26,6 +26,10 @@ def main():
     view.set_config("text-visible", "false")
     view.set_config("grid-visible", "false")
     view.set_config("cell-box-visible", "false")
+    # Black boxes (the SRAMs, which have no layout here) would carry their
+    # cell names, which overlap at this size
+    view.set_config("ghost-cells-visible", "false")
+    view.set_config("min-inst-label-size", "100000")
     view.clear_layers()
     for name, source, color, pattern in METALS:
         node = lay.LayerPropertiesNode()

@@ -23,3 +23,10 @@ ddb_top,p15,final,-23.2,0,-13.3,0,0,,,,scratch build of p14 with M5 straps at 2.
 ddb_top,p16,final,-137.3,0,-5.4,0,0,,,,scratch build of p14 with three extra M5 straps over the window bank's column; rec_ready to record_count[2] missed setup
 ddb_top,p17,final,10.4,0,2.2,0,0,,,,scratch build of p12 with three extra M5 straps over the window bank's column; with bumps VDD 2.28% at a clock root buffer; sign-off slack +9.6 ps setup and 0.0 ps hold
 ddb_top,p18,final,12.1,0,1.6,0,0,,,,scratch build of p12 with M5 straps at 2.7 um over the top; with bumps the drop passes; sign-off hold -0.027 ps at one SRAM input
+ddb_top,e1,grid_eco,2.2,0,-5.4,0,0,8096.9,4.88,1c1e42a,supply ECO (release 1.1) first run: M5 between the grid's own over the leg; 70 strap pieces joined nothing so the drop was not solved; the leg's clock arrivals rose up to 31 ps at SS (sign-off slack shown)
+ddb_top,try9,grid_eco,,,-6.3,0,0,8096.9,4.88,,scratch: pieces that join nothing left out; clock wires kept clear; other nets fixed; displaced nets at twice the spacing; bump-model drop VDD 2.52% / VSS 2.27%
+ddb_top,vB,grid_eco,,,-2.7,0,0,8096.9,4.88,,scratch: M5 over the leg and M7 over the tile row; drop 2.48% / 2.24%
+ddb_top,vD,grid_eco,,,,0,0,8096.9,4.88,,scratch: M7 between the grid's own over the whole top; drop 2.38% / 2.16%
+ddb_top,vH,grid_eco,-46.2,,-6.3,0,0,8096.9,4.88,,scratch: bank column rails carried to the halo strap and M7 over the whole top; drop 1.97% / 2.05% (pass); leg M7 cost setup at SRAM inputs
+ddb_top,vL,grid_eco,,,-0.02,0,0,8096.9,4.88,,scratch: rail ends 35 to 115 um and M7 over the tile row; held margins 60/20 ps and delay cells' nets; drop 2.09% / 2.06%; one port path 0.02 ps short of hold
+ddb_top,vO,grid_eco,13.1,0,1.1,0,0,8096.9,4.88,841cfec,scratch run of the landed settings: rail ends 38 to 66 um and M7 over the tile row; drop 2.09% / 2.06%; sign-off slack and flat checks pass (sign-off slack shown)

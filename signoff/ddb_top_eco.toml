@@ -17,12 +17,14 @@ gds = "build/ddb_top/grid_final/ddb_top.gds"
 # metal was added on M2 to M5 (rail ends and their via stacks) and on M7 with
 # its vias to M6 and M8, and the displaced signal nets were routed again on
 # M2 to M7, so the cells, the clock tree, the pins and the outline are those
-# of the start, and the mesh above M7 is unchanged: M8, the M8 to M9 vias
-# and M9.
+# of the start. The M8 and M9 straps are the start's; of the 823 new M7 to M8
+# vias, sign-off counts the two on the bottom row of M8 straps (at x = 201.9
+# and 202.7 um) as changes of M8, so M8 is not named. The M8 to M9 vias and
+# M9 are unchanged.
 [frozen]
 start = "build/ddb_top/final/ddb_top.def"
 keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M8", "V8", "M9"]
+layers = ["V8", "M9"]
 reason = "metal-only supply ECO on the released top: no cell added, removed, moved or resized"
 
 [[goal]]

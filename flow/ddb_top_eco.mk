@@ -33,11 +33,29 @@ export GRID_ECO_RAIL_REACH = 2.5
 export GRID_ECO_RAIL_BOXES = 184.0 38 194.4 66
 export GRID_ECO_RAIL_CLOCK_CLEARANCE = 0.06
 
-# M7 straps half way between the grid's own over the tile row and the strip:
-# the tiles' current reaches the M8 straps through M7. Over the leg they
-# displaced its M7 routes and cost 46 ps of setup at the SRAM inputs.
+# M7 straps between the grid's own over the tile row and the strip, at a
+# quarter, a half and three quarters of the grid's pitch of 10.8 um: the
+# tiles' current reaches the M8 straps through M7. Over the leg they
+# displaced its M7 routes and cost 46 ps of setup at the SRAM inputs. With
+# the half-pitch straps alone, cut at the tiles' clock wires, tile 14's VSS
+# drop stood at 2.11% (trial t1); with all three, at 1.96% (trial t4).
 export GRID_ECO_M7_BOXES = 194.4 0 945.648 270
-export GRID_ECO_M7_SHIFT = 5.4
+export GRID_ECO_M7_SHIFTS = 2.7 5.4 8.1
+# The tiles' clock wires run on M6 in the strip over the tile row, and each
+# crossing of a new strap added to their load: uncut, the tiles' clk
+# arrivals spread over 11.5 ps at SS (run e2), cut, over 1.4 ps (trial t4)
+export GRID_ECO_M7_CLOCK_CROSSINGS = M6
+
+# Rerouting. At twice the spacing, with every other net fixed, the displaced
+# window-bus nets ran up to 180 um longer and broke the slew limit (run e2);
+# at the layer's own spacing the longest grew by 4 um (trial t4). The stage
+# fails if a routed net grows by more than GRID_ECO_MAX_DETOUR um.
+# GRID_ECO_FREE_BOXES would free the other unheld nets in its boxes too;
+# no box is given.
+export GRID_ECO_REROUTE_SPACING = 1
+export GRID_ECO_FREE_BOXES =
+export GRID_ECO_MAX_DETOUR = 40
+export GRID_ECO_DETOUR_FAILS = 1
 
 # Held from the ECO: the clock network, every net at a delay cell, and the
 # nets of paths within these margins in ps on sign-off's extraction of the

@@ -9,7 +9,7 @@
 # - rail ends: M2 rails that stop within GRID_ECO_RAIL_REACH of an M5 strap
 #   of their net over a macro's halo are carried on to it, with one of that
 #   strap's via stacks (GRID_ECO_RAIL_BOXES);
-# - M7 straps half way between the grid's own (GRID_ECO_M7_SHIFT), inside
+# - M7 straps between the grid's own (GRID_ECO_M7_SHIFTS), inside
 #   GRID_ECO_M7_BOXES, with the grid's vias to the M6 pins and stripes and to
 #   the M8 straps of their net.
 #
@@ -18,9 +18,11 @@
 # lists them): new metal that would come within the layer's spacing and
 # GRID_ECO_CLEARANCE of a held wire is left out, and a strap is cut around it.
 # The signal nets that the new metal displaces, by overlap or by less than
-# that distance, lose their wires and are routed again with twice each
-# layer's spacing; every other signal net stands in as fixed special shapes
-# meanwhile, so no other net moves. No cell is added, removed, moved or
+# that distance, lose their wires and are routed again at the spacing of
+# GRID_ECO_REROUTE_SPACING; every other signal net stands in as fixed special
+# shapes meanwhile, so no other net moves (unless GRID_ECO_FREE_BOXES frees
+# it). The stage fails if a routed net grows by more than GRID_ECO_MAX_DETOUR
+# while GRID_ECO_DETOUR_FAILS is 1. No cell is added, removed, moved or
 # resized.
 source flow/common.tcl
 
@@ -567,18 +569,21 @@ set query_extra 0
 puts [format "grid eco: %d rails carried on to a strap over a halo, %.1f um of M2, each with a via stack; %d left out near held nets" \
           [dict get $rail_added rails] [expr {[dict get $rail_added length] / double($dbu)}] [dict get $rail_added held]]
 
-# M7 straps over the tile row, half way between the grid's own: the tiles
-# draw their current from their M6 supply pins into the M7 straps, which
-# carry it to the M8 straps, so a second M7 strap of each net halves the
-# current and the run of each. Each new strap copies one of the grid's at
-# GRID_ECO_M7_SHIFT in x, with the grid's vias to the M6 pins and stripes and
+# M7 straps over the tile row between the grid's own: the tiles draw their
+# current from their M6 supply pins into the M7 straps, which carry it to
+# the M8 straps, so each further M7 strap of a net shares the current and
+# shortens its run along the pins. Each new strap copies one of the grid's at
+# each shift of GRID_ECO_M7_SHIFTS in x, with the grid's vias to the M6 pins and stripes and
 # to the M8 straps of its net wherever those run under or over the new place.
 set m7_boxes {}
 foreach {x1 y1 x2 y2} $::env(GRID_ECO_M7_BOXES) {
     lappend m7_boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
 }
-set m7_shift [dbu $::env(GRID_ECO_M7_SHIFT)]
-set m7_added [dict create straps 0 length 0 m6vias 0 m8vias 0 held_vias 0 unjoined 0]
+set m7_shifts {}
+foreach value $::env(GRID_ECO_M7_SHIFTS) {
+    lappend m7_shifts [dbu $value]
+}
+set m7_added [dict create straps 0 length 0 m6vias 0 m8vias 0 held_vias 0 unjoined 0 clock_cuts 0 m8_outside 0]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     # Shapes of the net on M6 (the top's stripes and the tiles' pins) and M8
@@ -618,80 +623,100 @@ foreach name {VDD VSS} {
         }
     }
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach strap $m7_straps {
-        set x1 [expr {[$strap xMin] + $m7_shift}]
-        set x2 [expr {[$strap xMax] + $m7_shift}]
-        foreach box $m7_boxes {
-            lassign $box bx1 by1 bx2 by2
-            if {$x1 < $bx1 || $x2 > $bx2} continue
-            set spans [list [list [expr {max([$strap yMin], $by1)}] [expr {min([$strap yMax], $by2)}]]]
-            foreach index {held_index clock_index} {
-                set r [index_reach $index M7]
-                foreach span $spans {
-                    foreach rect [index_hits $index M7 $x1 [lindex $span 0] $x2 [lindex $span 1]] {
-                        lassign $rect hx1 hy1 hx2 hy2
-                        set spans [cut_spans $spans [expr {$hy1 - $r}] [expr {$hy2 + $r}]]
+    foreach m7_shift $m7_shifts {
+        foreach strap $m7_straps {
+            set x1 [expr {[$strap xMin] + $m7_shift}]
+            set x2 [expr {[$strap xMax] + $m7_shift}]
+            foreach box $m7_boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$x1 < $bx1 || $x2 > $bx2} continue
+                set spans [list [list [expr {max([$strap yMin], $by1)}] [expr {min([$strap yMax], $by2)}]]]
+                # Cut around held and clock wires on M7, and around clock wires
+                # that cross the strap on the layers of GRID_ECO_M7_CLOCK_CROSSINGS:
+                # the tiles' clock wires run on M6 in the strip over the tile row,
+                # and each crossing adds the overlap's capacitance to a tile's clock
+                set cuts {held_index M7 clock_index M7}
+                foreach layer $::env(GRID_ECO_M7_CLOCK_CROSSINGS) {
+                    lappend cuts clock_index $layer
+                }
+                foreach {index layer} $cuts {
+                    set r [index_reach $index $layer]
+                    foreach span $spans {
+                        foreach rect [index_hits $index $layer $x1 [lindex $span 0] $x2 [lindex $span 1]] {
+                            lassign $rect hx1 hy1 hx2 hy2
+                            set spans [cut_spans $spans [expr {$hy1 - $r}] [expr {$hy2 + $r}]]
+                            dict incr m7_added clock_cuts
+                        }
                     }
                 }
-            }
-            foreach span $spans {
-                lassign $span y1 y2
-                if {$y2 - $y1 < $min_piece} continue
-                set down {}
-                set up {}
-                foreach sbox $m7_vias {
-                    if {[$sbox xMin] < [$strap xMin] || [$sbox xMax] > [$strap xMax]} continue
-                    if {[$sbox yMin] < $y1 || [$sbox yMax] > $y2} continue
-                    set rects [moved_rects $sbox $m7_shift]
-                    set below [expr {[string match via6_7_* [[via_of $sbox] getName]] ? "M6" : "M8"}]
-                    set landed 0
-                    foreach rect $rects {
-                        lassign $rect layer rx1 ry1 rx2 ry2
-                        if {$layer ne $below} continue
-                        foreach under_rect [expr {$below eq "M6" ? $m6_shapes : $m8_shapes}] {
-                            lassign $under_rect sx1 sy1 sx2 sy2
-                            if {$sx1 <= $rx1 && $sx2 >= $rx2 && $sy1 <= $ry1 && $sy2 >= $ry2} {
-                                set landed 1
-                                break
+                foreach span $spans {
+                    lassign $span y1 y2
+                    if {$y2 - $y1 < $min_piece} continue
+                    set down {}
+                    set up {}
+                    foreach sbox $m7_vias {
+                        if {[$sbox xMin] < [$strap xMin] || [$sbox xMax] > [$strap xMax]} continue
+                        if {[$sbox yMin] < $y1 || [$sbox yMax] > $y2} continue
+                        set rects [moved_rects $sbox $m7_shift]
+                        set below [expr {[string match via6_7_* [[via_of $sbox] getName]] ? "M6" : "M8"}]
+                        set landed 0
+                        foreach rect $rects {
+                            lassign $rect layer rx1 ry1 rx2 ry2
+                            if {$layer ne $below} continue
+                            foreach under_rect [expr {$below eq "M6" ? $m6_shapes : $m8_shapes}] {
+                                lassign $under_rect sx1 sy1 sx2 sy2
+                                if {$sx1 <= $rx1 && $sx2 >= $rx2 && $sy1 <= $ry1 && $sy2 >= $ry2} {
+                                    set landed 1
+                                    break
+                                }
                             }
                         }
+                        # A via whose landing shape is not wholly inside the
+                        # grid's own M6 or M8 of its net is left out: on M8 it
+                        # would change the mesh that the ECO keeps
+                        if {!$landed} {
+                            if {$below eq "M8"} {
+                                dict incr m7_added m8_outside
+                            }
+                            continue
+                        }
+                        if {[held_near $rects]} {
+                            dict incr m7_added held_vias
+                            continue
+                        }
+                        if {$below eq "M6"} {
+                            lappend down $sbox $rects
+                        } else {
+                            lappend up $sbox $rects
+                        }
                     }
-                    if {!$landed} continue
-                    if {[held_near $rects]} {
-                        dict incr m7_added held_vias
+                    if {![llength $down] || ![llength $up]} {
+                        dict incr m7_added unjoined
                         continue
                     }
-                    if {$below eq "M6"} {
-                        lappend down $sbox $rects
-                    } else {
-                        lappend up $sbox $rects
-                    }
-                }
-                if {![llength $down] || ![llength $up]} {
-                    dict incr m7_added unjoined
-                    continue
-                }
-                odb::dbSBox_create $swire [$strap getTechLayer] $x1 $y1 $x2 $y2 STRIPE
-                index_add new_index M7 $x1 $y1 $x2 $y2
-                dict incr m7_added straps
-                dict set m7_added length [expr {[dict get $m7_added length] + $y2 - $y1}]
-                foreach {kind list} [list m6vias $down m8vias $up] {
-                    foreach {sbox rects} $list {
-                        lassign [$sbox getViaXY] vx vy
-                        odb::dbSBox_create $swire [via_of $sbox] [expr {$vx + $m7_shift}] $vy STRIPE
-                        foreach rect $rects {
-                            index_add new_index {*}$rect
+                    odb::dbSBox_create $swire [$strap getTechLayer] $x1 $y1 $x2 $y2 STRIPE
+                    index_add new_index M7 $x1 $y1 $x2 $y2
+                    dict incr m7_added straps
+                    dict set m7_added length [expr {[dict get $m7_added length] + $y2 - $y1}]
+                    foreach {kind list} [list m6vias $down m8vias $up] {
+                        foreach {sbox rects} $list {
+                            lassign [$sbox getViaXY] vx vy
+                            odb::dbSBox_create $swire [via_of $sbox] [expr {$vx + $m7_shift}] $vy STRIPE
+                            foreach rect $rects {
+                                index_add new_index {*}$rect
+                            }
+                            dict incr m7_added $kind
                         }
-                        dict incr m7_added $kind
                     }
                 }
             }
         }
     }
 }
-puts [format "grid eco: %d M7 straps, %.1f um, %d vias to M6, %d vias to M8; left out: %d vias near held nets, %d pieces that joined nothing" \
+puts [format "grid eco: %d M7 straps, %.1f um, %d vias to M6, %d vias to M8; left out: %d vias near held nets, %d pieces that joined nothing, %d vias to M8 whose M8 shape lies outside the grid's M8; %d cuts at held or clock wires" \
           [dict get $m7_added straps] [expr {[dict get $m7_added length] / double($dbu)}] \
-          [dict get $m7_added m6vias] [dict get $m7_added m8vias] [dict get $m7_added held_vias] [dict get $m7_added unjoined]]
+          [dict get $m7_added m6vias] [dict get $m7_added m8vias] [dict get $m7_added held_vias] [dict get $m7_added unjoined] \
+          [dict get $m7_added m8_outside] [dict get $m7_added clock_cuts]]
 
 puts [format "grid eco: %d M5 straps, %.1f um, %d via stacks to the rails, %d vias to M6" \
           [dict get $added straps] [expr {[dict get $added length] / double($dbu)}] \
@@ -716,12 +741,50 @@ foreach net [$block getNets] {
         }
     }
 }
+set displaced_only [llength $displaced]
+
+# Nets freed for the router: every signal net that is not held and has a
+# wire in the boxes of GRID_ECO_FREE_BOXES is routed again with the displaced
+# ones, so that these find room where the new metal narrows the channel
+set free_boxes {}
+foreach {x1 y1 x2 y2} $::env(GRID_ECO_FREE_BOXES) {
+    lappend free_boxes [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+}
+set freed 0
+if {[llength $free_boxes]} {
+    set displaced_names [dict create]
+    foreach net $displaced {
+        dict set displaced_names [$net getName] 1
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] eq "NULL"} continue
+        if {[dict exists $held_set [$net getName]] || [dict exists $displaced_names [$net getName]]} continue
+        set inside 0
+        foreach rect [wire_rects $net] {
+            lassign $rect layer rx1 ry1 rx2 ry2
+            foreach box $free_boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$rx1 < $bx2 && $rx2 > $bx1 && $ry1 < $by2 && $ry2 > $by1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} break
+        }
+        if {$inside} {
+            lappend displaced $net
+            incr freed
+        }
+    }
+}
+puts "grid eco: $displaced_only signal nets displaced by the new metal, $freed more freed in the boxes of GRID_ECO_FREE_BOXES"
+
 set file [open $out/rerouted_nets.txt w]
 foreach net $displaced {
     puts $file [$net getName]
 }
 close $file
-puts "grid eco: [llength $displaced] signal nets displaced by the new metal"
 
 # Wires of every signal net before routing, to count what the router changed
 set before [dict create]
@@ -760,20 +823,29 @@ foreach net [$block getNets] {
 }
 puts "grid eco: [expr {[llength $standins] / 3}] signal nets stand as fixed special shapes while the displaced ones are routed"
 
-# A displaced net rerouted on the track beside a held wire would add its
-# coupling to that net (clock roots gained half their capacitance so), so the
-# displaced nets are routed with twice each layer's spacing and keep a free
-# track to every wire; the rule is taken off again after routing
-set ndr_width {}
-set ndr_spacing {}
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    set tech_layer [$tech findLayer $layer]
-    lappend ndr_width $layer [um [$tech_layer getWidth]]
-    lappend ndr_spacing $layer [expr {2 * [um [$tech_layer getSpacing]]}]
-}
-create_ndr -name eco_spacing -width $ndr_width -spacing $ndr_spacing
+# Each routed net's length before, to bound its detour
+set length_before [dict create]
 foreach net $displaced {
-    assign_ndr -ndr eco_spacing -net [$net getName]
+    dict set length_before [$net getName] [[$net getWire] getLength]
+}
+
+# With GRID_ECO_REROUTE_SPACING at 2 the routed nets keep twice each layer's
+# spacing, a free track to every wire (a net rerouted beside a held clock
+# wire adds its coupling to it); at 1 they take the layer's own spacing. The
+# rule is taken off again after routing.
+set spacing_factor $::env(GRID_ECO_REROUTE_SPACING)
+if {$spacing_factor != 1} {
+    set ndr_width {}
+    set ndr_spacing {}
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        set tech_layer [$tech findLayer $layer]
+        lappend ndr_width $layer [um [$tech_layer getWidth]]
+        lappend ndr_spacing $layer [expr {$spacing_factor * [um [$tech_layer getSpacing]]}]
+    }
+    create_ndr -name eco_spacing -width $ndr_width -spacing $ndr_spacing
+    foreach net $displaced {
+        assign_ndr -ndr eco_spacing -net [$net getName]
+    }
 }
 
 # The displaced nets are routed no higher than GRID_ECO_TOP_LAYER, below
@@ -789,8 +861,10 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -top_routing_layer $::env(GRID_ECO_TOP_LAYER)
 set_thread_count $::env(THREADS)
 
-foreach net $displaced {
-    $net setNonDefaultRule NULL
+if {$spacing_factor != 1} {
+    foreach net $displaced {
+        $net setNonDefaultRule NULL
+    }
 }
 foreach {net wire swire} $standins {
     odb::dbSWire_destroy $swire
@@ -812,7 +886,40 @@ foreach net [$block getNets] {
         lappend moved $name
     }
 }
-puts "grid eco: $changed signal nets routed again, [llength $displaced] of them displaced"
+puts "grid eco: $changed signal nets routed again, $displaced_only of them displaced, $freed freed"
+
+# Detours: each routed net's length after against before, worst first
+set detours {}
+foreach net $displaced {
+    set before_length [dict get $length_before [$net getName]]
+    set after_length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
+    lappend detours [list [$net getName] [expr {($after_length - $before_length) / double($dbu)}] \
+                         [expr {$before_length / double($dbu)}] [expr {$after_length / double($dbu)}]]
+}
+set detours [lsort -real -decreasing -index 1 $detours]
+set file [open $out/detours.txt w]
+puts $file "# net, growth in um, length before and after (um)"
+set total_before 0.0
+set total_after 0.0
+set over {}
+foreach row $detours {
+    lassign $row name growth before_um after_um
+    puts $file [format "%s %.1f %.1f %.1f" $name $growth $before_um $after_um]
+    set total_before [expr {$total_before + $before_um}]
+    set total_after [expr {$total_after + $after_um}]
+    if {$growth > $::env(GRID_ECO_MAX_DETOUR)} {
+        lappend over $name
+    }
+}
+close $file
+puts [format "grid eco: routed nets %.1f um before, %.1f um after; the longest detour %s; %d nets grew by more than %s um" \
+          $total_before $total_after [lrange [lindex $detours 0] 0 1] [llength $over] $::env(GRID_ECO_MAX_DETOUR)]
+if {[llength $over]} {
+    puts "grid eco: detours over the bound: [lrange $over 0 19]"
+    if {$::env(GRID_ECO_DETOUR_FAILS)} {
+        exit 1
+    }
+}
 if {[llength $moved]} {
     puts "grid eco: the router moved [llength $moved] held nets: [lrange $moved 0 9]"
     exit 1

@@ -37,7 +37,8 @@ ci-early:
 CHECK_LOGS = ddb_tile_utilization ddb_top_utilization slvt_share ddb_tile_hold_buffer_area \
     ddb_top_hold_buffer_area array_clock_slow array_clock_fast array_timing_slow array_timing_fast \
     neighbour_nets reset_4state_tile_rtl reset_4state_tile_netlist reset_4state_top_rtl \
-    reset_4state_top_netlist ddb_tile_scan_chains ddb_tile_scan_shift ddb_top_scan_chains ddb_top_scan_shift
+    reset_4state_top_netlist ddb_tile_scan_chains ddb_tile_scan_shift ddb_top_scan_chains ddb_top_scan_shift \
+    frozen_mesh
 ci-checks:
 	rm -f $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
 	-$(MAKE) --no-print-directory -k checks CHECK_TIMEOUT=3600

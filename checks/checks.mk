@@ -27,9 +27,10 @@ check_command = (mkdir -p $(CHECK_DIR); log=$(CHECK_DIR)/$(1).log; \
 run_check = @$(call check_command,$(1),$(2))
 
 .PHONY: checks check-utilization check-slvt_share check-hold_buffer_area check-array_clock \
-    check-array_timing check-neighbour_nets check-reset_4state check-scan_shift
+    check-array_timing check-neighbour_nets check-reset_4state check-scan_shift check-frozen_mesh \
+    check-frozen_mesh_bad_input
 
-checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state
+checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state check-frozen_mesh
 	@$(MAKE) --no-print-directory tile-check-utilization tile-check-hold_buffer_area tile-check-scan_shift
 	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift
 
@@ -138,3 +139,25 @@ check-neighbour_nets:
 	    CHECK_ROUTED_STAGES="grid_final final route" MAX_CHANNEL=8 MAX_NET_RATIO=$(or $(NEIGHBOUR_MAX_RATIO),1.5) WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
 	    WEST_PINS='^(win_in|cfg_in|lnk_out_.*|scan_in)(\[|$$)' EAST_PINS='^(win_out|cfg_out|lnk_in_.*|scan_out)(\[|$$)' \
 	    $(PNR_RUN) checks/neighbour_nets.tcl)
+
+# The top's M8/M9 mesh after the supply ECO, shape by shape against release
+# 1.0's final layout: sign-off's frozen check can only except the supply nets
+# as a whole for the ECO's M7 to M8 vias
+MESH_START ?= build/ddb_top/final/ddb_top.def
+MESH_FINAL ?= build/ddb_top/grid_final/ddb_top.def
+MESH_ALLOW = via7_8_*
+check-frozen_mesh:
+	$(call run_check,frozen_mesh,python3 checks/frozen_mesh.py $(MESH_START) $(MESH_FINAL) --lef $(TECH_LEF) --allow '$(MESH_ALLOW)')
+
+# The same check on two bad inputs made from the ECO'd DEF: a new via moved
+# off its strap, and an M9 strap shortened
+BAD_MESH_DIR = $(CHECK_DIR)/bad_mesh
+check-frozen_mesh_bad_input:
+	@mkdir -p $(BAD_MESH_DIR)
+	@python3 tests/checks/frozen_mesh_bad.py $(MESH_START) $(MESH_FINAL) $(BAD_MESH_DIR)
+	@status=0; for bad in bad_via bad_strap; do \
+	    if python3 checks/frozen_mesh.py $(MESH_START) $(BAD_MESH_DIR)/$$bad.def --lef $(TECH_LEF) --allow '$(MESH_ALLOW)' \
+	        > $(BAD_MESH_DIR)/$$bad.log 2>&1; \
+	    then echo "FAIL  frozen_mesh passed on the bad input $$bad"; status=1; \
+	    else echo "PASS  frozen_mesh failed on the bad input $$bad, as it must: $$(grep '^FAIL' $(BAD_MESH_DIR)/$$bad.log | head -1)"; fi; \
+	done; exit $$status

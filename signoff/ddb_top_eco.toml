@@ -17,15 +17,19 @@ gds = "build/ddb_top/grid_final/ddb_top.gds"
 # metal was added on M2 to M5 (rail ends and their via stacks) and on M7 with
 # its vias to M6 and M8, and the displaced signal nets were routed again on
 # M2 to M7, so the cells, the clock tree, the pins and the outline are those
-# of the start. The M8 and M9 straps are the start's; of the 823 new M7 to M8
-# vias, sign-off counts the two on the bottom row of M8 straps (at x = 201.9
-# and 202.7 um) as changes of M8, so M8 is not named. The M8 to M9 vias and
-# M9 are unchanged.
+# of the start, and the M8/M9 mesh keeps its straps and its M8 to M9 vias.
+# The new M7 straps reach the M8 straps through M7 to M8 vias, and sign-off
+# counts each such via as a change of M8, naming the changes by net: the
+# exception names the two supply nets for that reason alone. Every new via's
+# M8 shape lies inside an M8 strap of the start (the ECO stage leaves out any
+# that would not), and checks/frozen_mesh.py compares the M8, V8 and M9
+# shapes with the start's, those vias aside.
 [frozen]
 start = "build/ddb_top/final/ddb_top.def"
 keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V8", "M9"]
-reason = "metal-only supply ECO on the released top: no cell added, removed, moved or resized"
+layers = ["M8", "V8", "M9"]
+except = ["VDD", "VSS"]
+reason = "metal-only supply ECO on the released top: no cell added, removed, moved or resized; the supply nets gain M7 to M8 vias inside the start's M8 straps"
 
 [[goal]]
 figure = "cells_added"

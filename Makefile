@@ -155,12 +155,15 @@ gds: $(GDS)
 $(BUILD_DIR)/%/$(LEVEL).gds: $(BUILD_DIR)/%/$(LEVEL).odb flow/stream_gds.py
 	$(call run_stage,gds,$(PYTHON_EXE) flow/stream_gds.py $(BUILD_DIR)/$*/$(LEVEL).def $@ $(MACRO_GDS))
 
-# Picture of the final layout
+# Picture of the final layout: the tile's metal, or the top's floor map with
+# the supply ECO's new wires (against the final layout before it) and a legend
 PICTURE = doc/images/$(LEVEL).png
+PICTURE_SCRIPT = $(if $(filter ddb_top,$(LEVEL)),flow/picture_top.py,flow/picture.py)
+PICTURE_INPUTS = $(if $(filter ddb_top,$(LEVEL)),$(BUILD_DIR)/final/$(LEVEL).def $(RELEASE_DIR)/$(LEVEL).def $(SRAM))
 picture: $(PICTURE)
-$(PICTURE): $(GDS) flow/picture.py
+$(PICTURE): $(GDS) $(PICTURE_INPUTS) $(PICTURE_SCRIPT)
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/picture.py $(GDS) $@
+	$(PYTHON_EXE) $(PICTURE_SCRIPT) $(GDS) $(PICTURE_INPUTS) $@
 
 # Hand-off views: GDS, netlist, SPEF, SDC and the pin order, and the tile's
 # LEF and Liberty

@@ -92,12 +92,12 @@ flow runs recorded in ``runs/``.
      - serious (estimate)
      - Each bump is modelled as sources across its pad on the M9 straps at
        45 um or less a rail; the limit is split 0.4% tile and 2.1% top.
-     - Open. ``signoff run`` of the supply ECO's configuration
-       (``signoff/ddb_top_eco.toml``, run e2), which feeds the top at the bump
-       model's sources, check ir passes: VDD 2.09% and VSS 2.06% with the
-       tiles at their own runs' power, against 2.49% and 2.26% on release
-       1.0. The ECO is not signed off (electrical and frozen fail, Supply ECO
-       on the released top, in runs), so DR-08 stays open.
+     - Closed with release 1.1. The release run of the supply ECO's
+       configuration (``signoff/ddb_top_eco.toml``, run e3 in the record of
+       the supply ECO, ``signoff run --release``), which feeds the top at the
+       bump model's sources, passes whole: VDD 2.0856% and VSS 1.9586% with
+       the tiles at their own runs' power, against 2.49% and 2.26% on
+       release 1.0.
    * - DR-09
      - Two credits per kind cannot keep a hop busy over a three- to
        four-cycle credit loop.

@@ -31,11 +31,11 @@ ddb_top_eco,core_area_um2,253723
 ddb_top_eco,die_area_um2,255325
 ddb_top_eco,excepted_endpoints,1420
 ddb_top_eco,exceptions,18
-ddb_top_eco,hold_slack_ns,0.001141
+ddb_top_eco,hold_slack_ns,0.002067
 ddb_top_eco,max_delays_ns,13.714
 ddb_top_eco,period_ns,0.714
-ddb_top_eco,power_mw,289.356
-ddb_top_eco,setup_slack_ns,0.013106
+ddb_top_eco,power_mw,289.333
+ddb_top_eco,setup_slack_ns,0.014557
 ddb_top_eco,synth_cells,35183
 ddb_top_eco,timed_endpoints,88336
-ddb_top_eco,wire_length_um,823633
+ddb_top_eco,wire_length_um,820035

@@ -1,6 +1,43 @@
 Clean make signoff
 ==================
 
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+65acf9b with no ``build/`` folder, at the pinned thread counts (4, and 8 for
+detailed routing). It took 56 min 30 s of wall time (3,390 s; a whole
+``--record`` run of the top shared the machine for most of it) and ended
+with ``make signoff: every step passed`` (exit 0). The tile's final DEF and
+the top's final and ECO'd DEFs are byte for byte those that release run e3
+judged (``runs/supply_eco.rst``, layouts of commit bb3f27f)::
+
+    SIGNOFF PASS ddb_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS ddb_top_eco: 32 passed; not applicable: antenna, faults
+    [eqcheck] Verdict: EQUIVALENT (exit 0)    (ddb_tile)
+    [eqcheck] Verdict: EQUIVALENT (exit 0)    (ddb_top, the ECO'd netlist)
+    make signoff: every step passed
+
+Figure by figure against the README: drop VDD 2.0856% (14.6 mV) and VSS
+1.9586% (13.7 mV) on the bump model; top setup +14.6 ps (SS), hold +2.1 ps
+(FF), 289.3 mW; tile as in ``runs/signoff.csv``. The project's checks in the
+same run, all PASS: flat setup +20.58 ps (SS), hold +9.30 ps (SS) and
++3.77 ps (FF); skew 56.9 / 43.2 ps, insertion 625.5 / 390.0 ps, tile clk
+spread 1.4 / 1.1 ps (SS / FF); neighbour nets 1.02 times at most; utilization
+tile 69.6%, top 31.4%; hold cells tile 6.83%, top 4.88%; SLVT 4.9% of
+330,506 cells; scan shift through 4 tile and 12 top chains; the four-state
+reset; the M8/M9 mesh against release 1.0's (114 wires and 1,962 vias kept,
+2,047 new M7-to-M8 vias inside its M8 straps). No figure differs from the
+README's.
+
+``make handoff`` then ran in the same clone on the same build (exit 0) and
+built the top's views from the ECO'd layout (``build/ddb_top/grid_final``:
+GDS, netlist, SPEF, pin order; ``build/ddb_top/handoff``: LEF and the flat
+SDC of func and shift) and the tile's.
+
+Release 1.0
+-----------
+
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
 fb266bf with ``build/`` an empty folder, at the pinned thread counts (4, and
 8 for detailed routing). It took 37 min 5 s of wall time and ended with

@@ -523,4 +523,5 @@ eco_m9feed: ``signoff/ddb_top.toml`` with its ``def`` and ``gds`` pointed at
 
 A whole ``--record`` run on the same layouts wrote the ``ddb_top_eco`` rows
 of ``runs/signoff.csv``. The clean ``make signoff SIGNOFF_FLAGS=--release``
-of release 1.1 is in ``runs/clean_signoff.rst``.
+of release 1.1 (fresh clone of commit 65acf9b, every step passed, 56 min 30 s)
+is in ``runs/clean_signoff.rst``.

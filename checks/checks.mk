@@ -161,3 +161,49 @@ check-frozen_mesh_bad_input:
 	    then echo "FAIL  frozen_mesh passed on the bad input $$bad"; status=1; \
 	    else echo "PASS  frozen_mesh failed on the bad input $$bad, as it must: $$(grep '^FAIL' $(BAD_MESH_DIR)/$$bad.log | head -1)"; fi; \
 	done; exit $$status
+
+# Record port of release 1.2
+# The bench copy with the record port runs, which designs/ddb_top_rec_bench.json
+# names, and a patched RTL copy of the check's own, each made from its patch
+REC_BENCH = build/ddb_top/rec_tb/ddb_top_tb.sv
+REC_CHECK_DIR = $(CHECK_DIR)/record_loss
+REC_CHECK_RTL = $(REC_CHECK_DIR)/rtl
+.PHONY: rec-bench check-record_loss check-record_loss_bad_input
+rec-bench: $(REC_BENCH)
+
+$(REC_BENCH): $(wildcard tb/*.sv tb/models/*) eco/rec_ready_tb.patch
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r tb/. $(@D)
+	@cd $(@D) && patch -p2 -s --no-backup-if-mismatch < $(CURDIR)/eco/rec_ready_tb.patch
+
+$(REC_CHECK_RTL)/.patched: $(TOP_RTL) eco/rec_ready.patch
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl/. $(@D)
+	@cd $(@D) && patch -p2 -s --no-backup-if-mismatch < $(CURDIR)/eco/rec_ready.patch
+	@touch $@
+
+# Records lost behind rec_ready held low from reset, on release 1.1's RTL and
+# on release 1.2's: 1.2 may keep no fewer and drop no more, and the merge may
+# hold no more than 17 and 18 records. Each run's log ends with the simulator's
+# exit status, and the comparison judges the runs from their logs.
+REC_RTL_1_2 = $(patsubst rtl/%,$(REC_CHECK_RTL)/%,$(TOP_RTL))
+rec_backlog = $(call sim_four_state,ddb_top_tb,,$(CLOCK_GATE_MODEL) $(1) $(REC_BENCH) checks/merge_held_check.sv \
+    +test=backlog +merge_held=$(2) +merge_held_limit=$(3)) > $(4) 2>&1; echo "simulator exit $$?" >> $(4)
+check-record_loss: $(REC_BENCH) $(REC_CHECK_RTL)/.patched
+	@mkdir -p $(REC_CHECK_DIR)
+	@$(call rec_backlog,$(TOP_RTL),17,17,$(REC_CHECK_DIR)/release_1_1.log)
+	@$(call rec_backlog,$(REC_RTL_1_2),18,18,$(REC_CHECK_DIR)/release_1_2.log)
+	$(call run_check,record_loss,python3 checks/record_loss.py $(REC_CHECK_DIR)/release_1_1.log $(REC_CHECK_DIR)/release_1_2.log)
+
+# The comparison on three bad inputs: release 1.1's log made up to keep one
+# record more, the same log without its figures, and release 1.2's merge held
+# to 17 records
+check-record_loss_bad_input: check-record_loss
+	@sed -e 's/^FIGURE records_held .*/FIGURE records_held 26/' -e 's/^FIGURE records_lost .*/FIGURE records_lost 101/' \
+	    $(REC_CHECK_DIR)/release_1_1.log > $(REC_CHECK_DIR)/bad_kept.log
+	@grep -v '^FIGURE' $(REC_CHECK_DIR)/release_1_1.log > $(REC_CHECK_DIR)/bad_figures.log
+	@$(call rec_backlog,$(REC_RTL_1_2),18,17,$(REC_CHECK_DIR)/bad_limit.log)
+	@status=0; for pair in bad_kept:release_1_2 bad_figures:release_1_2 release_1_1:bad_limit; do \
+	    old=$(REC_CHECK_DIR)/$${pair%%:*}.log; new=$(REC_CHECK_DIR)/$${pair#*:}.log; \
+	    if python3 checks/record_loss.py $$old $$new > $(REC_CHECK_DIR)/$${pair%%:*}_$${pair#*:}.txt 2>&1; \
+	    then echo "FAIL  record_loss passed on the bad input $$pair"; status=1; \
+	    else echo "PASS  record_loss failed on the bad input $$pair, as it must: $$(grep -m1 '^FAIL' $(REC_CHECK_DIR)/$${pair%%:*}_$${pair#*:}.txt)"; fi; \
+	done; exit $$status

@@ -616,6 +616,53 @@ def top_swaths(rng):
                           "1 of every later swath run at zero shift.")
 
 
+BACKLOG_RUN_LINE = 2
+BACKLOG_RELEASE_LINE = 9
+BACKLOG_LATE_LINE = 13
+
+
+def top_backlog(rng):
+    lines = 24
+    ref, die = realistic_swath(rng, lines, 0.0, 0.0)
+
+    # tile 0's strip and its halo flat over the first lines, so that the run sits at index 0
+    ref[:BACKLOG_RUN_LINE + 4, :136] = 40
+    die[:BACKLOG_RUN_LINE + 4, :136] = 40
+    die[BACKLOG_RUN_LINE, :128] = 40 + rng.integers(60, 90, 128)
+
+    # everything else from the late lines on: tile 0 first, two runs that meet on the link, then sparse
+    late = (BACKLOG_LATE_LINE, lines)
+    die[BACKLOG_LATE_LINE, 40] += 100 if die[BACKLOG_LATE_LINE, 40] < 128 else -100
+    plant(rng, die, 4, columns=(0, 128), lines=late)
+    for tile in (7, 8):
+        run = slice(128 * tile, 128 * tile + 12)
+        die[BACKLOG_LATE_LINE + 2, run] = np.where(die[BACKLOG_LATE_LINE + 2, run] < 128,
+                                                   die[BACKLOG_LATE_LINE + 2, run] + 100,
+                                                   die[BACKLOG_LATE_LINE + 2, run] - 100)
+    plant(rng, die, 40, lines=late)
+    die = np.clip(die, 0, 255)
+
+    totals = lambda result: [len(tile) for tile in result.records]  # noqa: E731
+    case = write_top_case("top_backlog", [(ref, die)], top_settings(), "", sparse=False, extra_counts=totals,
+                          extra_note=", then defects per tile 0 to 15")
+    records = [model.unpack_record(word) for tile in case["result"].records for word in tile]
+    run = [r for r in records if r["y"] == BACKLOG_RUN_LINE]
+    assert len(run) == 128 and all(r["x"] < 128 for r in run), len(run)
+    assert all(r["y"] >= BACKLOG_LATE_LINE for r in records if r["y"] != BACKLOG_RUN_LINE)
+    first_late = min((r["y"], r["x"]) for r in records if r["y"] != BACKLOG_RUN_LINE and r["x"] < 128)
+    assert first_late == (BACKLOG_LATE_LINE, 40), first_late
+    meeting = [sum(r["y"] == BACKLOG_LATE_LINE + 2 and r["x"] // 128 == tile for r in records) for tile in (7, 8)]
+    case["summary"] = (
+        "One swath of %d lines with zero offset. Line %d holds a record at every pixel of tile 0's strip "
+        "(128) and no other tile has a record before line %d, so records held back by rec_ready are tile "
+        "0's alone. From line %d on: tile 0's next record at line %d, column 40, which carries the run's "
+        "lost count, runs of %d records in tile 7 and %d in tile 8 in line %d that meet on the link, "
+        "and sparse defects in every strip, %d records in all."
+        % (lines, BACKLOG_RUN_LINE, BACKLOG_LATE_LINE, BACKLOG_LATE_LINE, BACKLOG_LATE_LINE, meeting[0],
+           meeting[1], BACKLOG_LATE_LINE + 2, len(records)))
+    return case
+
+
 # Solver swath
 
 SOLVER_LINES = 66
@@ -1024,11 +1071,19 @@ def readme(tile_cases, top_cases, seconds):
              "number of expected records skipped since the previous delivered record of the tile "
              "(saturating at 255). Records lost after a tile's last delivered record carry no "
              "flag and are not in ``LOST``.", "",
+             "``top_backlog`` has the same 16 extra counts and is judged the same way. The top "
+             "testbench's record runs play it with ``rec_ready`` high, toggling every cycle, high at "
+             "random in a given share of the cycles, or low from reset until the die source reaches line "
+             "%d. In the last, tile 0's record FIFO (8) and the merge (17 records in release 1.1, 18 in "
+             "release 1.2) keep the first records of line %d's run, and the others are counted lost in "
+             "tile 0's record of line %d." % (BACKLOG_RELEASE_LINE, BACKLOG_RUN_LINE, BACKLOG_LATE_LINE), "",
              "Generated top runs", "------------------", "",
              "The top testbench's runs ``settings``, ``core_reset``, ``fabric_reset``, ``min_resets`` "
              "and ``commit_sweep`` make their pixels and expected records from a hash of swath, column "
-             "and line, and read no case. ``min_resets`` holds each reset for exactly its minimum "
-             "length, alone and together. On the RTL it starts from zeros, without the simulator's random "
+             "and line, and read no case, as do the record runs ``port_reset`` and ``reset_transfer``, "
+             "whose swath 1 has a record at every pixel of tile 0's strip in line 1. ``min_resets`` "
+             "holds each reset for exactly its minimum length, alone and together. On the RTL it starts "
+             "from zeros, without the simulator's random "
              "initialisation, because the RTL's assertions cannot hold in the cycles before the "
              "synchronous reset reaches them. Its random start is tested at gate level, where sign-off "
              "repeats every run on the synthesized and final netlists from three random starts and from "
@@ -1083,7 +1138,7 @@ def main():
         tile_cases.append(make(np.random.default_rng(1000 + seed)))
     top_cases = []
     for seed, make in enumerate([top_workload, top_offset, top_storm, top_flush, top_vlines, top_swaths,
-                                  top_limits]):
+                                  top_limits, top_backlog]):
         top_cases.append(make(np.random.default_rng(2000 + seed)))
     seconds = time.time() - start
     readme(tile_cases, top_cases, seconds)

@@ -238,7 +238,7 @@ def test_tile_cases_match_model():
 
 def test_top_cases_match_model():
     for case in ("top_workload", "top_offset", "top_storm", "top_flush", "top_vlines", "top_swaths",
-                 "top_limits"):
+                 "top_limits", "top_backlog"):
         swaths, settings = top_case(case)
         result = model.run_top(swaths, settings)
         assert [w for tile in result.records for w in tile] == read_hex(case, "exp_rec.hex"), case

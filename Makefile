@@ -135,6 +135,12 @@ $(GRID_ECO): $(FINAL) $(GRID_HELD) flow/grid_eco.tcl $(ECO_SETTINGS)
 $(GRID_FINAL): $(GRID_ECO) flow/final.tcl
 	$(call run_stage,grid_final,env FINAL_FROM=grid_eco FINAL_TO=grid_final $(PNR_RUN) flow/final.tcl)
 
+# Release 1.2's functional ECO, for the levels that have one
+REC_SETTINGS = $(wildcard flow/$(LEVEL)_rec.mk)
+ifneq ($(REC_SETTINGS),)
+include $(REC_SETTINGS)
+endif
+
 # The layout that the level hands off
 RELEASE_STAGE ?= $(RELEASE_STAGE_$(LEVEL))
 export RELEASE_DIR = $(BUILD_DIR)/$(RELEASE_STAGE)

@@ -207,3 +207,37 @@ check-record_loss_bad_input: check-record_loss
 	    then echo "FAIL  record_loss passed on the bad input $$pair"; status=1; \
 	    else echo "PASS  record_loss failed on the bad input $$pair, as it must: $$(grep -m1 '^FAIL' $(REC_CHECK_DIR)/$${pair%%:*}_$${pair#*:}.txt)"; fi; \
 	done; exit $$status
+
+# Release 1.2's own targets on the ECO'd top, on sign-off's extraction and
+# reference registers of its last run: rec_ready reaches no more than eight
+# registers, all of the port control and no clock-gate enable, and every
+# path from it keeps 100 ps of setup at SS and 12 ps of hold at FF
+REC_SIGNOFF ?= build/signoff/ddb_top_rec
+REC_READY_ENV = REC_DB=build/ddb_top/rec_final/ddb_top.odb REC_SIGNOFF=$(REC_SIGNOFF) \
+    REC_READY_ALLOWED='^u_merge\.(stage_valid\[[01]\]|stage_select|rec_valid|record_taken)\$$'
+rec_ready = $(call check_command,$(1),env $(REC_READY_ENV) REC_CORNER=$(2) REC_READY_MAX_FLOPS=$(3) \
+	REC_READY_SETUP=$(4) REC_READY_HOLD=$(5) $(PNR_RUN) checks/rec_ready.tcl)
+.PHONY: check-rec_ready check-rec_ready_bad_input rec-checks
+check-rec_ready:
+	@status=0; \
+	$(call rec_ready,rec_ready_slow,slow,8,100,12) || status=1; \
+	$(call rec_ready,rec_ready_fast,fast,8,100,12) || status=1; \
+	exit $$status
+
+# The same check on bad bounds: four registers at most, and 40 ps of hold
+check-rec_ready_bad_input:
+	@status=0; \
+	for run in slow:4:0 fast:8:40; do corner=$${run%%:*}; rest=$${run#*:}; \
+	    if env $(REC_READY_ENV) REC_CORNER=$$corner REC_READY_MAX_FLOPS=$${rest%%:*} REC_READY_SETUP=0 \
+	        REC_READY_HOLD=$${rest#*:} $(PNR_RUN) checks/rec_ready.tcl > $(CHECK_DIR)/rec_ready_bad_$$corner.log 2>&1; \
+	    then echo "FAIL  rec_ready passed on the bad bounds $$run"; status=1; \
+	    else echo "PASS  rec_ready failed on the bad bounds $$run, as it must: $$(grep -m1 '^FAIL' $(CHECK_DIR)/rec_ready_bad_$$corner.log)"; fi; \
+	done; exit $$status
+
+# Scan shift through every chain and the four-state reset, on the ECO'd
+# netlist and the patched RTL, into a folder of their own
+REC_RTL_FILES_CHECK = $(patsubst rtl/%,build/ddb_top/rec_rtl/%,$(TOP_RTL))
+rec-checks: check-rec_ready
+	@$(MAKE) --no-print-directory LEVEL=ddb_top CHECK_DIR=$(CHECK_DIR)/rec CHECK_STAGES=rec_final check-scan_shift
+	@$(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/rec RESET_TOP_NETLIST=build/ddb_top/rec_final/ddb_top.v \
+	    TOP_RTL="$(REC_RTL_FILES_CHECK)" check-reset_4state

@@ -1,0 +1,986 @@
+# Functional ECO on the released top, one step a session (REC_STEP):
+# netlist (the plan applied, new cells placed and legalized), route (the
+# changed nets routed with every other net fixed), and hold_func and
+# hold_shift (delay cells on new and changed endpoints, then routed the same
+# way)
+source flow/common.tcl
+
+set step $::env(REC_STEP)
+set block_dir $::env(BUILD_DIR)
+set name $::env(DESIGN)
+
+# Nets whose wires the routing steps replace
+proc write_touched {file nets} {
+    set handle [open $file w]
+    puts $handle [join [lsort -unique $nets] \n]
+    close $handle
+}
+
+proc read_list {file} {
+    set handle [open $file]
+    set items [split [string trim [read $handle]] \n]
+    close $handle
+    return $items
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc place_of_net {net} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        return [inst_center [$driver getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return {}
+}
+
+# Every other signal net stands in as a fixed special net while the touched
+# ones are routed, as in the supply ECO, so the router moves no neighbour
+proc route_touched {touched out} {
+    set block [ord::get_db_block]
+    set touched_set [dict create]
+    foreach net_name $touched {
+        dict set touched_set $net_name 1
+    }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set standins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[dict exists $touched_set [$net getName]]} continue
+        set wire [$net getWire]
+        set swire [odb::dbSWire_create $net FIXED]
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                lassign [$shape getViaXY] vx vy
+                odb::dbSBox_create $swire $via $vx $vy NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        lappend standins $net $wire $swire
+    }
+    puts "rec eco: [llength $touched] nets routed, [expr {[llength $standins] / 3}] held as fixed shapes"
+
+    global_route -start_incremental
+    foreach net_name $touched {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $out -droute_end_iter 64
+    set_thread_count $::env(THREADS)
+
+    foreach {net wire swire} $standins {
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+
+# New cells legalized with every start cell locked; fill is taken out only
+# around them, and the final step fills again
+proc legalize_new {new_insts margin} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {round($margin * $dbu)}]
+    set boxes {}
+    foreach inst $new_insts {
+        lassign [$inst getLocation] x y
+        lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    }
+    set fill_removed 0
+    foreach inst [$block getInsts] {
+        if {![string match FILL* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                odb::dbInst_destroy $inst
+                incr fill_removed
+                break
+            }
+        }
+    }
+    set new_set [dict create]
+    foreach inst $new_insts {
+        dict set new_set [$inst getName] 1
+    }
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_set [$inst getName]]} continue
+        dict set status [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    set moved 0
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {![dict exists $status $inst_name]} continue
+        lassign [dict get $status $inst_name] old_status old_location
+        $inst setPlacementStatus $old_status
+        if {$old_location ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    check_placement
+    puts "rec eco: $fill_removed filler cells taken out, [llength $new_insts] cells legalized, $moved start cells moved"
+    if {$moved} {
+        exit 1
+    }
+}
+
+if {$step eq "netlist"} {
+    read_stage grid_final
+    set block [ord::get_db_block]
+    set plan [read_list $::env(REC_PLAN)]
+    set start_places [dict create]
+    foreach inst [$block getInsts] {
+        dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    }
+
+    # Start registers' places and the start gate's branch, before any edit
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set touched {}
+
+    # Removed cells
+    set removed 0
+    set orphans {}
+    foreach line $plan {
+        if {[lindex $line 0] ne "remove"} continue
+        set inst [$block findInst [lindex $line 1]]
+        if {$inst eq "NULL"} {
+            puts "rec eco: no start cell [lindex $line 1]"
+            exit 1
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend orphans [$net getName]
+            }
+        }
+        # Port buffers are marked untouchable for repair, not for an ECO
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    set dropped 0
+    foreach net_name [lsort -unique $orphans] {
+        set net [$block findNet $net_name]
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            incr dropped
+        } else {
+            lappend touched $net_name
+        }
+    }
+    puts "rec eco: $removed start cells removed, $dropped nets with them"
+
+    # New cells: registers keep their names and become scan flops, the rest
+    # take the ECO's prefix
+    set new_insts {}
+    set cell_of [dict create]
+    set registers {}
+    foreach line $plan {
+        if {[lindex $line 0] ne "add"} continue
+        lassign $line - cell_name master_name register
+        set master [[ord::get_db] findMaster $master_name]
+        if {$register} {
+            # Start registers keep their netlist's escaped brackets, and so do the new
+            set master [scan_twin $master]
+            set inst_name [string map {[ \\[ ] \\]} $cell_name]
+        } else {
+            set inst_name $::env(REC_PREFIX)[string trim $cell_name _]
+        }
+        if {[$block findInst $inst_name] ne "NULL"} {
+            puts "rec eco: $inst_name exists already"
+            exit 1
+        }
+        set inst [odb::dbInst_create $block $master $inst_name]
+        dict set cell_of $cell_name $inst
+        lappend new_insts $inst
+        if {$register} {
+            lappend registers $inst
+        }
+    }
+
+    proc eco_net {spec} {
+        set block [ord::get_db_block]
+        set net_name $::env(REC_PREFIX)net_[string trim [string range $spec 4 end] _]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $net_name]
+        }
+        return $net
+    }
+
+    # Connections: new nets and named start nets now, equal-valued start
+    # nets and clocks once the cells have places
+    set deferred {}
+    set clocks {}
+    foreach line $plan {
+        if {[lindex $line 0] ne "connect"} continue
+        lassign $line - cell_name pin spec
+        set inst [dict get $cell_of $cell_name]
+        set iterm [$inst findITerm $pin]
+        if {$cell_name eq [lindex $::env(REC_CLOCK_TWIN) 0] && $pin eq "GCLK"} {
+            set gated_root [string range $spec 4 end]
+        } elseif {[string match eco:* $spec]} {
+            $iterm connect [eco_net $spec]
+        } elseif {[string match reuse:* $spec]} {
+            lappend deferred $iterm [split [string range $spec 6 end] |]
+        } elseif {[string match clock:* $spec]} {
+            lappend clocks $iterm [string range $spec 6 end]
+        } else {
+            set net [$block findNet $spec]
+            if {$net eq "NULL"} {
+                puts "rec eco: no start net $spec"
+                exit 1
+            }
+            $iterm connect $net
+        }
+    }
+    set endpoints {}
+    foreach line $plan {
+        if {[lindex $line 0] ne "rewire"} continue
+        lassign $line - inst_name pin spec
+        set iterm [[$block findInst $inst_name] findITerm $pin]
+        lappend endpoints "[[$iterm getInst] getName]/$pin"
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            lappend touched [$old getName]
+            $iterm disconnect
+        }
+        if {[string match eco:* $spec]} {
+            $iterm connect [eco_net $spec]
+        } elseif {[string match reuse:* $spec]} {
+            lappend deferred $iterm [split [string range $spec 6 end] |]
+        } else {
+            $iterm connect [$block findNet $spec]
+        }
+    }
+
+    # Places: each new cell moves to the mean place of the cells and pins
+    # that its nets join, start ones fixed, until the places settle
+    set anchors [dict create]
+    foreach {iterm candidates} $deferred {
+        set net [$block findNet [lindex $candidates 0]]
+        dict lappend anchors [[$iterm getInst] getName] [place_of_net $net]
+    }
+    set place [dict create]
+    foreach inst $new_insts {
+        dict set place [$inst getName] {}
+    }
+    for {set round 0} {$round < 40} {incr round} {
+        foreach inst $new_insts {
+            set points {}
+            if {[dict exists $anchors [$inst getName]]} {
+                set points [dict get $anchors [$inst getName]]
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst} continue
+                    if {[dict exists $place [$other_inst getName]]} {
+                        set point [dict get $place [$other_inst getName]]
+                        if {$point ne {}} {
+                            lappend points $point
+                        }
+                    } elseif {[llength [$net getITerms]] < 20 || [$other isOutputSignal]} {
+                        lappend points [inst_center $other_inst]
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    foreach pin [$bterm getBPins] {
+                        set box [$pin getBBox]
+                        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+                    }
+                }
+            }
+            if {![llength $points]} continue
+            set sx 0
+            set sy 0
+            foreach point $points {
+                lassign $point px py
+                set sx [expr {$sx + $px}]
+                set sy [expr {$sy + $py}]
+            }
+            dict set place [$inst getName] [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+        }
+    }
+    foreach inst $new_insts {
+        set point [dict get $place [$inst getName]]
+        if {$point eq {}} {
+            puts "rec eco: [$inst getName] has nothing to be placed by"
+            exit 1
+        }
+        lassign $point x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+    }
+
+    # Equal-valued start nets: the one whose driver lies nearest
+    foreach {iterm candidates} $deferred {
+        set inst_name [[$iterm getInst] getName]
+        set here [expr {[dict exists $place $inst_name] ? [dict get $place $inst_name] : [inst_center [$iterm getInst]]}]
+        set best {}
+        set best_distance {}
+        foreach candidate $candidates {
+            set net [$block findNet $candidate]
+            set point [place_of_net $net]
+            set d [distance $here $point]
+            if {$best eq {} || $d < $best_distance} {
+                set best $net
+                set best_distance $d
+            }
+        }
+        $iterm connect $best
+        lappend touched [$best getName]
+    }
+
+    # Clocks. The new gate copies the start gate's branch buffer for buffer,
+    # each copy beside its original, and each new register takes the copy
+    # of the leaf that clocks the nearest register of the start branch.
+    # Other new clock pins join the net that clocks the nearest start
+    # register of the same block on the ungated tree.
+    lassign $::env(REC_CLOCK_TWIN) new_gate_cell start_gate_name
+    set start_gate [$block findInst $start_gate_name]
+    set new_gate [dict get $cell_of $new_gate_cell]
+    set gate_net [[$start_gate findITerm GCLK] getNet]
+    set copy_of [dict create]
+    set copies 0
+    set level [list $gate_net]
+    dict set copy_of [$gate_net getName] [odb::dbNet_create $block $::env(REC_PREFIX)[$gate_net getName]]
+    [$new_gate findITerm GCLK] connect [dict get $copy_of [$gate_net getName]]
+    set branch_sinks {}
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} continue
+                set master [$inst getMaster]
+                if {[string match BUF* [$master getName]] || [string match CKINV* [$master getName]]} {
+                    set out_net [[$inst findITerm Y] getNet]
+                    set copy [odb::dbInst_create $block $master $::env(REC_PREFIX)[$inst getName]]
+                    lassign [$inst getLocation] x y
+                    $copy setLocation $x $y
+                    $copy setPlacementStatus PLACED
+                    lappend new_insts $copy
+                    incr copies
+                    [$copy findITerm A] connect [dict get $copy_of [$net getName]]
+                    set copy_net [odb::dbNet_create $block $::env(REC_PREFIX)[$out_net getName]]
+                    $copy_net setSigType CLOCK
+                    [$copy findITerm Y] connect $copy_net
+                    dict set copy_of [$out_net getName] $copy_net
+                    lappend next $out_net
+                } else {
+                    lappend branch_sinks $iterm
+                }
+            }
+        }
+        set level $next
+    }
+    [dict get $copy_of [$gate_net getName]] setSigType CLOCK
+    puts "rec eco: the start gate's branch copied with $copies buffers for [llength $branch_sinks] start sinks"
+
+    proc ungated {net} {
+        while {1} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} {
+                return 1
+            }
+            set master [[$driver getInst] getMaster]
+            if {[string match ICG* [$master getName]]} {
+                return 0
+            }
+            if {![string match BUF* [$master getName]] && ![string match CKINV* [$master getName]]} {
+                return 1
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+
+    set clock_sinks 0
+    foreach {iterm root} $clocks {
+        set inst [$iterm getInst]
+        set here [dict get $place [$inst getName]]
+        if {$inst eq $new_gate} {
+            set net [[$start_gate findITerm CLK] getNet]
+        } elseif {$root eq $gated_root} {
+            # The start register that shares the data input, else the nearest
+            set data [$inst findITerm D]
+            set data_net [expr {$data eq "NULL" ? "NULL" : [$data getNet]}]
+            set best {}
+            foreach sink $branch_sinks {
+                set sink_data [[$sink getInst] findITerm D]
+                if {$data_net ne "NULL" && $sink_data ne "NULL" && [$sink_data getNet] eq $data_net} {
+                    set best $sink
+                    break
+                }
+                set d [distance $here [inst_center [$sink getInst]]]
+                if {$best eq {} || $d < $best_distance} {
+                    set best $sink
+                    set best_distance $d
+                }
+            }
+            set net [dict get $copy_of [[$best getNet] getName]]
+        } elseif {$::env(REC_CLOCK_PEER) ne ""} {
+            set net [[[$block findInst $::env(REC_CLOCK_PEER)] findITerm CLK] getNet]
+        } else {
+            set best {}
+            foreach other [$block getInsts] {
+                if {![string match $::env(REC_SCOPE)* [$other getName]] || [dict exists $place [$other getName]]} continue
+                set clock_iterm [$other findITerm CLK]
+                if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+                if {![ungated [$clock_iterm getNet]]} continue
+                set d [distance $here [inst_center $other]]
+                if {$best eq {} || $d < $best_distance} {
+                    set best $clock_iterm
+                    set best_distance $d
+                }
+            }
+            set net [$best getNet]
+        }
+        $iterm connect $net
+        lappend touched [$net getName]
+        incr clock_sinks
+    }
+    foreach net [dict values $copy_of] {
+        lappend touched [$net getName]
+    }
+    puts "rec eco: $clock_sinks new clock pins joined"
+
+    # The registers that rec_ready reaches take their clock through a buffer
+    # of their own where REC_READY_CLOCK_BUFFER names one: the capture edge
+    # moves later by its delay, trading hold margin at the fast corner for
+    # setup at the slow one
+    set ready_flops {}
+    set level [list [[$block findBTerm rec_ready] getNet]]
+    set seen_nets [dict create]
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            if {[dict exists $seen_nets [$net getName]]} continue
+            dict set seen_nets [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+                    lappend ready_flops $inst
+                    continue
+                }
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    set ready_flops [lsort -unique $ready_flops]
+    puts "rec eco: rec_ready reaches [llength $ready_flops] registers: [lmap f $ready_flops {$f getName}]"
+    file mkdir $block_dir/rec_netlist
+    write_touched $block_dir/rec_netlist/ready_flops.txt [lmap f $ready_flops {$f getName}]
+
+    # The new cells between rec_ready and those registers take the threshold
+    # flavour REC_READY_VT names, where it names one
+    if {$::env(REC_READY_VT) ne ""} {
+        set swapped 0
+        foreach net_name [dict keys $seen_nets] {
+            set driver [driver_of [$block findNet $net_name]]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {![dict exists $place [$inst getName]] || [$inst findITerm CLK] ne "NULL"} continue
+            regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$::env(REC_READY_VT) flavour
+            set master [[ord::get_db] findMaster $flavour]
+            if {$master ne "NULL" && $master ne [$inst getMaster]} {
+                $inst swapMaster $master
+                incr swapped
+            }
+        }
+        puts "rec eco: $swapped cells on rec_ready's paths swapped to $::env(REC_READY_VT)"
+    }
+    if {$::env(REC_READY_CLOCK_BUFFER) ne ""} {
+        set groups [dict create]
+        foreach flop $ready_flops {
+            dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set count 0
+        foreach leaf [dict keys $groups] {
+            set skew [odb::dbInst_create $block [[ord::get_db] findMaster $::env(REC_READY_CLOCK_BUFFER)] \
+                          $::env(REC_PREFIX)ready_clock_$count]
+            set skew_net [odb::dbNet_create $block $::env(REC_PREFIX)ready_clock_net_$count]
+            $skew_net setSigType CLOCK
+            [$skew findITerm A] connect [$block findNet $leaf]
+            [$skew findITerm Y] connect $skew_net
+            set sx 0
+            set sy 0
+            foreach flop [dict get $groups $leaf] {
+                set clock_pin [$flop findITerm CLK]
+                $clock_pin disconnect
+                $clock_pin connect $skew_net
+                lassign [inst_center $flop] fx fy
+                set sx [expr {$sx + $fx}]
+                set sy [expr {$sy + $fy}]
+            }
+            set n [llength [dict get $groups $leaf]]
+            $skew setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+            $skew setPlacementStatus PLACED
+            lappend new_insts $skew
+            lappend touched $leaf [$skew_net getName]
+            incr count
+        }
+        puts "rec eco: $count clock buffers of $::env(REC_READY_CLOCK_BUFFER) in front of the rec_ready registers"
+    }
+
+    # Scan: the new registers of each clock branch form one segment, in
+    # order of place, that goes into the chain right after the start scan
+    # flop nearest its first register, and takes that flop's enable
+    set scan_flops {}
+    foreach other [$block getInsts] {
+        if {![string match $::env(REC_SCOPE)* [$other getName]] || [dict exists $place [$other getName]]} continue
+        set si [$other findITerm SI]
+        if {$si eq "NULL"} continue
+        set qn [[$other findITerm QN] getNet]
+        set links 0
+        foreach iterm [$qn getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                incr links
+            }
+        }
+        if {$links == 1 && [llength [$qn getBTerms]] == 0} {
+            lappend scan_flops $other
+        }
+    }
+    set segments [dict create]
+    foreach inst $registers {
+        if {[$inst findITerm SI] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        dict lappend segments [[[$inst findITerm CLK] getNet] getName] [list $y $x $inst]
+    }
+    set stitched 0
+    foreach branch [lsort [dict keys $segments]] {
+        set order {}
+        foreach item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $segments $branch]]] {
+            lappend order [lindex $item 2]
+        }
+        set first [lindex $order 0]
+        set here [inst_center $first]
+        set best {}
+        foreach other $scan_flops {
+            set d [distance $here [inst_center $other]]
+            if {$best eq {} || $d < $best_distance} {
+                set best $other
+                set best_distance $d
+            }
+        }
+        set after $best
+        foreach inst $order {
+            [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+            set link_net [[$after findITerm QN] getNet]
+            foreach iterm [$link_net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next_si $iterm
+                }
+            }
+            set own_net [[$inst findITerm QN] getNet]
+            $next_si disconnect
+            $next_si connect $own_net
+            [$inst findITerm SI] connect $link_net
+            lappend endpoints "[[$next_si getInst] getName]/SI"
+            lappend touched [$link_net getName] [$own_net getName] [[[$best findITerm SE] getNet] getName]
+            set after $inst
+            incr stitched
+        }
+        puts "rec eco: [llength $order] new scan flops of $branch stitched after [$best getName]"
+    }
+
+    # Every new net and every net of a new cell
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend touched [$net getName]
+            }
+        }
+    }
+    # Nets that the edits emptied go; any other touched net must still join
+    # a driver and a load
+    set emptied 0
+    set open_nets {}
+    foreach net_name [lsort -unique $touched] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins == 0} {
+            odb::dbNet_destroy $net
+            incr emptied
+        } elseif {$pins < 2} {
+            # An unused output of a new cell (a full adder's sum, say) is left open
+            set only [lindex [$net getITerms] 0]
+            if {$only ne "" && [$only isOutputSignal] && [string match $::env(REC_PREFIX)* $net_name]} {
+                $only disconnect
+                odb::dbNet_destroy $net
+                incr emptied
+            } else {
+                lappend open_nets $net_name
+            }
+        }
+    }
+    puts "rec eco: $emptied emptied nets removed"
+    if {[llength $open_nets]} {
+        puts "rec eco: nets left with one pin: $open_nets"
+        exit 1
+    }
+    global_connect
+    legalize_new $new_insts $::env(REC_FILL_MARGIN)
+
+    # Repair of the new logic alone: every start cell and every net that the
+    # ECO did not touch is held, so only new cells are sized and only new or
+    # touched nets are buffered
+    set touched_set [dict create]
+    foreach net_name $touched {
+        dict set touched_set $net_name 1
+    }
+    set new_set [dict create]
+    foreach inst $new_insts {
+        dict set new_set [$inst getName] 1
+    }
+    set held_status [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_set [$inst getName]]} {
+            $inst setDoNotTouch 1
+            dict set held_status [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {![dict exists $touched_set [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $::env(REC_SETUP_MARGIN) -remap
+    set repaired {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] && ![dict exists $new_set [$inst getName]]} {
+            lappend repaired $inst
+        }
+    }
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+        if {[dict exists $held_status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $held_status [$inst getName]]
+        }
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+    puts "rec eco: repair added [llength $repaired] cells"
+    set kept_new {}
+    foreach inst_name [dict keys $new_set] {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL"} {
+            lappend kept_new $inst
+        }
+    }
+    puts "rec eco: repair removed [expr {[dict size $new_set] - [llength $kept_new]}] new cells"
+    set new_insts $kept_new
+    foreach inst $repaired {
+        lappend new_insts $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend touched [$net getName]
+            }
+        }
+    }
+    legalize_new $new_insts $::env(REC_FILL_MARGIN)
+
+    # No start cell that stays may have moved, repair included
+    set moved {}
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {[dict exists $start_places $inst_name] && ![string match FILL* [[$inst getMaster] getName]] &&
+            [dict get $start_places $inst_name] ne [list [$inst getLocation] [$inst getOrient]]} {
+            lappend moved $inst_name
+        }
+    }
+    if {[llength $moved]} {
+        puts "rec eco: start cells moved: $moved"
+        exit 1
+    }
+
+    set out $block_dir/rec_netlist
+    file mkdir $out
+    set existing {}
+    foreach net_name $touched {
+        if {[$block findNet $net_name] ne "NULL"} {
+            lappend existing $net_name
+        }
+    }
+    write_touched $out/touched.txt $existing
+    set handle [open $out/new_cells.txt w]
+    foreach inst $new_insts {
+        puts $handle [$inst getName]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+                lappend endpoints "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    close $handle
+    write_touched $out/endpoints.txt $endpoints
+    write_stage rec_netlist
+    exit
+}
+
+# Held nets whose wires on the lowest layers cross a new cell would shut its
+# pins in, so they are routed again too
+proc freed_nets {new_names touched margin} {
+    set block [ord::get_db_block]
+    set reach [expr {round($margin * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst_name $new_names {
+        set box [[$block findInst $inst_name] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                           [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set touched_set [dict create]
+    foreach net_name $touched {
+        dict set touched_set $net_name 1
+    }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set freed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+        if {[dict exists $touched_set [$net getName]]} continue
+        # Clock wires stay where they are, so no start register's clock moves
+        set clock_net 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set clock_net 1
+                break
+            }
+        }
+        if {$clock_net} continue
+        set hit 0
+        $itr begin [$net getWire]
+        while {!$hit && [$itr next $shape]} {
+            if {[$shape isVia]} {
+                set box [$shape getBox]
+            } elseif {[[$shape getTechLayer] getName] in $::env(REC_PIN_LAYERS)} {
+                set box [$shape getBox]
+            } else {
+                continue
+            }
+            foreach cell $boxes {
+                lassign $cell x1 y1 x2 y2
+                if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+        if {$hit} {
+            lappend freed [$net getName]
+        }
+    }
+    return $freed
+}
+
+if {$step eq "route"} {
+    read_stage rec_hold_shift
+    set out $block_dir/rec_route
+    file mkdir $out
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set touched {}
+    set new_names {}
+    foreach stage {rec_netlist rec_hold_func rec_hold_shift} {
+        set touched [concat $touched [read_list $block_dir/$stage/touched.txt]]
+        set new_names [concat $new_names [read_list $block_dir/$stage/new_cells.txt]]
+    }
+    set existing {}
+    foreach net_name [lsort -unique $touched] {
+        if {[[ord::get_db_block] findNet $net_name] ne "NULL"} {
+            lappend existing $net_name
+        }
+    }
+    set touched $existing
+    set freed [freed_nets $new_names $touched $::env(REC_PIN_CLEARANCE)]
+    puts "rec eco: [llength $freed] held nets cross the new cells' pins and are routed again"
+    route_touched [concat $touched $freed] $out/drc.rpt
+
+    # Violations left: the nets in them and the held signal nets within a
+    # micron are routed again, twice at most
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set handle [open $out/drc.rpt]
+        set report [read $handle]
+        close $handle
+        set boxes {}
+        set again {}
+        foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $report] {
+            foreach source $sources {
+                if {[string match net:* $source]} {
+                    lappend again [string range $source 4 end]
+                }
+            }
+        }
+        foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $report] {
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            lappend boxes [list [expr {round(($x1 - 1) * $dbu)}] [expr {round(($y1 - 1) * $dbu)}] \
+                               [expr {round(($x2 + 1) * $dbu)}] [expr {round(($y2 + 1) * $dbu)}]]
+        }
+        if {![llength $boxes]} break
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+            set box [$net getTermBBox]
+            foreach near $boxes {
+                lassign $near x1 y1 x2 y2
+                if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                    lappend again [$net getName]
+                    break
+                }
+            }
+        }
+        set again [lsort -unique $again]
+        puts "rec eco: pass $pass, [llength $boxes] violations, [llength $again] nets routed again"
+        set freed [lsort -unique [concat $freed $again]]
+        route_touched $again $out/drc.rpt
+    }
+    write_touched $out/freed.txt $freed
+    check_antennas -report_file $out/antenna.rpt
+    write_stage rec_route
+    exit
+}
+
+# Hold: delay cells in front of new and changed endpoints that miss the
+# margin at the fast corner, one mode a session, as in the flow's hold ECO
+if {$step in {hold_func hold_shift}} {
+    set mode [string range $step 5 end]
+    set from [expr {$mode eq "func" ? "rec_netlist" : "rec_hold_func"}]
+    set out $block_dir/rec_$step
+    file mkdir $out
+    define_corners fast
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+    read_db $block_dir/$from/$name.odb
+    hold_block_nets
+    set ::clock_tree_built 1
+    read_sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+        set_false_path -hold -from [get_ports $::env(SCAN_ENABLE)]
+    }
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+
+    set ends [dict create]
+    foreach pin_name [read_list $block_dir/rec_netlist/endpoints.txt] {
+        dict set ends [string map {\\ {}} $pin_name] 1
+    }
+
+    # The rec_ready paths keep a margin of their own
+    foreach flop [read_list $block_dir/rec_netlist/ready_flops.txt] {
+        dict unset ends [string map {\\ {}} $flop]/D
+    }
+    set touched {}
+    set inserted {}
+    for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+        set misses {}
+        foreach path [find_timing_paths -path_delay min -slack_max $::env(REC_HOLD_MARGIN) \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set pin_name [string map {\\ {}} [get_full_name $pin]]
+            if {![dict exists $ends $pin_name]} continue
+            lappend misses $pin [get_property $path slack]
+        }
+        if {$mode eq "func"} {
+            foreach path [find_timing_paths -path_delay min -from [get_ports rec_ready] \
+                              -slack_max $::env(REC_READY_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
+                lappend misses [get_property $path endpoint] [get_property $path slack]
+            }
+        }
+        puts "rec eco $mode: round $round, [expr {[llength $misses] / 2}] new or changed endpoints under margin"
+        if {![llength $misses]} break
+        foreach {pin slack} $misses {
+            lappend touched [get_full_name [get_nets -of_objects $pin]]
+            set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+                            -buffer_name rec_hold -net_name rec_hold_net]
+            lappend inserted $buffer
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend touched [[$iterm getNet] getName]
+                }
+            }
+        }
+        estimate_parasitics -placement
+    }
+    puts "rec eco $mode: [llength $inserted] delay cells"
+    set names {}
+    foreach inst $inserted {
+        lappend names [$inst getName]
+    }
+    if {[llength $inserted]} {
+        global_connect
+        legalize_new $inserted $::env(REC_FILL_MARGIN)
+    }
+    set existing {}
+    foreach net_name $touched {
+        if {[$block findNet $net_name] ne "NULL"} {
+            lappend existing $net_name
+        }
+    }
+    write_touched $out/touched.txt $existing
+    write_touched $out/new_cells.txt $names
+    write_stage rec_$step
+    estimate_parasitics -placement
+    report_checks -path_delay min -from [get_ports rec_ready] -group_path_count 8 -format end
+    exit
+}

@@ -40,6 +40,13 @@ top-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_top $*
 
 ifdef LEVEL
+# Each level takes its own settings alone. A make of the other level exports
+# its settings, and a sub-make would otherwise inherit any that this level's
+# files leave unset (FINAL_FROM, TRUNK_WIDTH), so every level setting that
+# comes from the environment is dropped before the files are read. Settings
+# given on the command line stay.
+LEVEL_SETTINGS := $(sort FINAL_FROM $(shell sed -n 's/^\(export \)\{0,1\}\([A-Z][A-Z0-9_]*\) *[:?+]\{0,1\}=.*/\2/p' flow/*.mk))
+$(foreach name,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(name))),$(eval unexport $(name))$(eval undefine $(name))))
 include flow/$(LEVEL).mk
 # The supply ECO's settings, for the levels that have one
 ECO_SETTINGS = $(wildcard flow/$(LEVEL)_eco.mk)

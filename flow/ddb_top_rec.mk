@@ -25,8 +25,10 @@ $(REC_NETLIST): $(REC_SOURCES) $(BUILD_DIR)/rec_synth/synth.sdc tools/synth.tcl 
 	$(call run_stage,rec_synth,env SYNTH_DIR=$(@D) RTL_FILES="$(REC_RTL_FILES)" \
 	    SDC_FUNC=$(BUILD_DIR)/rec_synth/synth.sdc $(SYNTH_RUN))
 
-.PHONY: rec-sources rec-synth
+.PHONY: rec-sources rec-synth rec-rtl-files
 rec-sources: $(REC_SOURCES)
+rec-rtl-files:
+	@echo $(REC_RTL_FILES)
 rec-synth: $(REC_NETLIST)
 
 # Netlist difference: the patched netlist against release 1.1's top, as a

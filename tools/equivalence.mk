@@ -5,12 +5,18 @@ EQCHECK_MK = 1
 
 EQ_TIMEOUT ?= 3600
 
-.PHONY: eq-tile eq-top
+.PHONY: eq-tile eq-top eq-top-rec
 eq-tile:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile eq
 
 eq-top:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq
+
+# Release 1.2's ECO'd top against the patched RTL
+eq-top-rec:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top rec-sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq \
+	    EQ_DEF=build/ddb_top/rec_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top rec-rtl-files)"
 
 ifdef LEVEL
 

@@ -289,6 +289,33 @@ if {$step eq "netlist"} {
         }
     }
 
+    # Every output port that new logic now drives gets a port buffer of its
+    # own, as the flow gives each port; the port's other loads stay on the
+    # logic's side
+    set buffered 0
+    foreach line $plan {
+        if {[lindex $line 0] ne "port"} continue
+        set port_name [lindex $line 1]
+        set port_net [[$block findBTerm $port_name] getNet]
+        set driver [driver_of $port_net]
+        if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        regsub -all {[^A-Za-z0-9_]} $port_name _ tag
+        set inner [odb::dbNet_create $block $::env(REC_PREFIX)port_net_$tag]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] \
+                        $::env(REC_PREFIX)port_buffer_$tag]
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $port_net
+        lappend new_insts $buffer
+        dict set cell_of $::env(REC_PREFIX)port_buffer_$tag $buffer
+        lappend touched [$inner getName] [$port_net getName]
+        incr buffered
+    }
+    puts "rec eco: $buffered port buffers"
+
     # Places: each new cell moves to the mean place of the cells and pins
     # that its nets join, start ones fixed, until the places settle
     set anchors [dict create]

@@ -74,6 +74,7 @@ proc probe {path name pin} {
 }
 
 set listing [open $out/chains.txt w]
+set chain_of [dict create]
 set probes {}
 set chain_lengths {}
 set out_inversions {}
@@ -99,6 +100,7 @@ foreach port $scan_ins {
             lassign $stop - inst added
             set inversions [expr {$inversions + $added + 1}]
             puts $listing "flop $chain $length [list [$inst getName]] $inversions"
+            dict set chain_of [$inst getName] $chain
             lappend probes [list [probe dut [$inst getName] QN] [expr {$inversions % 2}]]
             incr length
             set net [[$inst findITerm QN] getNet]
@@ -143,6 +145,22 @@ if {[file exists $stitch_log]} {
         }
     }
     close $log
+}
+# Flops that a later ECO put into the chains, after a start flop each
+# (lines: start flop, count), where CHECK_SCAN_ADDED names its list
+if {[info exists ::env(CHECK_SCAN_ADDED)] && $::env(CHECK_SCAN_ADDED) ne ""} {
+    set added_list [open $::env(CHECK_SCAN_ADDED)]
+    foreach line [split [string trim [read $added_list]] \n] {
+        lassign $line after count
+        if {![dict exists $chain_of $after] || ![dict exists $reported [dict get $chain_of $after]]} {
+            puts "FAIL  scan chains of $::env(DESIGN): $after, after which the ECO put $count flops, is on no stitched chain"
+            exit 1
+        }
+        set chain [dict get $chain_of $after]
+        dict set reported $chain [expr {[dict get $reported $chain] + $count}]
+        puts "note: chain $chain takes $count flops of the ECO after $after"
+    }
+    close $added_list
 }
 set differ {}
 dict for {chain length} $reported {

@@ -619,6 +619,7 @@ if {$step eq "netlist"} {
         dict lappend segments [[[$inst findITerm CLK] getNet] getName] [list $y $x $inst]
     }
     set stitched 0
+    set scan_added {}
     foreach branch [lsort [dict keys $segments]] {
         set order {}
         foreach item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $segments $branch]]] {
@@ -653,6 +654,7 @@ if {$step eq "netlist"} {
             incr stitched
         }
         puts "rec eco: [llength $order] new scan flops of $branch stitched after [$best getName]"
+        lappend scan_added [list [$best getName] [llength $order]]
     }
 
     # Every new net and every net of a new cell
@@ -794,6 +796,9 @@ if {$step eq "netlist"} {
     }
     close $handle
     write_touched $out/endpoints.txt $endpoints
+    set handle [open $out/scan_added.txt w]
+    puts $handle [join $scan_added \n]
+    close $handle
     write_stage rec_netlist
     exit
 }

@@ -4,7 +4,8 @@ Design review
 Findings DR-01 to DR-12 were raised against the plan before design work, and
 the cases R2-1 to R2-6 were found later by reading the plan against the
 requirements. Every one of them held for the plan as written. The R3 findings
-came from layout and sign-off runs of this design. The table gives the failing
+came from layout and sign-off runs of this design, and R12-01 and R12-02 from
+reading the plan of release 1.2 (``rec_ready`` registered at the port). The table gives the failing
 case, its severity, the fix now in the specification or the flow, and the test
 or run that covers it. Test names are tile testbench runs (``ddb_tile_tb``),
 top testbench runs (``ddb_top_tb``), generated cases in ``tests/cases`` and
@@ -211,3 +212,33 @@ flow runs recorded in ``runs/``.
        under 12 ps of hold a delay cell, judged one corner a session
        (``runs/top_signoff.rst``).
      - ``signoff run`` of the top, check slack, modes func and shift
+   * - R12-01
+     - The stage's two entries, added to a credit check still bounded at 16,
+       leave the merge 16 records where release 1.1 holds 17 (its output
+       register sits outside the count). With ``rec_ready`` low from reset
+       and a long defect run in tile 0 alone, the 25th record is kept by
+       release 1.1 (17 in the merge and 8 in tile 0's FIFO) and dropped by
+       release 1.2. Raising the bound to 18 without counting the stage
+       overruns the FIFO instead. The bench's stall cases hold ``rec_ready``
+       low about 3% of the time, so neither fault would be seen.
+     - minor
+     - The credit check counts the FIFO, the stage and the credits out, and
+       gives a credit while their sum is below 18. The merge holds 18
+       records and the FIFO never passes 16.
+     - top bench run with ``rec_ready`` held low from reset through a long
+       defect run in tile 0 alone, on the patched and the frozen RTL (loss
+       counts compared); the merge's FIFO and stage overrun assertions
+   * - R12-02
+     - A hold-or-advance select on a single 64-bit output register puts
+       ``rec_ready`` on about 260 select pins (ASAP7 has no 2:1 mux cell, so
+       AO22 gates of both polarities). From the slow corner's tables that
+       path keeps about 75 to 90 ps with LVT against the 100 ps target, and
+       each delay cell that hold at the fast corner may need on those
+       endpoints costs about 45 ps at the slow corner.
+     - serious (target at risk)
+     - Two 64-bit entries used in turn, filled under clock-gate enables from
+       registered state, and a registered select that drives ``rec_data``
+       through one 2:1 mux. ``rec_ready`` reaches at most eight control
+       flops.
+     - the fan-out cone check of ``rec_ready`` on the ECO'd netlist; the
+       worst-path record of the release 1.2 runs (``runs/rec_ready_eco.rst``)

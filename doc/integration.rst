@@ -358,6 +358,17 @@ tile that made them. The count comes out in the lost-count field of that
 tile's next record and is summed in ``LOST``. Comparison, sums and shifts go
 on unaffected.
 
+Release 1.2 (built by ``make top-rec-eco``, not signed off) changes the record
+port inside the top alone. The pins, their order, the outline, the supply
+mesh and the port budgets are those of release 1.1, and the handshake is the
+same. ``rec_data`` then comes from two registers through one 2:1 mux whose
+select is a register, so it can change one mux delay after the clock where
+release 1.1 drove it from a register, and the top holds 18 records while
+``rec_ready`` is low where release 1.1 held 17. ``rec_ready`` reaches five
+control flops and no clock-gate enable, counter or data register. Its paths
+keep at least 12 ps of hold at FF and about 20 ps of setup at SS, against a
+target of 100 ps (``runs/rec_ready_eco.rst``).
+
 The registers, their reset values and the commit protocol are given in the
 Tamalpais-DDB interface, sections Registers and Commit and apply.
 

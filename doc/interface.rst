@@ -130,10 +130,15 @@ Records
 ~~~~~~~
 
 Records leave in the order the top receives them: in order within a tile, with
-no order between tiles. ``rec_valid`` and ``rec_data`` come from registers. A
-record is held until ``rec_ready`` takes it; while ``rec_ready`` is low the
-top's record FIFO fills, then the tiles', and further records are dropped and
-counted in the tile that made them. Sums and shifts are not affected.
+no order between tiles. A record moves on every rising ``core_clk`` edge where
+both ``rec_valid`` and ``rec_ready`` are high, and it is held until
+``rec_ready`` takes it. ``rec_valid`` comes from a register. From release 1.2
+on, ``rec_data`` comes from registers through one 2:1 multiplexer whose select
+is a register (release 1.1 drove it straight from a register). While
+``rec_ready`` is low the top's record FIFO and output stage fill (18 records
+from release 1.2 on, 17 in release 1.1), then the tiles', and further records
+are dropped and counted in the tile that made them. Sums and shifts are not
+affected.
 
 AHB-Lite
 ~~~~~~~~

@@ -442,6 +442,62 @@ The top receives tile 0's words on the same protocol, with a record FIFO of at
 least four entries feeding ``rec_*`` and a sum buffer of at least two entries
 feeding the solver.
 
+Record output stage (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 on, the merge's 16-entry record FIFO feeds ``rec_*`` through
+a two-entry output stage instead of a single output register. This takes
+``rec_ready`` off every path but a short one, since in release 1.1 it reached
+the output register's clock-gate enable, the FIFO's read pointer, its count
+and, through the count, the credit check.
+
+The stage has two 64-bit entries used in turn. A fill pointer names the entry
+that the FIFO head goes into next, and a registered select names the entry at
+the port. The FIFO head moves into the entry to fill when that entry is free,
+under a clock-gate enable worked out from registered state alone (the FIFO
+count, the stage's valid bits and the fill pointer). ``rec_data`` is the
+selected entry through one 2:1 mux, and ``rec_valid`` is a flop that always
+equals the selected entry's valid bit.
+
+``rec_ready`` reaches only these control flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - next value with a record sent (``rec_valid`` and ``rec_ready`` high)
+   * - two entry valid bits
+     - the sent entry's bit clears; a loaded entry's bit sets
+   * - select
+     - moves to the other entry
+   * - ``rec_valid``
+     - the other entry's valid bit
+   * - ``record_taken``
+     - high for one cycle (the transfer count of the status counters)
+
+Each of them takes a value worked out for ``rec_ready`` high and one for
+``rec_ready`` low, and ``rec_ready`` picks between them in the last gate. It
+reaches no clock-gate enable, data register, FIFO pointer, count, credit or
+counter, and at most eight flops in all (five in the design). Because a sent
+record frees its entry only at the end of the cycle, the pop that refills it
+is decided a cycle later, and the other entry covers that cycle. With
+``rec_ready`` held high a record still leaves on every cycle.
+
+Credits count the stage too. The merge gives tile 0 a record credit while the
+FIFO entries, the stage's valid entries and the credits out add up to less
+than 18 (at most 22, a five-bit sum), and while fewer than four credits are
+out. The merge therefore holds 18 records where release 1.1 held 17 (16 in
+the FIFO and the output register outside the count), so it drops no record
+that release 1.1 would keep, and the FIFO still never passes 16. For example,
+with ``rec_ready`` low from reset and a run of 128 defects in tile 0 alone,
+release 1.1 keeps 25 records (17 in the merge and 8 in tile 0's FIFO) and
+release 1.2 keeps 26.
+
+The stage's valid bits, its select and fill pointer and ``rec_valid`` take
+``port_rst_n``, a tree stage ahead of the FIFO's reset, like ``rec_valid`` in
+release 1.1. So no record leaves while the FIFO is being reset, and the fill
+side and the select point at the same entry after any reset.
+
 Configuration chain
 -------------------
 
@@ -709,6 +765,29 @@ array is held to 120 ps and insertion delay to 650 ps. A tile-crossing hop has
 about 460 ps of the 714 ps period in the window bank's case. The SRAM read is
 timed with the 10% derate of the macro's typical-only model, so its figures
 are estimates.
+
+Record port budget (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rec_ready`` has 360 ps of input delay counted from the register that
+sign-off takes as the mean clock arrival, in the session of each corner. Of
+the 714 ps period, 25 ps of uncertainty and about 11 to 23 ps of setup leave
+about 300 ps at SS. The merge's control flops sit on a leaf that the 5%
+derates place about 80 ps ahead of the reference's late arrival at SS, which
+leaves about 220 ps for the port buffer (about 30 ps), the logic (two to four
+gates, 70 to 120 ps) and the 100 ps target. At FF the same leaf arrives about
+45 to 70 ps after the reference's early arrival, so hold needs that much path
+delay plus 8 ps of uncertainty, about 6 ps of hold time and the 12 ps port
+margin, 70 to 95 ps in all, where the port buffer and the logic give about
+45 ps. Delay cells close the hold gap at roughly two picoseconds of setup at
+SS for each picosecond of hold at FF, so the two targets together need
+setup plus twice the hold of about 124 ps, while the layouts of release 1.2
+give 60 to 90 ps (``runs/rec_ready_eco.rst``).
+
+The ``rec_*`` outputs keep about 418 ps for clock-to-output and wire against
+their 360 ps output delay. The select drives 64 mux gates through a small
+buffer tree, each mux drives its pin through a port buffer, and the worst
+output keeps about 28 ps at SS on sign-off's extraction of the ECO'd top.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

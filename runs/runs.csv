@@ -30,3 +30,8 @@ ddb_top,vD,grid_eco,,,,0,0,8096.9,4.88,,scratch: M7 between the grid's own over 
 ddb_top,vH,grid_eco,-46.2,,-6.3,0,0,8096.9,4.88,,scratch: bank column rails carried to the halo strap and M7 over the whole top; drop 1.97% / 2.05% (pass); leg M7 cost setup at SRAM inputs
 ddb_top,vL,grid_eco,,,-0.02,0,0,8096.9,4.88,,scratch: rail ends 35 to 115 um and M7 over the tile row; held margins 60/20 ps and delay cells' nets; drop 2.09% / 2.06%; one port path 0.02 ps short of hold
 ddb_top,vO,grid_eco,13.1,0,1.1,0,0,8096.9,4.88,841cfec,scratch run of the landed settings: rail ends 38 to 66 um and M7 over the tile row; drop 2.09% / 2.06%; sign-off slack and flat checks pass (sign-off slack shown)
+ddb_top,rec t2,rec_final,33.9,,-11.4,0,0,,,,release 1.2 ECO attempt A: stage on the merge's leaf; rec_ready setup 81.7 to 96.9 ps (transfer flag 49.5); 46 scan links into entry 1 miss hold (sign-off slack shown)
+ddb_top,rec t4,rec_final,1.8,,-32.2,0,0,,,,release 1.2 ECO attempt B: transfer flag rebuilt and the rec_ready flops clocked through a buffer; rec_ready setup 124.8 to 144.5 ps and hold -32.3 to -26.3 ps
+ddb_top,rec t5,rec_final,31.6,,-10.1,0,0,,,,release 1.2 ECO attempt C: no clock buffer and no delay cells on rec_ready paths; rec_ready setup 79.5 to 108.9 ps and hold -10.1 to -1.4 ps
+ddb_top,rec t8,rec_final,19.7,,1.1,0,0,,,,release 1.2 ECO: delay cells to 29 ps on the placed estimates; rec_ready setup 19.5 ps and hold 12.5 ps; start cells locked through repair
+ddb_top,rec r1,rec_final,25.1,,1.1,0,0,,,7e8c302,release 1.2 whole sign-off run: port buffers on the changed outputs; rec_ready setup 24.9 ps and hold 13.0 ps; VDD drop 2.1051% (fail); not signed off

@@ -21,12 +21,20 @@ layers = ["M8", "V8", "M9"]
 reason = "functional ECO inside the merge on release 1.1's top: no start cell moves, and no supply metal is added"
 
 # No start cell moves. The bounds on cells added and removed are the ECO's
-# own counts on the layout of this release (runs/rec_ready_eco.rst): the
-# netlist difference, the copied clock branch, the repair of the new logic,
-# and the delay cells of the hold step.
+# own counts on the layout of this release (run r1, runs/rec_ready_eco.rst):
+# the netlist difference, the port buffers, the copied clock branch, the
+# repair of the new logic and the delay cells of the hold step.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 334
+
+[[goal]]
+figure = "cells_removed"
+max = 209
 
 # The top's slack is no worse than release 1.1's (run e3)
 [[goal]]

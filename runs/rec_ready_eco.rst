@@ -202,10 +202,34 @@ the leaves that gained the new sinks. The VDD drop rose by 0.02 points at the
 same clock root buffer in the leg that limited release 1.1, with the power
 at the workload almost unchanged.
 
+Rebuilds and the Makefile's settings
+------------------------------------
+
+A level's sub-make used to inherit the settings that a make of the other
+level had exported, so a ``make -p LEVEL=ddb_top`` call rebuilt the tile with
+the top's ``FINAL_FROM`` and trunk rule. The Makefile now drops every level
+setting that comes from the environment before it reads a level's files
+(commit f94e506, ``Makefile: each level takes its own
+settings alone``). Checked in a fresh clone of commit c268f3b with an empty
+build folder:
+
+* ``make tile-gds tile-pins top-release top-gds top-pins top-bumps`` took
+  9 min 40 s and rebuilt release 1.0's and 1.1's layouts byte for byte: the
+  tile's final DEF (MD5 7a63e1fe...), the top's final DEF (57475066...) and
+  the top's supply-ECO DEF (da865f5d...) equal those in the working build,
+  which release 1.1's runs judged.
+* The same ``make -p LEVEL=ddb_top`` call then ended at once: the tile's
+  sub-make printed ``FINAL_FROM = route``, nothing was rebuilt, and the
+  tile's final DEF kept its hash.
+* In the same clone brought to commit 8fc0f18, ``make top-rec-eco`` rebuilt
+  release 1.2's DEF byte for byte (f40e848c...), as judged by run r1.
+
 What was not run
 ----------------
 
 No leaf of the tile row's strip tree was tried for the port control, since
-the record pins are some 250 um from it. A clock mux of the port control
-registers or a change of the port budget's reference would need a
-specification change and was not tried.
+the record pins are some 250 um from it. A change of the port budget's
+reference would need a specification change and was not tried. Since
+release 1.2 did not pass, the clean ``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone was not run for it; ``make signoff`` and ``make handoff``
+still build release 1.1. The top's picture was not redrawn.

@@ -224,6 +224,42 @@ build folder:
 * In the same clone brought to commit 8fc0f18, ``make top-rec-eco`` rebuilt
   release 1.2's DEF byte for byte (f40e848c...), as judged by run r1.
 
+Run r2 (``signoff run signoff/ddb_top_rec.toml --record -j 8``, the same
+layout, with the goals on cells added and removed and the pending rows in
+place) wrote the ``ddb_top_rec`` rows of ``runs/signoff.csv``::
+
+    OPEN  ir           1 of 2 items passed, 1151 s
+    PASS  mutants      2 of 2 items passed, 2007 s
+    PASS  drc          3 of 3 items passed, 2715 s
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail hold_slack_ns: 0.00109 (at least 0.002067)
+    PASS  faults       9 of 9 items passed, 682 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ddb_top_rec (not signed off): 30 passed; open: ir, goals; not applicable: antenna, record
+
+The worst ``rec_ready`` path after the ECO, on r2's extraction with its
+reference register (``make check-rec_ready`` reads the same)::
+
+    590.2  590.2   clock network delay (propagated)
+    360.0  950.2 ^ input external delay
+     23.9  976.6 ^ port_buffer12700/Y (BUFx2_ASAP7_75t_L)
+     35.6 1012.2 ^ rec_eco_075116/Y (AND2x2_ASAP7_75t_L)
+     46.3 1058.5 v rec_eco_078242/Y (XNOR2x2_ASAP7_75t_L)
+     30.2 1088.8 v rec_eco_078243/Y (AND2x2_ASAP7_75t_L)
+     26.4 1115.1 v rec_hold21886/Y (HB1xp67_ASAP7_75t_L)
+     23.4 1138.6 v rec_hold21895/Y (HB1xp67_ASAP7_75t_L)
+     26.0 1164.6 v rec_hold21900/Y (HB1xp67_ASAP7_75t_L)
+    511.9 1225.9   clock network delay (propagated)
+    -25.0 1200.9   clock uncertainty
+    -11.4 1189.5   library setup time
+           24.9   slack (MET)
+
+Release 1.1's worst ``rec_ready`` path, for comparison, ran from the port to
+the old output register's clock-gate enable with 12.2 ps at sign-off. The
+select above keeps 27.2 ps of hold at FF, more than its 12 ps, since the
+placed estimates overshot it; one delay cell fewer would give it about 25 ps
+more setup and leave the conclusion above unchanged.
+
 What was not run
 ----------------
 

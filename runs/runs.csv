@@ -35,3 +35,4 @@ ddb_top,rec t4,rec_final,1.8,,-32.2,0,0,,,,release 1.2 ECO attempt B: transfer f
 ddb_top,rec t5,rec_final,31.6,,-10.1,0,0,,,,release 1.2 ECO attempt C: no clock buffer and no delay cells on rec_ready paths; rec_ready setup 79.5 to 108.9 ps and hold -10.1 to -1.4 ps
 ddb_top,rec t8,rec_final,19.7,,1.1,0,0,,,,release 1.2 ECO: delay cells to 29 ps on the placed estimates; rec_ready setup 19.5 ps and hold 12.5 ps; start cells locked through repair
 ddb_top,rec r1,rec_final,25.1,,1.1,0,0,,,7e8c302,release 1.2 whole sign-off run: port buffers on the changed outputs; rec_ready setup 24.9 ps and hold 13.0 ps; VDD drop 2.1051% (fail); not signed off
+ddb_top,rec r2,rec_final,25.1,,1.1,0,0,8133.4,,7e8c302,release 1.2 whole sign-off run with --record: SIGNOFF OPEN (30 passed; ir and goals open); rec_ready setup 24.9 ps and hold 13.0 ps

@@ -14,9 +14,10 @@ judged (``runs/supply_eco.rst``, layouts of commit bb3f27f)::
 
     SIGNOFF PASS ddb_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
     SIGNOFF PASS ddb_top_eco: 32 passed; not applicable: antenna, faults
-    [eqcheck] Verdict: EQUIVALENT (exit 0)    (ddb_tile)
-    [eqcheck] Verdict: EQUIVALENT (exit 0)    (ddb_top, the ECO'd netlist)
     make signoff: every step passed
+
+The equivalence check gave EQUIVALENT (exit 0) for the tile and for the
+ECO'd top.
 
 Figure by figure against the README: drop VDD 2.0856% (14.6 mV) and VSS
 1.9586% (13.7 mV) on the bump model; top setup +14.6 ps (SS), hold +2.1 ps

@@ -92,6 +92,17 @@ rec-final: $(REC_FINAL_DB)
 # 17 ps short of these estimates (trial t5: -10.1 to -1.4 ps against +5.5 to
 # +10.3), so the port margin of 12 ps is asked for with 17 ps more.
 export REC_HOLD_MARGIN = 4
+# Corners of the hold step: the fast one for new and changed endpoints, and
+# the slow one for the scan inputs of the registers on their own clock branch
+export REC_HOLD_CORNERS = fast slow
+# Margin at the slow corner, in ps: its estimates read the scan inputs of the
+# registers on the own branch up to 20 ps better than sign-off (trial d9)
+export REC_HOLD_SLOW_MARGIN = 40
+# Start endpoints whose hold at FF the ECO moved below release 1.1's worst
+# (2.1 ps), by sign-off's figures of the last trial: a delay cell each
+export REC_HOLD_FORCED = u_linebuf.u_ref_port.entry_0[3]$$_DFF_P_/SI u_linebuf.g_strip[8].u_strip.stage[7]$$_DFF_P_/SI \
+    u_linebuf.u_ref_port.entry_1[12]$$_DFF_P_/SI u_linebuf.u_ref_port.entry_1[3]$$_DFF_P_/SI \
+    u_linebuf.u_ref_port.taken[95]$$_DFF_P_/D
 export REC_READY_HOLD_MARGIN = 29
 REC_HOLD_FUNC_DB = $(BUILD_DIR)/rec_hold_func/$(DESIGN).odb
 REC_HOLD_SHIFT_DB = $(BUILD_DIR)/rec_hold_shift/$(DESIGN).odb
@@ -107,6 +118,38 @@ export REC_READY_CLOCK_BUFFER =
 # Threshold flavour of the new cells on rec_ready's paths (empty: as
 # synthesized)
 export REC_READY_VT =
+# The registers that rec_ready reaches take their clock from a branch of
+# their own, tapped from the trunk at the net that clkbuf_4_1_0 drives: the
+# merge's leaves end in long wires and arrive early at SS and late at FF
+# against the port budget's reference register, and a chain of high-
+# threshold buffers arrives later at SS and earlier at FF
+# (runs/rec_ready_eco.rst). Each group of registers within the reach (um)
+# takes a chain of its own. An empty tap leaves the registers on their leaves.
+export REC_READY_CLOCK_TAP = clknet_4_1_0_clk_leg_root9057
+export REC_READY_CLOCK_CHAIN = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+    BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export REC_READY_CLOCK_REACH = 25
+# The transfer flag lies some 55 um west of the others, and its longer chain
+# takes one buffer fewer to stay within the port registers' spread at SS
+export REC_READY_CLOCK_CHAIN_OF = u_merge.record_taken$$_SDFF_PP0_ {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+    BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# Registers that take rec_ready in one last gate, and the gate's form
+# (flow/rec_eco.tcl); the cells: AND2, AOI21, AOI22, XOR2, inverter and
+# buffer for the last gates, and the tie cells of the copied cones
+export REC_READY_FORMS = u_merge.stage_valid[0]$$_DFF_P_ aoi21 u_merge.stage_valid[1]$$_DFF_P_ aoi21 \
+    u_merge.rec_valid$$_DFFE_PP_ xor
+export REC_READY_GATES = AND2x2_ASAP7_75t_SL AOI21xp5_ASAP7_75t_SL AOI22xp5_ASAP7_75t_SL XOR2xp5_ASAP7_75t_SL \
+    INVx1_ASAP7_75t_SL BUFx2_ASAP7_75t_SL TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
+# Synthesized cells on rec_ready's paths (netlist names) that take another
+# cell of the same function, to trim the select's path
+export REC_READY_SWAP = _078243_ AND2x2_ASAP7_75t_SL
+# Delay cells in front of each rec_ready register's data input, from
+# sign-off's figures of the last trial (runs/rec_ready_eco.rst); empty: a
+# margin on the placed estimates (REC_READY_HOLD_MARGIN)
+export REC_READY_DELAYS = u_merge.rec_valid$$_DFFE_PP_ {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R} u_merge.stage_select$$_DFF_P_ {} \
+    u_merge.stage_valid[0]$$_DFF_P_ {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_SL} \
+    u_merge.stage_valid[1]$$_DFF_P_ {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L} \
+    u_merge.record_taken$$_SDFF_PP0_ {BUFx2_ASAP7_75t_SL}
 
 # The ECO'd top with its GDS, pin order and bump sources (make top-rec-eco)
 .PHONY: rec-eco

@@ -542,6 +542,305 @@ if {$step eq "netlist"} {
     file mkdir $block_dir/rec_netlist
     write_touched $block_dir/rec_netlist/ready_flops.txt [lmap f $ready_flops {$f getName}]
 
+    # Registers that REC_READY_FORMS names take rec_ready in one last gate:
+    # their synthesized cone from the port buffer is copied twice, with the
+    # port's value tied low and high, and the gate picks between the two
+    # copies. The synthesized cones reach some registers through two or
+    # three gates and an inverter of unequal length, and at SS the ports'
+    # setup and hold share one window, so the longest and the shortest path
+    # must be close. Forms: and (the value is 0 with rec_ready low), aoi21
+    # (the value with rec_ready high never exceeds the one with it low), xor
+    # (an AND and an XOR, as the select's own) and mux; equivalence proves
+    # each.
+    set ready_gates {}
+    if {$::env(REC_READY_FORMS) ne ""} {
+        set ready_net {}
+        foreach iterm [[[$block findBTerm rec_ready] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set port_buffer $inst
+                set ready_net [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$ready_net eq ""} {
+            puts "rec eco: rec_ready has no port buffer"
+            exit 1
+        }
+        # Nets that depend on rec_ready, up to the registers
+        set dependent [dict create [$ready_net getName] 1]
+        set level [list $ready_net]
+        while {[llength $level]} {
+            set next {}
+            foreach net $level {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[$inst findITerm CLK] ne "NULL"} continue
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL" &&
+                            ![dict exists $dependent [[$out getNet] getName]]} {
+                            dict set dependent [[$out getNet] getName] 1
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+            set level $next
+        }
+        proc gate {master_name name} {
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL"} {
+                puts "rec eco: no cell $master_name"
+                exit 1
+            }
+            return [odb::dbInst_create [ord::get_db_block] $master $::env(REC_PREFIX)$name]
+        }
+        proc gate_net {name} {
+            return [odb::dbNet_create [ord::get_db_block] $::env(REC_PREFIX)$name]
+        }
+        lassign $::env(REC_READY_GATES) and_master aoi21_master aoi22_master xor_master inv_master buf_master tie_high tie_low
+        # Tie cells beside the port buffer, made as a copy first needs one
+        set tie_nets [dict create]
+        proc tie_net {value master pin_name place} {
+            upvar tie_nets tie_nets new_insts new_insts touched touched
+            if {![dict exists $tie_nets $value]} {
+                set tie [gate $master ready_tie_$value]
+                lassign $place tx ty
+                $tie setLocation $tx $ty
+                $tie setPlacementStatus PLACED
+                set net [gate_net ready_tie_net_$value]
+                [$tie findITerm $pin_name] connect $net
+                lappend new_insts $tie
+                lappend touched [$net getName]
+                dict set tie_nets $value $net
+            }
+            return [dict get $tie_nets $value]
+        }
+        set inverted {}
+        set rebuilt 0
+        foreach {flop_name form} $::env(REC_READY_FORMS) {
+            set flop [$block findInst $flop_name]
+            if {$flop eq "NULL"} {
+                set flop [$block findInst [string map {[ \\[ ] \\]} $flop_name]]
+            }
+            if {$flop eq "NULL" || $flop ni $ready_flops} {
+                puts "rec eco: $flop_name is not a register that rec_ready reaches"
+                exit 1
+            }
+            set data_pin [$flop findITerm D]
+            set data_net [$data_pin getNet]
+            regsub -all {[^A-Za-z0-9_]} [string range $flop_name [string length $::env(REC_SCOPE)] end] _ tag
+            # The flop's cone: the cells on its data input's side that depend
+            # on rec_ready
+            set cone {}
+            set level [list $data_net]
+            while {[llength $level]} {
+                set next {}
+                foreach net $level {
+                    if {$net eq $ready_net} continue
+                    set driver [driver_of $net]
+                    if {$driver eq "NULL"} {
+                        puts "rec eco: [$net getName] in the cone of $flop_name has no driver"
+                        exit 1
+                    }
+                    set inst [$driver getInst]
+                    if {$inst in $cone} continue
+                    lappend cone $inst
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+                            [dict exists $dependent [[$iterm getNet] getName]]} {
+                            lappend next [$iterm getNet]
+                        }
+                    }
+                }
+                set level $next
+            }
+            # A copy with rec_ready tied high, and for aoi21 and mux one with
+            # it tied low
+            set value_nets {}
+            set values [expr {$form eq "and" ? {1} : {0 1}}]
+            foreach value $values {
+                set tie [expr {$value ? [tie_net 1 $tie_high H [inst_center $port_buffer]] \
+                                      : [tie_net 0 $tie_low L [inst_center $port_buffer]]}]
+                set mapped [dict create]
+                foreach inst $cone {
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                            dict set mapped [[$iterm getNet] getName] [gate_net ready_${tag}_${value}_[[$iterm getNet] getName]]
+                        }
+                    }
+                }
+                foreach inst $cone {
+                    set copy [gate [[$inst getMaster] getName] ready_${tag}_${value}_[$inst getName]]
+                    lassign [$inst getLocation] cx cy
+                    $copy setLocation $cx $cy
+                    $copy setPlacementStatus PLACED
+                    lappend new_insts $copy
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                        set pin [$copy findITerm [[$iterm getMTerm] getName]]
+                        if {$net eq $ready_net} {
+                            $pin connect $tie
+                        } elseif {[dict exists $mapped [$net getName]]} {
+                            $pin connect [dict get $mapped [$net getName]]
+                        } else {
+                            $pin connect $net
+                            lappend touched [$net getName]
+                        }
+                    }
+                }
+                foreach net [dict values $mapped] {
+                    lappend touched [$net getName]
+                }
+                lappend value_nets [dict get $mapped [$data_net getName]]
+            }
+            set high [lindex $value_nets end]
+            set low [lindex $value_nets 0]
+            lassign [inst_center $flop] fx fy
+            proc inverter {master net name x y} {
+                set inst [gate $master $name]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                set out [gate_net ${name}_net]
+                [$inst findITerm A] connect $net
+                [$inst findITerm Y] connect $out
+                return [list $inst $out]
+            }
+            set last_net [gate_net ready_${tag}_d]
+            switch -- $form {
+                and {
+                    set last [gate $and_master ready_${tag}_last]
+                    [$last findITerm A] connect $high
+                    [$last findITerm B] connect $ready_net
+                }
+                aoi21 {
+                    lassign [inverter $inv_master $high ready_${tag}_high_n $fx $fy] i1 high_n
+                    lassign [inverter $inv_master $low ready_${tag}_low_n $fx $fy] i0 low_n
+                    lappend new_insts $i1 $i0
+                    lappend touched [$high_n getName] [$low_n getName]
+                    set last [gate $aoi21_master ready_${tag}_last]
+                    [$last findITerm A1] connect $ready_net
+                    [$last findITerm A2] connect $high_n
+                    [$last findITerm B] connect $low_n
+                }
+                mux {
+                    # rec_ready and its inverse each come through one gate of
+                    # their own, so that both ways are about equally long
+                    if {$inverted eq ""} {
+                        lassign [inst_center $port_buffer] px py
+                        set mx [expr {($px + $fx) / 2}]
+                        set my [expr {($py + $fy) / 2}]
+                        lassign [inverter $inv_master $ready_net ready_n $mx $my] ri inverted
+                        lassign [inverter $buf_master $ready_net ready_p $mx $my] rb buffered
+                        lappend new_insts $ri $rb
+                        lappend ready_gates $ri $rb
+                        lappend touched [$inverted getName] [$buffered getName]
+                    }
+                    lassign [inverter $inv_master $high ready_${tag}_high_n $fx $fy] i1 high_n
+                    lassign [inverter $inv_master $low ready_${tag}_low_n $fx $fy] i0 low_n
+                    lappend new_insts $i1 $i0
+                    lappend touched [$high_n getName] [$low_n getName]
+                    set last [gate $aoi22_master ready_${tag}_last]
+                    [$last findITerm A1] connect $buffered
+                    [$last findITerm A2] connect $high_n
+                    [$last findITerm B1] connect $inverted
+                    [$last findITerm B2] connect $low_n
+                }
+                xor {
+                    # the low copy, flipped where the two copies differ and
+                    # rec_ready is high: an AND and an XOR, as the select
+                    set differ [gate_net ready_${tag}_differ_net]
+                    set flip_net [gate_net ready_${tag}_flip_net]
+                    set compare [gate $xor_master ready_${tag}_differ]
+                    [$compare findITerm A] connect $high
+                    [$compare findITerm B] connect $low
+                    [$compare findITerm Y] connect $differ
+                    # apart from each other, so that no net of the three is
+                    # joined by touching pins alone
+                    lassign [inst_center [[driver_of $low] getInst]] lx ly
+                    $compare setLocation $lx $ly
+                    $compare setPlacementStatus PLACED
+                    set flip [gate $and_master ready_${tag}_flip]
+                    [$flip findITerm A] connect $differ
+                    [$flip findITerm B] connect $ready_net
+                    [$flip findITerm Y] connect $flip_net
+                    lassign [inst_center $port_buffer] px py
+                    $flip setLocation [expr {($px + $fx) / 2}] [expr {($py + $fy) / 2}]
+                    $flip setPlacementStatus PLACED
+                    lappend new_insts $compare $flip
+                    lappend ready_gates $flip
+                    lappend touched [$differ getName] [$flip_net getName]
+                    set last [gate $xor_master ready_${tag}_last]
+                    [$last findITerm A] connect $flip_net
+                    [$last findITerm B] connect $low
+                }
+                default {
+                    puts "rec eco: unknown form $form for $flop_name"
+                    exit 1
+                }
+            }
+            $last setLocation $fx $fy
+            $last setPlacementStatus PLACED
+            lappend ready_gates $last
+            [$last findITerm Y] connect $last_net
+            $data_pin disconnect
+            $data_pin connect $last_net
+            lappend new_insts $last
+            lappend touched [$last_net getName] [$ready_net getName] [$data_net getName]
+            incr rebuilt
+        }
+        # The synthesized cells that now drive nothing go, as their nets
+        set swept 0
+        set again 1
+        while {$again} {
+            set again 0
+            foreach inst $new_insts {
+                if {[$inst findITerm CLK] ne "NULL"} continue
+                set used 0
+                set outs {}
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        set net [$iterm getNet]
+                        lappend outs $net
+                        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+                            set used 1
+                        }
+                    }
+                }
+                if {$used || ![llength $outs] || ![dict exists $dependent [[lindex $outs 0] getName]]} continue
+                set inputs {}
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                        lappend inputs [[$iterm getNet] getName]
+                    }
+                }
+                set new_insts [lsearch -all -inline -not -exact $new_insts $inst]
+                odb::dbInst_destroy $inst
+                foreach net $outs {
+                    odb::dbNet_destroy $net
+                }
+                set touched [concat $touched $inputs]
+                incr swept
+                set again 1
+                break
+            }
+        }
+        puts "rec eco: $rebuilt registers take rec_ready in one last gate; $swept synthesized cells left without loads removed"
+    }
+    # Synthesized cells on rec_ready's paths that REC_READY_SWAP gives
+    # another cell of the same function
+    foreach {cell_name master_name} $::env(REC_READY_SWAP) {
+        set inst [$block findInst $::env(REC_PREFIX)[string trim $cell_name _]]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            puts "rec eco: cannot give $cell_name the cell $master_name"
+            exit 1
+        }
+        $inst swapMaster $master
+        lappend ready_gates $inst
+    }
+
     # The new cells between rec_ready and those registers take the threshold
     # flavour REC_READY_VT names, where it names one
     if {$::env(REC_READY_VT) ne ""} {
@@ -591,6 +890,139 @@ if {$step eq "netlist"} {
             incr count
         }
         puts "rec eco: $count clock buffers of $::env(REC_READY_CLOCK_BUFFER) in front of the rec_ready registers"
+    }
+
+    # The registers that rec_ready reaches take their clock from a branch of
+    # their own where REC_READY_CLOCK_TAP names a net of the tree: for each
+    # group of registers within REC_READY_CLOCK_REACH, a chain of the buffers
+    # that REC_READY_CLOCK_CHAIN lists, laid along the line from the tap's
+    # driver to the group, the last one at the group's centre. The port
+    # budget counts from the register at the mean arrival, whose clock runs
+    # through buffers and a high-threshold gate; the merge's own leaves end
+    # in long wires, which arrive early at SS and late at FF against it. A
+    # branch of high-threshold buffers from the trunk arrives later at SS and
+    # earlier at FF.
+    set chain_insts {}
+    if {$::env(REC_READY_CLOCK_TAP) ne ""} {
+        set tap [$block findNet $::env(REC_READY_CLOCK_TAP)]
+        if {$tap eq "NULL" || [driver_of $tap] eq "NULL"} {
+            puts "rec eco: no clock tap $::env(REC_READY_CLOCK_TAP)"
+            exit 1
+        }
+        set reach [expr {round($::env(REC_READY_CLOCK_REACH) * $dbu)}]
+        set groups {}
+        foreach flop $ready_flops {
+            set here [inst_center $flop]
+            set joined 0
+            for {set g 0} {$g < [llength $groups]} {incr g} {
+                set first [lindex $groups $g 0]
+                if {[distance $here [inst_center $first]] <= $reach} {
+                    lset groups $g [concat [lindex $groups $g] [list $flop]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $flop]
+            }
+        }
+        proc centroid {insts} {
+            set sx 0
+            set sy 0
+            foreach inst $insts {
+                lassign [inst_center $inst] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+        }
+        # Each group takes a chain of its own from the tap, laid along the
+        # line from the tap's driver to the group, and its last buffer at the
+        # group's centre
+        lassign [inst_center [[driver_of $tap] getInst]] x0 y0
+        set group_index 0
+        foreach group $groups {
+            lassign [centroid $group] x1 y1
+            # A group whose first register REC_READY_CLOCK_CHAIN_OF names
+            # takes the chain given there
+            set chain $::env(REC_READY_CLOCK_CHAIN)
+            set first_name [[lindex $group 0] getName]
+            if {[dict exists $::env(REC_READY_CLOCK_CHAIN_OF) $first_name]} {
+                set chain [dict get $::env(REC_READY_CLOCK_CHAIN_OF) $first_name]
+            }
+            set masters [lmap master_name $chain {[ord::get_db] findMaster $master_name}]
+            if {"NULL" in $masters || [llength $masters] < 2} {
+                puts "rec eco: the clock chain of $first_name is not two cells or more of the library: $chain"
+                exit 1
+            }
+            set count [expr {[llength $masters] - 1}]
+            set net $tap
+            set index 0
+            foreach master $masters {
+                set fraction [expr {double($index + 1) / ($count + 1)}]
+                if {$index == $count} {
+                    set fraction 1.0
+                }
+                set inst [odb::dbInst_create $block $master $::env(REC_PREFIX)ready_clock_${group_index}_$index]
+                $inst setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+                $inst setPlacementStatus PLACED
+                [$inst findITerm A] connect $net
+                set out [odb::dbNet_create $block $::env(REC_PREFIX)ready_clock_net_${group_index}_$index]
+                $out setSigType CLOCK
+                [$inst findITerm Y] connect $out
+                lappend touched [$net getName] [$out getName]
+                lappend chain_insts $inst
+                set net $out
+                incr index
+            }
+            foreach flop $group {
+                set clock_pin [$flop findITerm CLK]
+                lappend touched [[$clock_pin getNet] getName]
+                $clock_pin disconnect
+                $clock_pin connect $net
+            }
+            incr group_index
+        }
+        set new_insts [concat $new_insts $chain_insts]
+        puts "rec eco: a clock branch of [llength $chain_insts] buffers from $::env(REC_READY_CLOCK_TAP) for\
+              [llength $ready_flops] registers in [llength $groups] groups"
+
+        # The registers' scan inputs and the endpoints behind them now meet
+        # the new branch, so the hold step takes them as changed endpoints
+        foreach flop $ready_flops {
+            lappend endpoints "[$flop getName]/SI"
+        }
+        set level {}
+        foreach flop $ready_flops {
+            lappend level [[$flop findITerm QN] getNet]
+        }
+        set seen_fanout [dict create]
+        while {[llength $level]} {
+            set next {}
+            foreach net $level {
+                if {[dict exists $seen_fanout [$net getName]]} continue
+                dict set seen_fanout [$net getName] 1
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "OUTPUT"} {
+                        lappend endpoints [$bterm getName]
+                    }
+                }
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+                        lappend endpoints "[$inst getName]/[[$iterm getMTerm] getName]"
+                        continue
+                    }
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+            set level $next
+        }
     }
 
     # Scan: the new registers of each clock branch form one segment, in
@@ -721,6 +1153,11 @@ if {$step eq "netlist"} {
         if {![dict exists $touched_set [$net getName]]} {
             $net setDoNotTouch 1
         }
+    }
+    # The registers' own clock branch keeps its buffers as laid, and the
+    # gates that take rec_ready keep their cells
+    foreach inst [concat $chain_insts $ready_gates] {
+        $inst setDoNotTouch 1
     }
     set_dont_use $::env(DONT_USE_CELLS)
     estimate_parasitics -placement
@@ -925,19 +1362,26 @@ if {$step eq "route"} {
 }
 
 # Hold: delay cells in front of new and changed endpoints that miss the
-# margin at the fast corner, one mode a session, as in the flow's hold ECO
+# margin, one mode a session, as in the flow's hold ECO
 if {$step in {hold_func hold_shift}} {
     set mode [string range $step 5 end]
     set from [expr {$mode eq "func" ? "rec_netlist" : "rec_hold_func"}]
     set out $block_dir/rec_$step
     file mkdir $out
-    define_corners fast
+    # FF, and SS where REC_HOLD_CORNERS names it: the registers on their own
+    # clock branch arrive later at SS than the leaves that feed their scan
+    # inputs
+    define_corners {*}$::env(REC_HOLD_CORNERS)
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
-    foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
-        read_liberty -corner fast $lib
+    foreach corner $::env(REC_HOLD_CORNERS) {
+        set libs [expr {$corner eq "fast" ? [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] \
+                            : [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]}]
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
     }
     read_db $block_dir/$from/$name.odb
     hold_block_nets
@@ -959,21 +1403,69 @@ if {$step in {hold_func hold_shift}} {
     }
 
     # The rec_ready paths keep a margin of their own
+    set ready_inputs [dict create]
     foreach flop [read_list $block_dir/rec_netlist/ready_flops.txt] {
         dict unset ends [string map {\\ {}} $flop]/D
+        dict set ready_inputs [string map {\\ {}} $flop]/SI 1
     }
     set touched {}
     set inserted {}
+    # Where REC_READY_DELAYS lists them, the rec_ready paths take the delay
+    # cells named for each register, in front of its data input, in place
+    # of a margin on the placed estimates; the counts follow sign-off's own
+    # extraction of the last trial (runs/rec_ready_eco.rst)
+    if {$mode eq "func"} {
+        foreach {flop masters} $::env(REC_READY_DELAYS) {
+            set pin [get_pins [string map {[ \\[ ] \\]} $flop]/D]
+            foreach master $masters {
+                lappend touched [get_full_name [get_nets -of_objects $pin]]
+                set buffer [insert_buffer -buffer_cell $master -load_pins $pin \
+                                -buffer_name rec_hold -net_name rec_hold_net]
+                lappend inserted $buffer
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                        lappend touched [[$iterm getNet] getName]
+                    }
+                }
+            }
+        }
+        # Start endpoints whose hold the ECO moved below release 1.1's worst
+        # (the new cells' wires and clock pins load the branches that clock
+        # them), by sign-off's figures of the last trial: one delay cell each
+        foreach pin_name $::env(REC_HOLD_FORCED) {
+            set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+            lappend touched [get_full_name [get_nets -of_objects $pin]]
+            set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+                            -buffer_name rec_hold -net_name rec_hold_net]
+            lappend inserted $buffer
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend touched [[$iterm getNet] getName]
+                }
+            }
+        }
+        if {[llength $inserted]} {
+            estimate_parasitics -placement
+        }
+    }
     for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set misses {}
-        foreach path [find_timing_paths -path_delay min -slack_max $::env(REC_HOLD_MARGIN) \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            set pin [get_property $path endpoint]
-            set pin_name [string map {\\ {}} [get_full_name $pin]]
-            if {![dict exists $ends $pin_name]} continue
-            lappend misses $pin [get_property $path slack]
+        set missed [dict create]
+        foreach corner $::env(REC_HOLD_CORNERS) {
+            set margin [expr {$corner eq "fast" ? $::env(REC_HOLD_MARGIN) : $::env(REC_HOLD_SLOW_MARGIN)}]
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                set pin_name [string map {\\ {}} [get_full_name $pin]]
+                if {![dict exists $ends $pin_name] || [dict exists $missed $pin_name]} continue
+                # At SS only the scan inputs of the registers on their own
+                # branch, which arrive later there than the leaves feeding them
+                if {$corner ne "fast" && ![dict exists $ready_inputs $pin_name]} continue
+                dict set missed $pin_name 1
+                lappend misses $pin [get_property $path slack]
+            }
         }
-        if {$mode eq "func"} {
+        if {$mode eq "func" && $::env(REC_READY_DELAYS) eq ""} {
             foreach path [find_timing_paths -path_delay min -from [get_ports rec_ready] \
                               -slack_max $::env(REC_READY_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
                 lappend misses [get_property $path endpoint] [get_property $path slack]
@@ -982,6 +1474,12 @@ if {$step in {hold_func hold_shift}} {
         puts "rec eco $mode: round $round, [expr {[llength $misses] / 2}] new or changed endpoints under margin"
         if {![llength $misses]} break
         foreach {pin slack} $misses {
+            # An output port takes the delay cell in front of its port buffer
+            set name [get_full_name $pin]
+            if {[string first / $name] < 0 && [llength [get_ports -quiet $name]]} {
+                set driver [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction==output"]
+                set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+            }
             lappend touched [get_full_name [get_nets -of_objects $pin]]
             set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
                             -buffer_name rec_hold -net_name rec_hold_net]

@@ -21,16 +21,17 @@ layers = ["M8", "V8", "M9"]
 reason = "functional ECO inside the merge on release 1.1's top: no start cell moves, and no supply metal is added"
 
 # No start cell moves. The bounds on cells added and removed are the ECO's
-# own counts on the layout of this release (run r1, runs/rec_ready_eco.rst):
+# own counts on the layout of this release (trial d10, runs/rec_ready_eco.rst):
 # the netlist difference, the port buffers, the copied clock branch, the
-# repair of the new logic and the delay cells of the hold step.
+# rec_ready registers' own clock branch and last gates, the repair of the
+# new logic and the delay cells of the hold step.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 334
+max = 386
 
 [[goal]]
 figure = "cells_removed"

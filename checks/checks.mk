@@ -136,7 +136,7 @@ check-array_timing:
 NEIGHBOUR_BUILD ?= build/ddb_top
 check-neighbour_nets:
 	$(call run_check,neighbour_nets,env DESIGN=ddb_top CHECK_BUILD=$(NEIGHBOUR_BUILD) CHECK_STAGES="$(CHECK_STAGES)" \
-	    CHECK_ROUTED_STAGES="grid_final final route" MAX_CHANNEL=8 MAX_NET_RATIO=$(or $(NEIGHBOUR_MAX_RATIO),1.5) WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
+	    CHECK_ROUTED_STAGES="rec_final grid_final final route" MAX_CHANNEL=8 MAX_NET_RATIO=$(or $(NEIGHBOUR_MAX_RATIO),1.5) WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
 	    WEST_PINS='^(win_in|cfg_in|lnk_out_.*|scan_in)(\[|$$)' EAST_PINS='^(win_out|cfg_out|lnk_in_.*|scan_out)(\[|$$)' \
 	    $(PNR_RUN) checks/neighbour_nets.tcl)
 

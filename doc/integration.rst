@@ -365,9 +365,12 @@ same. ``rec_data`` then comes from two registers through one 2:1 mux whose
 select is a register, so it can change one mux delay after the clock where
 release 1.1 drove it from a register, and the top holds 18 records while
 ``rec_ready`` is low where release 1.1 held 17. ``rec_ready`` reaches five
-control flops and no clock-gate enable, counter or data register. Its paths
-keep at least 12 ps of hold at FF and about 20 ps of setup at SS, against a
-target of 100 ps (``runs/rec_ready_eco.rst``).
+control flops and no clock-gate enable, counter or data register. Those five
+take their clock from a branch of their own, which stays within 31.2 ps of
+the mean arrival of the port registers at every corner, as the port budgets
+assume. The ``rec_ready`` paths keep at least 103.1 ps of setup at SS and
+23.5 ps of hold at FF, and the record outputs 63.2 ps of setup at SS and
+31.7 ps of hold at FF (``runs/rec_ready_eco.rst``, trial d10).
 
 The registers, their reset values and the commit protocol are given in the
 Tamalpais-DDB interface, sections Registers and Commit and apply.

@@ -770,24 +770,43 @@ Record port budget (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rec_ready`` has 360 ps of input delay counted from the register that
-sign-off takes as the mean clock arrival, in the session of each corner. Of
-the 714 ps period, 25 ps of uncertainty and about 11 to 23 ps of setup leave
-about 300 ps at SS. The merge's control flops sit on a leaf that the 5%
-derates place about 80 ps ahead of the reference's late arrival at SS, which
-leaves about 220 ps for the port buffer (about 30 ps), the logic (two to four
-gates, 70 to 120 ps) and the 100 ps target. At FF the same leaf arrives about
-45 to 70 ps after the reference's early arrival, so hold needs that much path
-delay plus 8 ps of uncertainty, about 6 ps of hold time and the 12 ps port
-margin, 70 to 95 ps in all, where the port buffer and the logic give about
-45 ps. Delay cells close the hold gap at roughly two picoseconds of setup at
-SS for each picosecond of hold at FF, so the two targets together need
-setup plus twice the hold of about 124 ps, while the layouts of release 1.2
-give 60 to 90 ps (``runs/rec_ready_eco.rst``).
+sign-off takes as the mean clock arrival, in the session of each corner, and
+0 ps of hold delay from the same register. Of the 714 ps period, 25 ps of
+uncertainty and about 11 to 26 ps of setup leave about 300 ps at SS. The 5%
+derates act on the whole of both clock paths, so at SS the reference's late
+and early arrivals stand about 80 ps apart, and the capture register's about
+75 ps. The port therefore has two windows:
+
+* At SS, setup asks the longest path to stay under about 164 ps (for 100 ps
+  of slack), and hold asks the shortest to take about 120 ps, so setup and
+  hold at SS add up to about 144 ps less the spread between the longest and
+  the shortest path, whatever the clock and the delay cells do.
+* Across the corners, each picosecond of hold at FF that a delay cell gives
+  costs about two of setup at SS, so the capture clock decides whether the
+  100 ps at SS and the 12 ps at FF fit together. A clock path that is mostly
+  wire is about 1.5 times slower at SS than at FF, the reference's (buffers
+  and a high-threshold clock gate) about 1.7 times, high-threshold buffers
+  about 2.0 times.
+
+The merge's leaves end in long wires up the leg and arrive early at SS and
+late at FF against the reference: on them, setup at SS plus twice the hold at
+FF came to 60 to 90 ps where the targets need 124. The five registers that
+``rec_ready`` reaches therefore take their clock from a branch of their own,
+chains of high-threshold buffers from the leg's trunk, which arrive later at
+SS and earlier at FF, within the 35.7 ps of the mean arrival that sign-off
+allows a port register. The valid bits and ``rec_valid`` take ``rec_ready``
+in one last gate, which narrows the spread between their longest and
+shortest paths at SS, and each register's delay cells are set from sign-off's
+extraction. On the layout of release 1.2 every ``rec_ready`` path keeps
+103.1 ps or more of setup at SS, 5.6 ps or more of hold at SS and 23.5 ps or
+more of hold at FF (trial d10, ``runs/rec_ready_eco.rst``).
 
 The ``rec_*`` outputs keep about 418 ps for clock-to-output and wire against
 their 360 ps output delay. The select drives 64 mux gates through a small
-buffer tree, each mux drives its pin through a port buffer, and the worst
-output keeps about 28 ps at SS on sign-off's extraction of the ECO'd top.
+buffer tree, each mux drives its pin through a port buffer. With the select
+on the registers' own branch, the worst output keeps 63.2 ps of setup at SS
+(``rec_data[33]``) and 31.7 ps of hold at FF (``rec_valid``) on sign-off's
+extraction of trial d10.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

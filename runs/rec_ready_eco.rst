@@ -9,12 +9,14 @@ script, applies the netlist difference inside the merge to release 1.1's
 final database, and routes the touched nets with every other net held. Its
 sign-off configuration is ``signoff/ddb_top_rec.toml``.
 
-The ECO closes sign-off's slack, frozen, equivalence and electrical checks
-and the stage's rule (five flops reached from ``rec_ready``, no clock-gate
-enable), but not the release's own timing target. Every ``rec_ready`` path
-keeps at least 12 ps of hold at FF, and the worst keeps about 20 ps of setup
-at SS against the 100 ps asked. Three attempts and the cause are below.
-Release 1.1 stays the signed-off release.
+Attempt D (commit 4333732, below) closes the release's own timing target:
+every ``rec_ready`` path keeps at least 103.1 ps of setup at SS and 23.5 ps of
+hold at FF, the stage's rule holds (five flops reached from ``rec_ready``, no
+clock-gate enable), and the top's setup and hold slack are no worse than
+release 1.1's. Whole run r3 passes every check but one: the VDD drop on the
+bump model reads 2.1083% against 2.1%, so release 1.2 is not signed off and
+release 1.1 stays the signed-off release. The first layout of release 1.2
+(runs r1 and r2) and attempts A to C are kept below as they were run.
 
 Stages
 ------
@@ -37,14 +39,19 @@ Stages
    * - ``rec_netlist``
      - removes and adds the cells, rewires the changed pins, gives each
        changed output port a buffer, copies entry 0's clock branch for the new
-       entry, joins the port control to ``rec_valid``'s leaf, stitches the new
-       scan flops per clock branch after the nearest merge flop, places the new
-       cells by their connections and legalizes them with every start cell
-       locked, then repairs the new logic alone
+       entry, joins the port control to ``rec_valid``'s leaf, rebuilds the
+       valid bits' and ``rec_valid``'s cones with ``rec_ready`` in one last
+       gate, gives the five registers that ``rec_ready`` reaches a clock
+       branch of their own, stitches the new scan flops per clock branch
+       after the nearest merge flop, places the new cells by their
+       connections and legalizes them with every start cell locked, then
+       repairs the new logic alone (the own branch and the last gates held)
    * - ``rec_hold_func``, ``rec_hold_shift``
-     - delay cells on new and changed endpoints at FF, on the placed
-       estimates: 4 ps, and 29 ps for the ``rec_ready`` paths, whose hold
-       sign-off read 10 to 17 ps short of these estimates
+     - the delay cells that ``REC_READY_DELAYS`` names on each ``rec_ready``
+       register, one on each start endpoint that ``REC_HOLD_FORCED`` lists,
+       then delay cells on new and changed endpoints (those behind the five
+       registers included) under 4 ps at FF, and on the five registers' scan
+       inputs under 40 ps at SS, on the placed estimates
    * - ``rec_route``
      - routes the touched nets and the held signal nets whose M1/M2 wires
        cross a new cell, with every other net standing as fixed shapes, then
@@ -66,35 +73,59 @@ credit logic and the transfer flag's logic. The old output register and its
 clock gate serve as entry 0 (``flow/ddb_top_rec_registers.txt``). Sign-off's
 frozen check counts cells added and removed against the start.
 
+The ECO of commit 4333732 (attempt D below) removes the same 209 cells. It
+adds 386: beside the cells above, the two chains of the five registers' own
+clock branch (13 buffers), the copies of the valid bits' and ``rec_valid``'s
+cones with their last gates and two tie cells, the delay cells of the hold
+step (57, eight of them on the ``rec_ready`` paths and five on start
+endpoints) and the repair's buffers.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1
-     - release 1.2
+     - release 1.1 (e3)
+     - release 1.2, first layout (r2)
+     - release 1.2 (r3)
    * - cells removed / added (sign-off frozen)
      - 0 / 0
      - 209 / 334
+     - 209 / 386
    * - start cells moved or resized
+     - 0
      - 0
      - 0
    * - registers that ``rec_ready`` reaches
      - 12 (count, read pointer, valid, clock-gate enable and more)
      - 5 (two valid bits, select, ``rec_valid``, transfer flag)
+     - 5, on their own clock branch
    * - worst ``rec_ready`` setup at SS (ps)
      - 12.2
-     - 24.9 (``stage_select``; 29.8 to 63.7 at the other four)
+     - 24.9 (``stage_select``)
+     - 103.1 (``rec_valid``; 106.3 to 107.7 at the other four)
    * - worst ``rec_ready`` hold at FF (ps)
      - 6.2
-     - 13.0 (the transfer flag; 18.0 to 27.2 at the other four)
+     - 13.0 (the transfer flag)
+     - 23.5 (``rec_valid``; 24.7 to 31.0 at the other four)
+   * - worst ``rec_ready`` hold at SS (ps)
+     - not read
+     - not read
+     - 5.6 (``rec_valid``)
    * - top setup at SS / hold at FF (sign-off, ps)
      - +14.6 / +2.1
      - +25.1 / +1.1
+     - +33.0 / +2.067
+   * - port registers' spread from the mean arrival (sign-off, ps)
+     - 31.1
+     - 31.1
+     - 31.2
    * - VDD / VSS drop on the bump model
      - 2.0856% / 1.9586%
      - 2.1051% / 1.9586%
+     - 2.1083% / 1.9586%
    * - power at the workload (sign-off)
      - 289.3 mW
+     - 289.4 mW
      - 289.4 mW
 
 Attempts
@@ -170,6 +201,123 @@ Moving the capture clock later (attempt B) trades the two one for one and
 does not change that sum. Only a capture clock that tracks the reference
 register at both corners would, and no leaf near the record pins does.
 
+Attempt D: a clock branch of the registers' own, and one last gate
+------------------------------------------------------------------
+
+The cause above points at the capture clock. Read stage by stage on r2's
+extraction, the merge leaf's clock leaves the trunk of the leg at
+``clkbuf_3_0_0`` and runs through long wires up the leg (one stage takes
+46 ps at SS and 37 ps at FF). Wire delay hardly changes between the corners,
+so that path's delay at SS is about 1.5 times its delay at FF. The register
+that the port budget counts from sits behind buffers and a high-threshold
+clock gate, about 1.7 times. Against that reference the merge leaf arrives
+early at SS and late at FF, the worst way round for an input port. High-
+threshold (RVT) buffers are about 2.0 times slower at SS than at FF.
+
+Attempt D gives the five registers that ``rec_ready`` reaches a clock branch
+of their own (``REC_READY_CLOCK_TAP``, ``REC_READY_CLOCK_CHAIN`` in
+``flow/ddb_top_rec.mk``): chains of RVT buffers tapped from the leg's trunk
+at the net that ``clkbuf_4_1_0`` drives, one chain for the four registers
+beside the record pins (seven buffers, the first of them LVT) and one for
+the transfer flag some 55 um to the west (six). Sign-off's clock check keeps
+every register on a port path within 35.7 ps of the mean arrival at every
+corner, which bounds how late the branch may arrive at SS.
+
+A later capture at SS brings in a bound of its own: the port's hold at SS.
+There the reference's early arrival and the capture's late arrival stand
+about 105 ps apart, so a ``rec_ready`` path must take about 120 ps at SS at
+its shortest while its longest must stay under about 164 ps for 100 ps of
+setup. Setup at SS plus hold at SS is about 144 ps less the spread between
+the longest and the shortest path, whatever the clock and the delay cells
+do. In trial d3 the synthesized cones spread by 27 ps (the select) to 42 ps
+(``rec_valid``: an AND, an inverter and an OA gate on one side, a NAND
+beside them on the other), which left ``rec_valid`` 102 ps for both. The netlist step therefore rebuilds the valid bits and
+``rec_valid`` (``REC_READY_FORMS``): their cones are copied with
+``rec_ready`` tied low and tied high, and ``rec_ready`` enters one last
+gate, an AOI21 for the valid bits (the value with ``rec_ready`` high never
+exceeds the one with it low) and an AND and an XOR for ``rec_valid``. The
+select keeps its synthesized AND, XNOR and AND, with the last AND in SLVT,
+and the transfer flag keeps its two ANDs. Equivalence proves each rebuilt
+cone (``make eq-top-rec``: EQUIVALENT on every trial from d4 on).
+
+The delay cells in front of each register are set from sign-off's own
+extraction of the trial before (``REC_READY_DELAYS``) instead of a margin on
+the placed estimates: two RVT delay cells for ``rec_valid``, three LVT and a
+buffer for one valid bit, three for the other, one buffer for the transfer
+flag, none for the select. The hold step also checks, at SS, the scan inputs
+of the five registers, which arrive later at SS than the leaves feeding them
+(40 ps on the estimates), and takes the endpoints behind the five registers
+as changed endpoints. Five start endpoints whose hold at FF the ECO had taken
+below release 1.1's worst (the reference port's scan inputs
+``entry_0[3]``, ``entry_1[3]``, ``entry_1[12]`` and its ``taken[95]`` data
+input, and ``g_strip[8]``'s ``stage[7]`` scan input, 1.1 to 2.05 ps at FF in
+trial d8; the new wires beside the reference port's gated clock tree and the
+tap's load move those branches by one to three picoseconds) take one delay
+cell each (``REC_HOLD_FORCED``).
+
+Trials, each a scratch sign-off run on the rebuilt layout (``--only
+parasitics,slack`` and more where listed), with the ``rec_ready`` paths read
+on that run's extraction and its reference registers. Setup at SS, hold at
+SS and hold at FF are the worst over the five registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - ``rec_ready`` setup SS / hold SS / hold FF (ps)
+     - sign-off
+   * - d1
+     - one chain of six RVT buffers and an RVT BUFx4 for all five
+     - 109.0 / not read / 24.7 (the select alone)
+     - setup -33.1 ps (valid bits to the credit register), hold at SS
+       -67.7 ps (a scan link into ``rec_valid``), port registers 82.8 ps
+       after the mean at SS (at most 35.7)
+   * - d2
+     - a chain for each group of registers
+     - 81.6 / not read / 24.4
+     - transfer flag 44.8 ps after the mean at SS; hold at SS -11.3 ps (a
+       scan link into ``stage_valid[0]``)
+   * - d3
+     - transfer flag's chain one buffer shorter; delay cells set per
+       register from d2
+     - 87.0 / -8.3 / 16.6
+     - clocks pass; hold at SS fails on ``rec_ready`` to the select
+   * - d4
+     - all five rebuilt with one last gate, a buffer and an inverter for the
+       select and ``rec_valid`` (the repair took the buffer out)
+     - 64.2 / -8.3 / 14.9
+     - setup plus hold at SS about 70 ps on the two muxes
+   * - d5
+     - AOI21 for the valid bits, AND and XOR for ``rec_valid``, the others
+       as synthesized
+     - 96.3 / -46.6 / -2.5
+     - two nets without parasitics (a cell and a net of one name)
+   * - d6, d7
+     - delay cells trimmed; the nets renamed; the select's last AND in SLVT
+     - 105.1 / -1.4 / 18.9 (d7)
+     - hold at SS -1.4 ps on ``rec_valid``
+   * - d8
+     - ``rec_valid`` takes two RVT delay cells
+     - 103.5 / 4.6 / 20.0
+     - pass; hold at FF +1.09 ps on start scan paths of the reference port
+   * - d9
+     - a delay cell on each of the five start endpoints
+     - 104.5 / 5.8 / 21.0
+     - hold at FF +2.067 ps; hold at SS +1.05 ps on a new scan link into
+       ``stage_valid[0]``
+   * - d10
+     - the own branch's scan inputs checked at SS
+     - 103.1 / 5.6 / 23.5
+     - slack, clocks (31.2 ps), frozen, electrical and power pass; VDD drop
+       2.1083%
+
+Against the merge leaf of r2, the branch moves the registers' capture from
+511.9 to 530.8 ps (early, SS) and from 367.8 to 344.8 ps (late, FF). In
+trial d10 setup and hold at SS add up to 109 to 117 ps per register (102 to
+116 ps with the synthesized cones of d3): the spread is 27 ps on the valid
+bits (35 ps before) and 35 ps on ``rec_valid``, whose XOR's two arcs differ.
+
 Sign-off
 --------
 
@@ -201,6 +349,61 @@ hold goal misses on a start path, the reference port's scan input
 the leaves that gained the new sinks. The VDD drop rose by 0.02 points at the
 same clock root buffer in the leg that limited release 1.1, with the power
 at the workload almost unchanged.
+
+Whole run r3
+------------
+
+``signoff run signoff/ddb_top_rec.toml --record -j 8`` on the layout of
+commit 4333732 (final DEF MD5 b4fb2c05..., the layout of trial d10), 50 min
+49 s; it wrote the ``ddb_top_rec`` rows of ``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    OPEN  ir           1 of 2 items passed, 1046 s
+            fail drop/VDD: 2.1083 % (at most 2.1), 14.8 mV at clkbuf_0__032091_ (133.38, 161.19)
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       9 of 9 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ddb_top_rec (not signed off): 31 passed; open: ir; not applicable: antenna, record
+
+Figures: setup +33.0 ps at SS, hold +2.067 ps at FF and +5.8 ps at SS,
+power 289.4 mW, VSS drop 1.9586%, port registers within 31.2 ps of the mean
+arrival, 209 cells removed and 386 added, none moved or resized, 1,095 nets
+routed again. ``make LEVEL=ddb_top check-rec_ready`` on r3's extraction and
+reference registers: five registers, all port control (pass); worst setup at
+SS 103.1 ps and worst hold at FF 23.5 ps, both at ``rec_valid`` (pass).
+``make LEVEL=ddb_top rec-checks`` on trial d10's extraction of the same
+layout: scan shift through all 12 chains (chain 10 at 1,653) and the
+four-state reset on the ECO'd netlist (pass). The array checks on the same
+layout (``make -k checks`` with ``RELEASE_STAGE_ddb_top=rec_final``): skew
+56.7 ps at SS and 47.3 ps at FF, insertion 625.5 and 390.8 ps, tiles' clk
+spread 1.4 and 1.1 ps, flat setup +20.58 ps and hold +9.32 / +3.77 ps, top
+hold cells 4.81% of cell area, SLVT 15.8% of the top's cells and 4.9% of the
+chip's, top utilization 31.6%, tile-to-tile nets at most 1.02 times their
+channel (pass; the neighbour-net check now counts ``rec_final`` as a routed
+stage).
+
+The drop
+~~~~~~~~
+
+The VDD drop rose from release 1.1's 2.0856% to 2.1051% on the first layout
+(r2) and to 2.1083% here, at the same clock root buffer in the leg. On
+sign-off's power of the workload, the ECO's cells draw 59 uW, 47.5 uW of it
+in the two chains of the own clock branch, which run up the leg from
+``clkbuf_4_1_0``, 31 um north of that buffer. The start cells draw 25 uW more
+than in release 1.1, the hot-spot buffer itself 2% more at the same
+switching activity. Within
+50 um of the hot spot the cells draw 14 uW more than in release 1.1. The ECO
+adds no supply metal and its sign-off configuration holds M8, V8 and M9
+without exception; a strap or rail below M8 by that buffer, or a shorter
+own branch, was not tried in this session, and the row stands in
+``signoff/pending``.
 
 Rebuilds and the Makefile's settings
 ------------------------------------
@@ -266,6 +469,8 @@ What was not run
 No leaf of the tile row's strip tree was tried for the port control, since
 the record pins are some 250 um from it. A change of the port budget's
 reference would need a specification change and was not tried. Since
-release 1.2 did not pass, the clean ``make signoff SIGNOFF_FLAGS=--release``
-from a fresh clone was not run for it; ``make signoff`` and ``make handoff``
-still build release 1.1. The top's picture was not redrawn.
+release 1.2 is not signed off (the VDD drop), the ``--release`` run and the
+clean ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone were not
+run for it; ``make signoff`` and ``make handoff`` still build release 1.1.
+The top's picture was not redrawn: the own clock branch and the rebuilt
+cones lie inside the leg and the merge and do not show at its scale.

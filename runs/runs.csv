@@ -36,3 +36,14 @@ ddb_top,rec t5,rec_final,31.6,,-10.1,0,0,,,,release 1.2 ECO attempt C: no clock 
 ddb_top,rec t8,rec_final,19.7,,1.1,0,0,,,,release 1.2 ECO: delay cells to 29 ps on the placed estimates; rec_ready setup 19.5 ps and hold 12.5 ps; start cells locked through repair
 ddb_top,rec r1,rec_final,25.1,,1.1,0,0,,,7e8c302,release 1.2 whole sign-off run: port buffers on the changed outputs; rec_ready setup 24.9 ps and hold 13.0 ps; VDD drop 2.1051% (fail); not signed off
 ddb_top,rec r2,rec_final,25.1,,1.1,0,0,8133.4,,7e8c302,release 1.2 whole sign-off run with --record: SIGNOFF OPEN (30 passed; ir and goals open); rec_ready setup 24.9 ps and hold 13.0 ps
+ddb_top,rec d1,rec_final,-33.1,,-67.7,0,0,,,,release 1.2 attempt D: one chain of RVT buffers from clknet_4_1_0 for the five rec_ready registers; rec_ready setup 109.0 ps (select); port registers 82.8 ps after the mean at SS; hold is the worst at any corner (SS scan link)
+ddb_top,rec d2,rec_final,27.5,,-11.3,0,0,,,,attempt D: a chain for each group of registers; rec_ready setup 81.6 ps; the transfer flag 44.8 ps after the mean at SS; hold at SS
+ddb_top,rec d3,rec_final,27.5,,-8.3,0,0,,,,attempt D: delay cells set per register; clocks pass; rec_ready setup 87.0 ps; hold at SS on rec_ready to the select
+ddb_top,rec d4,rec_final,32.8,,-3.7,0,0,,,,attempt D: all five rec_ready registers rebuilt with one last gate; the mux forms leave about 70 ps for setup and hold at SS
+ddb_top,rec d5,rec_final,32.8,,-46.7,0,0,,,,attempt D: AOI21 for the valid bits and AND plus XOR for rec_valid; two nets without parasitics (cell and net of one name); hold at SS
+ddb_top,rec d6,rec_final,32.5,,-3.7,0,0,,,,attempt D: delay cells trimmed; hold at SS on rec_valid
+ddb_top,rec d7,rec_final,32.9,,-1.4,0,0,,,,attempt D: nets renamed; the select's last AND in SLVT; hold at SS on rec_valid
+ddb_top,rec d8,rec_final,33.3,,1.1,0,0,,,,attempt D: rec_valid takes two RVT delay cells; rec_ready setup 103.5 ps and hold 20.0 ps (FF); start scan paths of the reference port at 1.09 ps (FF)
+ddb_top,rec d9,rec_final,33.0,,1.05,0,0,,,,attempt D: a delay cell on five start endpoints; hold at FF 2.067 ps; a new scan link at SS 1.05 ps
+ddb_top,rec d10,rec_final,33.0,,2.067,0,0,8137.2,4.81,,attempt D: scan inputs of the own branch checked at SS; rec_ready setup 103.1 ps and hold 23.5 ps (FF); VDD drop 2.1083% (fail)
+ddb_top,rec r3,rec_final,33.0,,2.067,0,0,8137.2,4.81,4333732,release 1.2 whole sign-off run with --record on the layout of d10: SIGNOFF OPEN (31 passed; ir open)

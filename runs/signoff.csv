@@ -43,16 +43,16 @@ ddb_top_rec,bench_line_cycles,134
 ddb_top_rec,bench_record_run_cycles,128
 ddb_top_rec,bench_records_held,26
 ddb_top_rec,bench_records_lost,102
-ddb_top_rec,cell_area_um2,8133.39
+ddb_top_rec,cell_area_um2,8137.2
 ddb_top_rec,core_area_um2,253723
 ddb_top_rec,die_area_um2,255325
 ddb_top_rec,excepted_endpoints,1420
 ddb_top_rec,exceptions,18
-ddb_top_rec,hold_slack_ns,0.00109
+ddb_top_rec,hold_slack_ns,0.002067
 ddb_top_rec,max_delays_ns,13.714
 ddb_top_rec,period_ns,0.714
-ddb_top_rec,power_mw,289.359
-ddb_top_rec,setup_slack_ns,0.025121
+ddb_top_rec,power_mw,289.417
+ddb_top_rec,setup_slack_ns,0.032992
 ddb_top_rec,synth_cells,35175
 ddb_top_rec,timed_endpoints,88610
-ddb_top_rec,wire_length_um,824016
+ddb_top_rec,wire_length_um,824357

@@ -463,6 +463,12 @@ select above keeps 27.2 ps of hold at FF, more than its 12 ps, since the
 placed estimates overshot it; one delay cell fewer would give it about 25 ps
 more setup and leave the conclusion above unchanged.
 
+A fresh clone of commit bf75d5a with an empty build folder rebuilt, by
+``make tile-gds tile-pins top-release top-gds top-pins top-bumps`` and then
+``make top-rec-eco`` (9 min 35 s in all), the tile's final DEF (7a63e1fe...),
+the top's final DEF (57475066...), release 1.1's DEF (da865f5d...) and
+release 1.2's DEF of run r3 (b4fb2c05...), each byte for byte.
+
 What was not run
 ----------------
 

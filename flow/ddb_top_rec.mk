@@ -77,6 +77,10 @@ export REC_SETUP_MARGIN = 110
 # in um, are routed again with the touched nets
 export REC_PIN_LAYERS = M1 M2
 export REC_PIN_CLEARANCE = 0.05
+# Spacing of the routed nets on the clock layers, as create_ndr takes it:
+# three times the layer's own keeps the track next to every held wire free,
+# clock wires included (empty: the layers' own spacing)
+export REC_ROUTE_SPACING = M6:M7 *3
 
 # Fill, views and extraction of the ECO'd top, as for the final layout
 REC_FINAL_FROM = rec_route

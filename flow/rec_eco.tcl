@@ -88,6 +88,26 @@ proc route_touched {touched out} {
     }
     puts "rec eco: [llength $touched] nets routed, [expr {[llength $standins] / 3}] held as fixed shapes"
 
+    # The routed nets keep the spacing of REC_ROUTE_SPACING (empty: the
+    # layers' own) from every other wire, so none of them takes the track
+    # next to a held clock wire: a net there adds its coupling to the clock
+    # net's load and so to the clock driver's power (runs/rec_ready_eco.rst,
+    # "The drop"). Nets with a rule of their own keep it, and the ECO's own
+    # clock nets keep the layers' spacing, at which the delay of the
+    # registers' own clock branch was set (REC_READY_CLOCK_CHAIN).
+    set spaced {}
+    if {$::env(REC_ROUTE_SPACING) ne ""} {
+        if {[$block findNonDefaultRule rec_eco_spacing] eq "NULL"} {
+            create_ndr -name rec_eco_spacing -spacing $::env(REC_ROUTE_SPACING)
+        }
+        foreach net_name $touched {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"} continue
+            assign_ndr -ndr rec_eco_spacing -net $net_name
+            lappend spaced $net
+        }
+        puts "rec eco: [llength $spaced] routed nets keep the spacing $::env(REC_ROUTE_SPACING)"
+    }
     global_route -start_incremental
     foreach net_name $touched {
         set net [$block findNet $net_name]
@@ -99,6 +119,9 @@ proc route_touched {touched out} {
     set_thread_count $::env(ROUTE_THREADS)
     detailed_route -output_drc $out -droute_end_iter 64
     set_thread_count $::env(THREADS)
+    foreach net $spaced {
+        $net setNonDefaultRule NULL
+    }
 
     foreach {net wire swire} $standins {
         odb::dbSWire_destroy $swire

@@ -51,8 +51,8 @@ ddb_top_rec,exceptions,18
 ddb_top_rec,hold_slack_ns,0.002067
 ddb_top_rec,max_delays_ns,13.714
 ddb_top_rec,period_ns,0.714
-ddb_top_rec,power_mw,289.417
-ddb_top_rec,setup_slack_ns,0.032992
+ddb_top_rec,power_mw,289.408
+ddb_top_rec,setup_slack_ns,0.033779
 ddb_top_rec,synth_cells,35175
 ddb_top_rec,timed_endpoints,88610
-ddb_top_rec,wire_length_um,824357
+ddb_top_rec,wire_length_um,824494

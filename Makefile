@@ -22,9 +22,10 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # The stage whose layout each level hands off and signs off: the tile's final
-# layout, and for the top (release 1.1) the supply ECO on its final layout
+# layout, and for the top (release 1.2) the rec_ready ECO on release 1.1's
+# layout, the supply ECO on the top's final layout
 RELEASE_STAGE_ddb_tile = final
-RELEASE_STAGE_ddb_top = grid_final
+RELEASE_STAGE_ddb_top = rec_final
 
 .PHONY: tile-% top-% all
 all: tile-place top-place

@@ -2,8 +2,8 @@
 CI_OUT = build/ci
 CI_JOBS ?= 4
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-equivalence ci-checks
-ci: ci-model ci-function ci-flow ci-equivalence ci-early ci-checks
+.PHONY: ci ci-model ci-function ci-flow ci-rec-function ci-early ci-equivalence ci-checks
+ci: ci-model ci-function ci-flow ci-rec-function ci-equivalence ci-early ci-checks
 
 # Reference model self-checks, and the committed cases against their generator
 ci-model:
@@ -13,6 +13,12 @@ ci-model:
 ci-function:
 	signoff run signoff/ddb_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
 	signoff run signoff/ddb_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
+
+# Release 1.2's benches and coverage on the patched RTL, once the released
+# top (and so the patched copy and its synthesis) is built; its mutants run
+# in the whole sign-off runs, not here
+ci-rec-function: ci-flow
+	signoff run signoff/ddb_top_rec.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/top_rec_function
 
 # Both levels at full size through detailed routing and the released layout
 ci-flow:
@@ -25,7 +31,7 @@ ci-flow:
 
 # The last netlist of the flow against the RTL
 ci-equivalence:
-	$(MAKE) --no-print-directory eq-tile eq-top
+	$(MAKE) --no-print-directory eq-tile eq-top eq-top-rec
 
 # Constraints and taps of the placed databases
 ci-early:
@@ -47,7 +53,10 @@ ci-checks:
 # Sign-off: every level from its sources to its released layout, GDS, pin
 # order and (for the top) bump sources, the sign-off command on each, tile
 # first, then equivalence and the project's checks. The top's released layout
-# is release 1.1, the supply ECO on its final layout (ddb_top_eco.toml). Every
+# is release 1.2, the rec_ready ECO on release 1.1's layout (ddb_top_rec.toml),
+# proved against the patched RTL; release 1.2's own checks (rec_ready's
+# fan-out and margins on that run's extraction, scan shift and the four-state
+# reset on the ECO'd netlist and the patched RTL) follow the others. Every
 # step after the layouts runs even when one before it fails, and the target
 # fails if any did. SIGNOFF_FLAGS takes --release.
 SIGNOFF_FLAGS ?=
@@ -57,8 +66,9 @@ signoff:
 	$(MAKE) --no-print-directory top-release top-gds top-pins top-bumps
 	@status=0; \
 	signoff run signoff/ddb_tile.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ddb_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eq-tile eq-top || status=1; \
+	signoff run signoff/ddb_top_rec.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eq-tile eq-top-rec || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=ddb_top rec-checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every step passed || echo a step failed)"; \
 	exit $$status

@@ -7,8 +7,8 @@ CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVEL = $(or $(LEVEL),ddb_tile)
 CHECK_BUILD ?= build/$(CHECK_LEVEL)
-CHECK_STAGES ?= grid_final final eco route cts place
-CHECK_HOLD_STAGES ?= grid_final final eco route cts
+CHECK_STAGES ?= rec_final grid_final final eco route cts place
+CHECK_HOLD_STAGES ?= rec_final grid_final final eco route cts
 LEVEL_ENV = DESIGN=$(CHECK_LEVEL) CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGES="$(CHECK_STAGES)"
 
 # Runs one check into its log and shows its verdict lines. A run that ends
@@ -48,7 +48,7 @@ check-slvt_share:
 # Hold cells: every instance of the delay-cell masters, and every cell that a
 # hold step inserted, by the instance names that the step gives
 HOLD_CELL_MASTERS ?= ^HB[0-9]+xp67_ASAP7_75t_(L|SL|R)$$
-HOLD_STEPS ?= hold_repair=^hold[0-9]+$$ hold_eco=^eco_hold[0-9]+$$ scan_input_delay=^scan_delay[0-9]+$$
+HOLD_STEPS ?= hold_repair=^hold[0-9]+$$ hold_eco=^eco_hold[0-9]+$$ scan_input_delay=^scan_delay[0-9]+$$ rec_hold=^rec_hold[0-9]+$$
 check-hold_buffer_area:
 	$(call run_check,$(CHECK_LEVEL)_hold_buffer_area,env $(LEVEL_ENV) CHECK_MAX_HOLD_AREA=7 \
 	    CHECK_HOLD_STAGES="$(CHECK_HOLD_STAGES)" HOLD_CELL_MASTERS='$(HOLD_CELL_MASTERS)' HOLD_STEPS='$(HOLD_STEPS)' \
@@ -80,6 +80,9 @@ $(CELL_MODELS)/asap7_cells_L.v $(CELL_MODELS)/asap7_cells_SL.v &: checks/cell_mo
 # listing and netlist first
 SCAN_DIR = $(CHECK_DIR)/$(CHECK_LEVEL)/scan
 SCAN_BLOCK = $(if $(filter ddb_top,$(CHECK_LEVEL)),$(CHECK_DIR)/ddb_tile/scan)
+# Release 1.2's scan flops, stitched into the chains by the ECO, with the
+# chains' new lengths
+CHECK_SCAN_ADDED ?= $(if $(filter ddb_top,$(CHECK_LEVEL)),$(wildcard build/ddb_top/rec_netlist/scan_added.txt))
 check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
 	$(if $(SCAN_BLOCK),@test -f $(SCAN_BLOCK)/chains.txt || $(MAKE) --no-print-directory LEVEL=ddb_tile check-scan_shift)
 	$(call run_check,$(CHECK_LEVEL)_scan_chains,env $(LEVEL_ENV) CHECK_OUT=$(SCAN_DIR) CHECK_SCAN_ADDED=$(CHECK_SCAN_ADDED) \
@@ -91,7 +94,7 @@ check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
 
 # Four-state reset, on the RTL and on the netlists of both levels
 RESET_TILE_NETLIST ?= $(firstword $(wildcard build/ddb_tile/final/ddb_tile.v) build/ddb_tile/synth/ddb_tile.v)
-RESET_TOP_NETLIST ?= $(firstword $(wildcard build/ddb_top/grid_final/ddb_top.v build/ddb_top/final/ddb_top.v) build/ddb_top/synth/ddb_top.v)
+RESET_TOP_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(RELEASE_STAGE_ddb_top) grid_final final,build/ddb_top/$(stage)/ddb_top.v)) build/ddb_top/synth/ddb_top.v)
 TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(SRAM_MODEL)
 CLOCK_GATE_MODEL = $(wildcard $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)

@@ -144,9 +144,13 @@ are 2.1% in the top and 0.4% in the tile; each tile's own run feeds it over
 its M6 pins.
 
 With that model the top reads 2.09% on VDD, at the large clock root buffer
-``clkbuf_0__032091_`` beside the third SRAM column (133.4, 161.2 um), and 2.06%
+``clkbuf_0__032091_`` beside the third SRAM column (133.4, 161.2 um), and 1.96%
 on VSS, at tile 14's supply pins, with each SRAM at about 5.1 mW and each tile
-at 10.93 mW (its own run). Release 1.0, with the same model, read 2.49% and
+at 10.93 mW (its own run): 2.0856% and 1.9586% in release 1.1 (run e3),
+2.0861% and 1.9586% in release 1.2 (run r4). The VDD worst point is that
+buffer's own current into the M1 rail, so its load decides it: a net on the
+track beside its output wire moves the drop by about 0.02 points
+(``runs/rec_ready_eco.rst``). Release 1.0, with the same model, read 2.49% and
 2.26%; fed along every M9 strap, as release 1.0 was signed off, it read 1.78%.
 
 Power is taken in the ``func`` mode at the typical corner with ``core_clk`` at
@@ -358,7 +362,7 @@ tile that made them. The count comes out in the lost-count field of that
 tile's next record and is summed in ``LOST``. Comparison, sums and shifts go
 on unaffected.
 
-Release 1.2 (built by ``make top-rec-eco``, not signed off) changes the record
+Release 1.2 (built by ``make top-rec-eco``, signed off by run r4) changes the record
 port inside the top alone. The pins, their order, the outline, the supply
 mesh and the port budgets are those of release 1.1, and the handshake is the
 same. ``rec_data`` then comes from two registers through one 2:1 mux whose
@@ -366,11 +370,14 @@ select is a register, so it can change one mux delay after the clock where
 release 1.1 drove it from a register, and the top holds 18 records while
 ``rec_ready`` is low where release 1.1 held 17. ``rec_ready`` reaches five
 control flops and no clock-gate enable, counter or data register. Those five
-take their clock from a branch of their own, which stays within 31.2 ps of
-the mean arrival of the port registers at every corner, as the port budgets
-assume. The ``rec_ready`` paths keep at least 103.1 ps of setup at SS and
-23.5 ps of hold at FF, and the record outputs 63.2 ps of setup at SS and
-31.7 ps of hold at FF (``runs/rec_ready_eco.rst``, trial d10).
+take their clock from a branch of their own, and the port registers stay
+within 30.1 ps of their mean arrival at every corner, as the port budgets
+assume. The ``rec_ready`` paths keep at least 103.0 ps of setup at SS and
+20.3 ps of hold at FF, and the record outputs 63.1 ps of setup at SS and
+34.4 ps of hold at FF (``runs/rec_ready_eco.rst``, release run r4). The
+nets that the ECO routed carry a non-default rule of three times the
+layer's spacing on M6 and M7 (``rec_eco_spacing``, as ``TAPERRULE`` on their
+segments there).
 
 The registers, their reset values and the commit protocol are given in the
 Tamalpais-DDB interface, sections Registers and Commit and apply.

@@ -798,15 +798,15 @@ allows a port register. The valid bits and ``rec_valid`` take ``rec_ready``
 in one last gate, which narrows the spread between their longest and
 shortest paths at SS, and each register's delay cells are set from sign-off's
 extraction. On the layout of release 1.2 every ``rec_ready`` path keeps
-103.1 ps or more of setup at SS, 5.6 ps or more of hold at SS and 23.5 ps or
-more of hold at FF (trial d10, ``runs/rec_ready_eco.rst``).
+103.0 ps or more of setup at SS, 5.0 ps or more of hold at SS and 20.3 ps or
+more of hold at FF (release run r4, ``runs/rec_ready_eco.rst``).
 
 The ``rec_*`` outputs keep about 418 ps for clock-to-output and wire against
 their 360 ps output delay. The select drives 64 mux gates through a small
 buffer tree, each mux drives its pin through a port buffer. With the select
-on the registers' own branch, the worst output keeps 63.2 ps of setup at SS
-(``rec_data[33]``) and 31.7 ps of hold at FF (``rec_valid``) on sign-off's
-extraction of trial d10.
+on the registers' own branch, the worst output keeps 63.1 ps of setup at SS
+(``rec_data[33]``) and 34.4 ps of hold at FF (``rec_valid``) in sign-off's
+timing of release run r4.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

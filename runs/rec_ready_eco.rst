@@ -9,14 +9,19 @@ script, applies the netlist difference inside the merge to release 1.1's
 final database, and routes the touched nets with every other net held. Its
 sign-off configuration is ``signoff/ddb_top_rec.toml``.
 
-Attempt D (commit 4333732, below) closes the release's own timing target:
-every ``rec_ready`` path keeps at least 103.1 ps of setup at SS and 23.5 ps of
-hold at FF, the stage's rule holds (five flops reached from ``rec_ready``, no
-clock-gate enable), and the top's setup and hold slack are no worse than
-release 1.1's. Whole run r3 passes every check but one: the VDD drop on the
-bump model reads 2.1083% against 2.1%, so release 1.2 is not signed off and
-release 1.1 stays the signed-off release. The first layout of release 1.2
-(runs r1 and r2) and attempts A to C are kept below as they were run.
+Release 1.2 is signed off: ``signoff run signoff/ddb_top_rec.toml
+--release`` (run r4, layout of commit 6b163fc) gave ``SIGNOFF PASS
+ddb_top_rec: 33 passed``. Attempt D (commit 4333732, below) closed the
+release's own timing target, and whole run r3 on it passed every check but
+the VDD drop on the bump model, 2.1083% against 2.1%. The drop's cause was a
+new net on the track beside the hot-spot clock root's output (section The
+drop's cause); with the routed nets kept a track away from held wires on M6
+and M7 (trial k2), the drop reads 2.0861%, every ``rec_ready`` path keeps at
+least 103.0 ps of setup at SS and 20.3 ps of hold at FF, the stage's rule
+holds (five flops reached from ``rec_ready``, no clock-gate enable), and the
+top's setup and hold slack are no worse than release 1.1's. The first layout
+of release 1.2 (runs r1 and r2), attempts A to D and their runs are kept
+below as they were run.
 
 Stages
 ------
@@ -86,45 +91,66 @@ endpoints) and the repair's buffers.
    * - figure
      - release 1.1 (e3)
      - release 1.2, first layout (r2)
-     - release 1.2 (r3)
+     - attempt D (r3)
+     - release 1.2 (r4)
    * - cells removed / added (sign-off frozen)
      - 0 / 0
      - 209 / 334
+     - 209 / 386
      - 209 / 386
    * - start cells moved or resized
      - 0
      - 0
      - 0
+     - 0
+   * - nets routed again (sign-off frozen)
+     - 
+     - 989
+     - 1,095
+     - 1,094
    * - registers that ``rec_ready`` reaches
      - 12 (count, read pointer, valid, clock-gate enable and more)
      - 5 (two valid bits, select, ``rec_valid``, transfer flag)
+     - 5, on their own clock branch
      - 5, on their own clock branch
    * - worst ``rec_ready`` setup at SS (ps)
      - 12.2
      - 24.9 (``stage_select``)
      - 103.1 (``rec_valid``; 106.3 to 107.7 at the other four)
+     - 103.0 (the transfer flag; 103.1 to 107.2 at the other four)
    * - worst ``rec_ready`` hold at FF (ps)
      - 6.2
      - 13.0 (the transfer flag)
      - 23.5 (``rec_valid``; 24.7 to 31.0 at the other four)
+     - 20.3 (``rec_valid``; 21.6 to 29.5 at the other four)
    * - worst ``rec_ready`` hold at SS (ps)
      - not read
      - not read
      - 5.6 (``rec_valid``)
+     - 5.0 (``rec_valid``; sign-off's own table)
    * - top setup at SS / hold at FF (sign-off, ps)
      - +14.6 / +2.1
      - +25.1 / +1.1
      - +33.0 / +2.067
+     - +33.8 / +2.067
    * - port registers' spread from the mean arrival (sign-off, ps)
      - 31.1
      - 31.1
      - 31.2
+     - 30.1
+   * - record outputs: setup at SS / hold at FF (sign-off, ps)
+     - 
+     - 
+     - 63.2 / 31.7
+     - 63.1 / 34.4
    * - VDD / VSS drop on the bump model
      - 2.0856% / 1.9586%
      - 2.1051% / 1.9586%
      - 2.1083% / 1.9586%
+     - 2.0861% / 1.9586%
    * - power at the workload (sign-off)
      - 289.3 mW
+     - 289.4 mW
      - 289.4 mW
      - 289.4 mW
 
@@ -398,12 +424,144 @@ sign-off's power of the workload, the ECO's cells draw 59 uW, 47.5 uW of it
 in the two chains of the own clock branch, which run up the leg from
 ``clkbuf_4_1_0``, 31 um north of that buffer. The start cells draw 25 uW more
 than in release 1.1, the hot-spot buffer itself 2% more at the same
-switching activity. Within
-50 um of the hot spot the cells draw 14 uW more than in release 1.1. The ECO
-adds no supply metal and its sign-off configuration holds M8, V8 and M9
-without exception; a strap or rail below M8 by that buffer, or a shorter
-own branch, was not tried in this session, and the row stands in
-``signoff/pending``.
+switching activity. The next section finds the cause in that buffer's load.
+
+The drop's cause: trials k0 to k2
+---------------------------------
+
+**Superposition.** The drop at a point is the sum of every cell's current
+times its transfer resistance to that point, so the cells whose power moved
+can be put back one group at a time. A diagnostic static solve in the
+router's own tool (``analyze_power_grid``, not a sign-off check) took r3's
+instance powers, layer resistances and bump sources from sign-off's own IR
+script of r3 and read 16.02 mV at ``clkbuf_0__032091_``, where sign-off
+reads 14.76 mV; on release 1.1's layout and powers it read 15.84 mV against
+sign-off's 14.60. Its solver reads this grid about 8% higher, so only its
+differences were used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - powers on r3's layout
+     - VDD at the hot spot (V)
+   * - r3's own
+     - 0.683984
+   * - the ECO's 386 cells at 0 W
+     - 0.683986
+   * - the start cells at release 1.1's powers
+     - 0.684485
+   * - only the hot-spot buffer at release 1.1's power (50.92 against
+       51.95 uW)
+     - 0.684162
+   * - release 1.1's layout and powers
+     - 0.684165
+
+The ECO's own cells, the clock chains included, move the hot spot by 2 uV.
+The buffer itself is the hot spot: a BUFx24 that draws 52 uW into one point
+of the M1 rail, so 1.03 uW more of it is all of the 0.16 mV that the ECO
+added.
+
+**Load.** In sign-off's typical extraction the buffer's output net
+``clknet_0__032091_`` (eight BUFx12f loads, the same wires as in release
+1.1) went from 28.51 to 30.30 fF, its coupling part from 8.94 to 11.15 fF.
+Of that, 3.35 fF is ``rec_eco_net_048689``, a new net from the rebuilt cone
+(``rec_eco_072062`` to the start buffer ``load_slew21828``) that ran about
+10 um on M7 at x = 148.88 um, the track beside the clock net's own M7 wire at
+x = 148.82 um. Over all 1,185 clock nets of the top, the re-routed ECO
+added 85 fF, 70 fF of it coupling to new nets. The
+held clock wires are special shapes while the touched nets route, so their
+own rule's spacing did not apply to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - k0
+     - bands of obstruction on the tracks beside every held clock wire on
+       M6 and M7 while the touched nets route
+     - the router's final check counts the held nets' wires under the bands
+       as shorts (3,502 violations after the first pass, 1,474 left after
+       the stage's two passes of routing again); withdrawn
+   * - k1
+     - every routed net takes a rule of three times the layer's spacing on
+       M6 and M7 (``REC_ROUTE_SPACING``), so it keeps the track beside any
+       held wire free
+     - 0 router violations; the hot-spot net 28.59 fF; VDD 2.0869%; but
+       ``rec_ready`` setup 92.7 to 98.2 ps at SS: the own branch's chain
+       nets lost 2 fF, and the registers' clock arrived at 592 ps at SS,
+       against 603 ps in k2
+   * - k2
+     - as k1, with the ECO's 25 own clock nets at the layers' spacing, at
+       which the branch was set
+     - VDD 2.0861%, VSS 1.9586%; setup +33.8 ps at SS, hold +2.067 ps at
+       FF; port registers within 30.1 ps of the mean arrival; ``rec_ready``
+       setup 103.0 to 107.2 ps at SS, hold 20.3 to 29.5 ps at FF and 4.9
+       to 11.5 ps at SS
+
+Trials k1 and k2 ran sign-off's parasitics, power, ir, slack and clocks
+(``--only``, 13 min each). ``rec_ready``'s figures are read on each trial's
+extraction with its reference registers, as ``make check-rec_ready`` reads
+them. k2 is committed as 6b163fc (flow/rec_eco.tcl, ``route_touched``); its
+final DEF has MD5 1c4a0918..., and the routed nets carry the rule as
+``TAPERRULE rec_eco_spacing`` on their M6 and M7 segments. The VDD row was
+taken out of ``signoff/pending`` on k2's figures (c3edd99), and a
+``--record --only parasitics,slack,power,size,routing`` run (rec4) renewed
+the ``ddb_top_rec`` rows of slack, power and wire length (85bbf4e).
+
+Release run r4
+--------------
+
+``signoff run signoff/ddb_top_rec.toml --release -j 8`` on the layout of
+commit 6b163fc (trial k2's layout, final DEF MD5 1c4a0918...), 52 min::
+
+    PASS  frozen       6 of 6 items passed, 269 s
+    PASS  placement    4 of 4 items passed, 280 s
+    PASS  equiv        6 of 6 items passed, 296 s
+    PASS  electrical   13 of 13 items passed, 373 s
+    PASS  slack        36 of 36 items passed, 378 s
+    PASS  bench        16 of 16 items passed, 437 s
+    PASS  coverage     3 of 3 items passed, 568 s
+    PASS  lvs          7 of 7 items passed, 629 s
+    PASS  power        4 of 4 items passed, 762 s
+    PASS  clocks       16 of 16 items passed, 961 s
+    PASS  ir           2 of 2 items passed, 1015 s
+    PASS  routing      6 of 6 items passed, 1095 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  gatesim      24 of 24 items passed, 1128 s
+    PASS  mutants      2 of 2 items passed, 1851 s
+    PASS  drc          3 of 3 items passed, 2462 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 642 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ddb_top_rec: 33 passed; not applicable: antenna
+
+From its report: drop/VDD 2.0861% (14.6 mV at ``clkbuf_0__032091_``),
+drop/VSS 1.9586% (13.7 mV at tile 14's pins); frozen: pins, pin order,
+outline, M8, V8 and M9 0 changes; goals: 0 cells moved, 386 added (at most
+386), 209 removed (at most 209), setup 0.033779 ns (at least 0.014557), hold
+0.002067 ns (at least 0.002067); port skew of ``core_clk`` 24.8, 26.8 and
+30.1 ps at SS, TT and FF (at most 35.7); 1,094 nets routed again; 0 router
+violations and 0 DRC violations; mutants 96.7% (90.0% control); lines 98.8%,
+branches 98.6%. The record output paths, from sign-off's timing table of
+the same run: 63.1 ps of setup at SS (``rec_data[33]`` from the select) and
+34.4 ps of hold at FF (``rec_valid``).
+
+``make LEVEL=ddb_top rec-checks`` on r4's extraction and reference
+registers: ``rec_ready``'s cone 5 registers, all port control, no clock-gate
+enable; setup at SS at least 103.0 ps (the transfer flag), hold at FF at
+least 20.3 ps (``rec_valid``); scan shift through all 12 chains (chain 10 at
+1,653 flops) and the four-state reset on the ECO'd netlist and the patched
+RTL (pass). ``make eq-top-rec``: EQUIVALENT. ``make -k checks`` on the same
+layout, with ``rec_final`` now the top's first stage (all PASS): skew 56.9 ps
+at SS and 46.6 ps at FF, insertion 625.5 and 390.2 ps, tiles' clk spread 1.4
+and 1.1 ps, flat setup +20.58 ps and hold +7.91 ps (SS) and +3.77 ps (FF),
+top hold cells 4.81% (5,368 cells, the ECO's ``rec_hold`` cells counted as
+a hold step), SLVT 15.8% of the top's 46,843 cells and 4.9% of the chip's
+330,683, top utilization 31.6%, tile-to-tile nets at most 1.02 times their
+channel, scan shift through 12 chains and 89,263 flops, the M8/M9 mesh as
+in release 1.1.
 
 Rebuilds and the Makefile's settings
 ------------------------------------
@@ -474,9 +632,8 @@ What was not run
 
 No leaf of the tile row's strip tree was tried for the port control, since
 the record pins are some 250 um from it. A change of the port budget's
-reference would need a specification change and was not tried. Since
-release 1.2 is not signed off (the VDD drop), the ``--release`` run and the
-clean ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone were not
-run for it; ``make signoff`` and ``make handoff`` still build release 1.1.
-The top's picture was not redrawn: the own clock branch and the rebuilt
-cones lie inside the leg and the merge and do not show at its scale.
+reference would need a specification change and was not tried. A strap or
+rail below M8 by the hot-spot buffer and a shorter own branch were not
+tried, since the drop's cause was the load of that buffer (trial k2). The
+top's picture was not redrawn: the own clock branch and the rebuilt cones lie
+inside the leg and the merge and do not show at its scale.

@@ -47,3 +47,7 @@ ddb_top,rec d8,rec_final,33.3,,1.1,0,0,,,,attempt D: rec_valid takes two RVT del
 ddb_top,rec d9,rec_final,33.0,,1.05,0,0,,,,attempt D: a delay cell on five start endpoints; hold at FF 2.067 ps; a new scan link at SS 1.05 ps
 ddb_top,rec d10,rec_final,33.0,,2.067,0,0,8137.2,4.81,,attempt D: scan inputs of the own branch checked at SS; rec_ready setup 103.1 ps and hold 23.5 ps (FF); VDD drop 2.1083% (fail)
 ddb_top,rec r3,rec_final,33.0,,2.067,0,0,8137.2,4.81,4333732,release 1.2 whole sign-off run with --record on the layout of d10: SIGNOFF OPEN (31 passed; ir open)
+ddb_top,rec k0,rec_route,,,,0,1474,,,,drop fix: obstruction bands beside held clock wires on M6/M7; the router counts held wires under them as shorts; withdrawn
+ddb_top,rec k1,rec_final,33.5,,2.067,0,0,,,,drop fix: routed nets at three times the spacing on M6/M7; VDD drop 2.0869%; rec_ready setup 92.7 ps at SS (own branch faster; fail)
+ddb_top,rec k2,rec_final,33.8,,2.067,0,0,8137.2,4.81,6b163fc,drop fix: as k1 with the ECO's own clock nets at the layers' spacing; VDD drop 2.0861%; rec_ready setup 103.0 ps (SS) and hold 20.3 ps (FF)
+ddb_top,rec r4,rec_final,33.8,,2.067,0,0,8137.2,4.81,6b163fc,release 1.2 whole sign-off run with --release on the layout of k2: SIGNOFF PASS ddb_top_rec (33 passed)

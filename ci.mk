@@ -18,6 +18,7 @@ ci-function:
 # top (and so the patched copy and its synthesis) is built; its mutants run
 # in the whole sign-off runs, not here
 ci-rec-function: ci-flow
+	$(MAKE) --no-print-directory rec-bench
 	signoff run signoff/ddb_top_rec.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/top_rec_function
 
 # Both levels at full size through detailed routing and the released layout
@@ -64,6 +65,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory tile-release tile-gds tile-pins
 	$(MAKE) --no-print-directory top-release top-gds top-pins top-bumps
+	$(MAKE) --no-print-directory rec-bench
 	@status=0; \
 	signoff run signoff/ddb_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ddb_top_rec.toml $(SIGNOFF_FLAGS) || status=1; \

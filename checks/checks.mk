@@ -84,7 +84,7 @@ SCAN_BLOCK = $(if $(filter ddb_top,$(CHECK_LEVEL)),$(CHECK_DIR)/ddb_tile/scan)
 # chains' new lengths
 CHECK_SCAN_ADDED ?= $(if $(filter ddb_top,$(CHECK_LEVEL)),$(wildcard build/ddb_top/rec_netlist/scan_added.txt))
 check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
-	$(if $(SCAN_BLOCK),@test -f $(SCAN_BLOCK)/chains.txt || $(MAKE) --no-print-directory LEVEL=ddb_tile check-scan_shift)
+	$(if $(SCAN_BLOCK),@test -f $(SCAN_BLOCK)/chains.txt || $(MAKE) --no-print-directory LEVEL=ddb_tile CHECK_SCAN_ADDED= check-scan_shift)
 	$(call run_check,$(CHECK_LEVEL)_scan_chains,env $(LEVEL_ENV) CHECK_OUT=$(SCAN_DIR) CHECK_SCAN_ADDED=$(CHECK_SCAN_ADDED) \
 	    CHECK_CLOCKS="clk core_clk fabric_clk" CHECK_RESETS="rst_n core_rst_n fabric_rst_n" CHECK_SCAN_ENABLE=scan_en \
 	    BLOCK_CHAINS=$(if $(SCAN_BLOCK),$(SCAN_BLOCK)/chains.txt) \
@@ -240,7 +240,7 @@ check-rec_ready_bad_input:
 # Scan shift through every chain and the four-state reset, on the ECO'd
 # netlist and the patched RTL, into a folder of their own
 REC_RTL_FILES_CHECK = $(patsubst rtl/%,build/ddb_top/rec_rtl/%,$(TOP_RTL))
-rec-checks: check-rec_ready
+rec-checks: check-rec_ready check-record_loss
 	@$(MAKE) --no-print-directory LEVEL=ddb_top CHECK_DIR=$(CHECK_DIR)/rec CHECK_STAGES="rec_final final" \
 	    CHECK_SCAN_ADDED=build/ddb_top/rec_netlist/scan_added.txt check-scan_shift
 	@$(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/rec RESET_TOP_NETLIST=build/ddb_top/rec_final/ddb_top.v \

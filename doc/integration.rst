@@ -32,6 +32,11 @@ level.
    "``build/LEVEL/final/report_slow.log``, ``report_fast.log``", "``report``, ``flow/report.tcl``", "SS, FF in ``func``", the flow's own timing of the final layout
    ``views/LEVEL_pins.csv`` (committed), "``pins``, ``flow/pin_order.tcl``", , "edge, layer and centre of every signal pin"
 
+For the top, the folder ``final`` in these paths stands for the released
+stage: ``build/ddb_top/rec_final`` in release 1.2 (the GDS, netlist, SPEF,
+pin order and bump sources), ``grid_final`` in release 1.1; the top's LEF and
+SDC in ``build/ddb_top/handoff`` are written from the released stage.
+
 The PDK has no layout for ``fakeram7_64x256``, so each SRAM stands in the top
 GDS as the pins and obstructions of its LEF only. The top netlist instantiates
 ``ddb_tile`` and the SRAM as cells, and the tile netlist comes separately.

@@ -1,6 +1,49 @@
 Clean make signoff
 ==================
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+9c48f05 with no ``build/`` folder, at the pinned thread counts (4, and 8 for
+detailed routing), while CI (``.ci/run``, another fresh clone) shared the
+machine for most of it. It took 55 min 37 s of wall time and ended with
+``make signoff: every step passed`` (exit 0). The tile's final DEF (MD5
+7a63e1fe...), the top's final DEF (57475066...), release 1.1's supply-ECO
+DEF (da865f5d...) and release 1.2's DEF (1c4a0918...) are byte for byte
+those that runs e3 and r4 judged::
+
+    SIGNOFF PASS ddb_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS ddb_top_rec: 33 passed; not applicable: antenna
+    ddb_tile: Verdict: EQUIVALENT (exit 0)
+    ddb_top: Verdict: EQUIVALENT (exit 0)      (the ECO'd top against the patched RTL)
+    make signoff: every step passed
+
+Figure by figure against the README: top setup +33.8 ps (SS), hold
++2.067 ps (FF) and +5.0 ps (SS), power 289.4 mW, drop VDD 2.0861% (14.6 mV)
+and VSS 1.9586% (13.7 mV), port registers within 30.1 ps of their mean
+arrival, 386 cells added, 209 removed, 0 moved, 1,094 nets routed again;
+tile setup +26.6 ps, hold +3.5 ps, 10.93 mW. The project's checks in the same
+run, all PASS: flat setup +20.58 ps (SS), hold +7.91 ps (SS) and +3.77 ps
+(FF); skew 56.9 / 46.6 ps, insertion 625.5 / 390.2 ps, tile clk spread 1.4 /
+1.1 ps (SS / FF); neighbour nets 1.02 times at most; utilization tile 69.6%,
+top 31.6%; hold cells tile 6.83%, top 4.81%; SLVT 4.9% of 330,683 cells;
+scan shift through 4 tile and 12 top chains (89,263 flops); the four-state
+reset on the RTL, the patched RTL and the final netlists; the M8/M9 mesh as
+in release 1.1; release 1.2's own: ``rec_ready``'s cone 5 registers, setup
+at least 103.0 ps at SS and hold at least 20.3 ps at FF, 102 records lost
+behind a held ``rec_ready`` against release 1.1's 103. No figure differs from
+the README's.
+
+A first try, from a fresh clone of commit 6319983, ended with ``make signoff:
+a step failed`` in 42 min 22 s: the layouts were the same byte for byte and
+the tile's run, both equivalence checks and ``make -k checks`` passed, but
+``ddb_top_rec`` failed every check that runs its bench (design, bench,
+coverage, mutants, gatesim, power, ir, goals, faults, record: "there is no
+file build/ddb_top/rec_tb/ddb_top_tb.sv"), since nothing in ``make signoff``
+built release 1.2's bench copy, and the tile's scan-chain check inside
+``rec-checks`` took the top's list of ECO flops. Commit 9c48f05 mends both.
+
 Release 1.1
 -----------
 

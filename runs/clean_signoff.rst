@@ -35,6 +35,11 @@ at least 103.0 ps at SS and hold at least 20.3 ps at FF, 102 records lost
 behind a held ``rec_ready`` against release 1.1's 103. No figure differs from
 the README's.
 
+``make handoff`` then ran in the same clone on the same build (exit 0) and
+built the top's views from release 1.2's layout (``build/ddb_top/rec_final``:
+GDS, netlist, SPEF, pin order; ``build/ddb_top/handoff``: LEF and the SDC of
+func and shift) and the tile's.
+
 A first try, from a fresh clone of commit 6319983, ended with ``make signoff:
 a step failed`` in 42 min 22 s: the layouts were the same byte for byte and
 the tile's run, both equivalence checks and ``make -k checks`` passed, but

@@ -35,6 +35,10 @@ include tools/tools.mk
 tile-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile $*
 
+# Release 1.3's tile, in build/ddb_tile_r13
+tile-r13-%:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r13 $*
+
 # The top reads the tile's views, so the tile is brought up to date first
 top-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile abstract
@@ -55,9 +59,16 @@ ifneq ($(ECO_SETTINGS),)
 include $(ECO_SETTINGS)
 endif
 
-export BUILD_DIR = build/$(LEVEL)
+# A build variant of the level takes its own settings on top of the level's,
+# in a build folder of its own: VARIANT=r13 is release 1.3's tile
+# (make tile-r13-STAGE)
+ifdef VARIANT
+include flow/$(LEVEL)_$(VARIANT).mk
+endif
+
+export BUILD_DIR = build/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
 export SLOW_MACRO_LIBS = $(MACRO_LIBS)
-SETTINGS = flow/$(LEVEL).mk
+SETTINGS = flow/$(LEVEL).mk $(if $(VARIANT),flow/$(LEVEL)_$(VARIANT).mk)
 NETLIST = $(BUILD_DIR)/synth/$(LEVEL).v
 FLOORPLAN = $(BUILD_DIR)/floorplan/$(LEVEL).odb
 SCAN = $(BUILD_DIR)/scan/$(LEVEL).odb
@@ -99,7 +110,7 @@ $(SCAN): $(FLOORPLAN) flow/scan.tcl
 $(PLACE): $(SCAN) flow/place.tcl flow/stitch.tcl $(SDC_FUNC)
 	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
 
-$(CTS): $(PLACE) $(CTS_TCL) $(CLOCK_SOURCES) flow/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS)
+$(CTS): $(PLACE) $(CTS_TCL) $(CLOCK_SOURCES) flow/restitch.tcl flow/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS)
 	$(call run_stage,cts,$(PNR_RUN) $(CTS_TCL))
 	$(call run_stage,shift_hold,$(PNR_RUN) flow/shift_hold.tcl)
 

@@ -11,6 +11,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     {*}$::cts_limits -apply_ndr root_only
 
+# Release 1.3's tile regroups its scan chains by clock leaf once the tree
+# stands, before any repair (flow/restitch.tcl)
+if {[info exists ::env(SCAN_REGROUP)] && $::env(SCAN_REGROUP) eq "leaf"} {
+    source flow/restitch.tcl
+}
+
 # Port budgets are taken from the mean register arrival once the tree stands,
 # so the constraints are read again
 set ::clock_tree_built 1

@@ -5,9 +5,13 @@ EQCHECK_MK = 1
 
 EQ_TIMEOUT ?= 3600
 
-.PHONY: eq-tile eq-top eq-top-rec
+.PHONY: eq-tile eq-tile-r13 eq-top eq-top-rec eq-top-r13
 eq-tile:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile eq
+
+# Release 1.3's tile against the same RTL
+eq-tile-r13:
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile VARIANT=r13 eq
 
 eq-top:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq
@@ -18,17 +22,25 @@ eq-top-rec:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq \
 	    EQ_DEF=build/ddb_top/rec_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top rec-rtl-files)"
 
+# Release 1.3's held top (release 1.2's DEF) against the patched RTL, the tile
+# compared at its pins
+eq-top-r13:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top rec-sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_r13 \
+	    EQ_DEF=build/ddb_top/r13_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top rec-rtl-files)"
+
 ifdef LEVEL
 
 # The checker refuses paths through a symbolic link and inputs in its own
 # working folder, so it runs in the real build folder with its inputs one
 # folder below
-EQ_BUILD = $(or $(realpath build),$(abspath build))/$(LEVEL)
-EQ_DIR = $(EQ_BUILD)/eq
+EQ_BUILD = $(or $(realpath build),$(abspath build))/$(notdir $(BUILD_DIR))
+EQ_DIR_NAME ?= eq
+EQ_DIR = $(EQ_BUILD)/$(EQ_DIR_NAME)
 EQ_IN = $(EQ_DIR)/in
 
 # Netlist under test: EQ_NETLIST if given, else one written from the last layout
-EQ_DEF ?= $(lastword $(wildcard $(foreach stage,place cts route final grid_final,build/$(LEVEL)/$(stage)/$(LEVEL).def)))
+EQ_DEF ?= $(lastword $(wildcard $(foreach stage,place cts route final grid_final,$(BUILD_DIR)/$(stage)/$(LEVEL).def)))
 EQ_NETLIST ?=
 EQ_SOURCE = $(or $(EQ_NETLIST),$(EQ_DEF))
 

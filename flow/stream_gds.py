@@ -40,7 +40,10 @@ def main():
     if empty:
         sys.exit(f"cells without a layout: {', '.join(sorted(empty)[:20])}")
 
-    layout.write(gds_path)
+    # No timestamps, so that the same DEF streams to the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_path, save)
     print(f"wrote {gds_path}")
 
 

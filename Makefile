@@ -26,6 +26,13 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_
 # layout, the supply ECO on the top's final layout
 RELEASE_STAGE_ddb_tile = final
 RELEASE_STAGE_ddb_top = rec_final
+# The tile's build variant that the release takes (empty: build/ddb_tile;
+# r13: release 1.3's tile in build/ddb_tile_r13), and the top's sign-off
+# configuration
+RELEASE_VARIANT_ddb_tile =
+RELEASE_CONFIG_ddb_top = ddb_top_rec
+TILE_RELEASE_BUILD = build/ddb_tile$(if $(RELEASE_VARIANT_ddb_tile),_$(RELEASE_VARIANT_ddb_tile))
+TILE_RELEASE_TARGET = tile-$(if $(RELEASE_VARIANT_ddb_tile),$(RELEASE_VARIANT_ddb_tile)-)
 
 .PHONY: tile-% top-% all
 all: tile-place top-place
@@ -39,9 +46,12 @@ tile-%:
 tile-r13-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r13 $*
 
-# The top reads the tile's views, so the tile is brought up to date first
+# The top reads the tile's views, so the tile is brought up to date first:
+# release 1.2's tile, which the top's layout was built on, and the released
+# tile's own build where it is another (its views and layout)
 top-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile abstract
+	$(if $(RELEASE_VARIANT_ddb_tile),@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=$(RELEASE_VARIANT_ddb_tile) abstract gds)
 	@$(MAKE) --no-print-directory LEVEL=ddb_top $*
 
 ifdef LEVEL
@@ -158,6 +168,12 @@ $(GRID_FINAL): $(GRID_ECO) flow/final.tcl
 REC_SETTINGS = $(wildcard flow/$(LEVEL)_rec.mk)
 ifneq ($(REC_SETTINGS),)
 include $(REC_SETTINGS)
+endif
+
+# Release 1.3's held top with the new tile's views, for the levels that have one
+HELD_SETTINGS = $(wildcard flow/$(LEVEL)_held.mk)
+ifneq ($(HELD_SETTINGS),)
+include $(HELD_SETTINGS)
 endif
 
 # The layout that the level hands off
@@ -283,6 +299,13 @@ hold-cells-record:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile hold-cells
 	python3 flow/hold_cells.py runs/tile_hold_cells_table.rst ddb_tile build/ddb_tile/holdcells/ddb_tile \
 	    $$(grep '^ddb_tile,cell_area_um2,' runs/signoff.csv | cut -d, -f3)
+
+# The same for release 1.3's tile, into runs/
+.PHONY: hold-cells-record-r13
+hold-cells-record-r13:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r13 hold-cells
+	RECORD_TARGET='make hold-cells-record-r13' python3 flow/hold_cells.py runs/tile_hold_recovery_table.rst ddb_tile build/ddb_tile_r13/holdcells/ddb_tile \
+	    $$(grep '^ddb_tile_r13,cell_area_um2,' runs/signoff.csv | cut -d, -f3)
 
 pictures:
 	@$(MAKE) --no-print-directory tile-picture

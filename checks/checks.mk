@@ -6,9 +6,10 @@ include tools/checks_tools.mk
 CHECK_DIR = build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVEL = $(or $(LEVEL),ddb_tile)
-CHECK_BUILD ?= build/$(CHECK_LEVEL)
-CHECK_STAGES ?= rec_final grid_final final eco route cts place
-CHECK_HOLD_STAGES ?= rec_final grid_final final eco route cts
+CHECK_BUILD ?= $(or $(BUILD_DIR),build/$(CHECK_LEVEL))
+# The top's release stage first, then the stages before it
+CHECK_STAGES ?= $(RELEASE_STAGE_ddb_top) $(filter-out $(RELEASE_STAGE_ddb_top),rec_final grid_final final eco route cts place)
+CHECK_HOLD_STAGES ?= $(RELEASE_STAGE_ddb_top) $(filter-out $(RELEASE_STAGE_ddb_top),rec_final grid_final final eco route cts)
 LEVEL_ENV = DESIGN=$(CHECK_LEVEL) CHECK_BUILD=$(CHECK_BUILD) CHECK_STAGES="$(CHECK_STAGES)"
 
 # Runs one check into its log and shows its verdict lines. A run that ends
@@ -31,7 +32,8 @@ run_check = @$(call check_command,$(1),$(2))
     check-frozen_mesh_bad_input
 
 checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state check-frozen_mesh
-	@$(MAKE) --no-print-directory tile-check-utilization tile-check-hold_buffer_area tile-check-scan_shift
+	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)check-utilization $(TILE_RELEASE_TARGET)check-hold_buffer_area \
+	    $(TILE_RELEASE_TARGET)check-scan_shift
 	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift
 
 # Utilization
@@ -40,7 +42,7 @@ check-utilization:
 	    $(PNR_RUN) checks/utilization.tcl)
 
 # Threshold voltage
-SLVT_LEVELS ?= ddb_tile=build/ddb_tile ddb_top=build/ddb_top
+SLVT_LEVELS ?= ddb_tile=$(TILE_RELEASE_BUILD) ddb_top=build/ddb_top
 check-slvt_share:
 	$(call run_check,slvt_share,python3 checks/slvt_share.py --limit 28 --stages "$(CHECK_STAGES)" \
 	    $(if $(LEVEL),$(LEVEL)=build/$(LEVEL),--chip ddb_top $(SLVT_LEVELS)))
@@ -50,7 +52,7 @@ check-slvt_share:
 HOLD_CELL_MASTERS ?= ^HB[0-9]+xp67_ASAP7_75t_(L|SL|R)$$
 HOLD_STEPS ?= hold_repair=^hold[0-9]+$$ hold_eco=^eco_hold[0-9]+$$ scan_input_delay=^scan_delay[0-9]+$$ rec_hold=^rec_hold[0-9]+$$
 check-hold_buffer_area:
-	$(call run_check,$(CHECK_LEVEL)_hold_buffer_area,env $(LEVEL_ENV) CHECK_MAX_HOLD_AREA=7 \
+	$(call run_check,$(CHECK_LEVEL)_hold_buffer_area,env $(LEVEL_ENV) CHECK_MAX_HOLD_AREA=$(or $(HOLD_AREA_GOAL),7) \
 	    CHECK_HOLD_STAGES="$(CHECK_HOLD_STAGES)" HOLD_CELL_MASTERS='$(HOLD_CELL_MASTERS)' HOLD_STEPS='$(HOLD_STEPS)' \
 	    $(PNR_RUN) checks/hold_buffer_area.tcl)
 
@@ -84,7 +86,8 @@ SCAN_BLOCK = $(if $(filter ddb_top,$(CHECK_LEVEL)),$(CHECK_DIR)/ddb_tile/scan)
 # chains' new lengths
 CHECK_SCAN_ADDED ?= $(if $(filter ddb_top,$(CHECK_LEVEL)),$(wildcard build/ddb_top/rec_netlist/scan_added.txt))
 check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
-	$(if $(SCAN_BLOCK),@test -f $(SCAN_BLOCK)/chains.txt || $(MAKE) --no-print-directory LEVEL=ddb_tile CHECK_SCAN_ADDED= check-scan_shift)
+	$(if $(SCAN_BLOCK),@test -f $(SCAN_BLOCK)/chains.txt || $(MAKE) --no-print-directory LEVEL=ddb_tile \
+	    $(if $(RELEASE_VARIANT_ddb_tile),VARIANT=$(RELEASE_VARIANT_ddb_tile)) CHECK_SCAN_ADDED= check-scan_shift)
 	$(call run_check,$(CHECK_LEVEL)_scan_chains,env $(LEVEL_ENV) CHECK_OUT=$(SCAN_DIR) CHECK_SCAN_ADDED=$(CHECK_SCAN_ADDED) \
 	    CHECK_CLOCKS="clk core_clk fabric_clk" CHECK_RESETS="rst_n core_rst_n fabric_rst_n" CHECK_SCAN_ENABLE=scan_en \
 	    BLOCK_CHAINS=$(if $(SCAN_BLOCK),$(SCAN_BLOCK)/chains.txt) \
@@ -93,7 +96,7 @@ check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
 	    $(if $(SCAN_BLOCK),$(SCAN_BLOCK)/ddb_tile.v $(SRAM_MODEL)) $(SCAN_DIR)/$(CHECK_LEVEL).v checks/scan_shift_tb.sv))
 
 # Four-state reset, on the RTL and on the netlists of both levels
-RESET_TILE_NETLIST ?= $(firstword $(wildcard build/ddb_tile/final/ddb_tile.v) build/ddb_tile/synth/ddb_tile.v)
+RESET_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_RELEASE_BUILD)/final/ddb_tile.v) $(TILE_RELEASE_BUILD)/synth/ddb_tile.v)
 RESET_TOP_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(RELEASE_STAGE_ddb_top) grid_final final,build/ddb_top/$(stage)/ddb_top.v)) build/ddb_top/synth/ddb_top.v)
 TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(SRAM_MODEL)
@@ -113,9 +116,9 @@ check-reset_4state: $(CELL_MODELS)/asap7_cells_L.v
 
 # Flat array at both corners: the top's and the tiles' final netlists and parasitics
 FLAT_TOP_NETLIST ?= build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.v
-FLAT_TILE_NETLIST ?= build/ddb_tile/final/ddb_tile.v
+FLAT_TILE_NETLIST ?= $(TILE_RELEASE_BUILD)/final/ddb_tile.v
 FLAT_TOP_SPEF ?= build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.spef
-FLAT_TILE_SPEF ?= build/ddb_tile/final/ddb_tile.spef
+FLAT_TILE_SPEF ?= $(TILE_RELEASE_BUILD)/final/ddb_tile.spef
 FLAT_SDC ?= constraints/ddb_top_func.sdc
 FLAT_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
@@ -139,7 +142,7 @@ check-array_timing:
 NEIGHBOUR_BUILD ?= build/ddb_top
 check-neighbour_nets:
 	$(call run_check,neighbour_nets,env DESIGN=ddb_top CHECK_BUILD=$(NEIGHBOUR_BUILD) CHECK_STAGES="$(CHECK_STAGES)" \
-	    CHECK_ROUTED_STAGES="rec_final grid_final final route" MAX_CHANNEL=8 MAX_NET_RATIO=$(or $(NEIGHBOUR_MAX_RATIO),1.5) WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
+	    CHECK_ROUTED_STAGES="$(RELEASE_STAGE_ddb_top) $(filter-out $(RELEASE_STAGE_ddb_top),rec_final grid_final final route)" MAX_CHANNEL=8 MAX_NET_RATIO=$(or $(NEIGHBOUR_MAX_RATIO),1.5) WINDOW_BITS=896 NEIGHBOUR_PINS=1004 \
 	    WEST_PINS='^(win_in|cfg_in|lnk_out_.*|scan_in)(\[|$$)' EAST_PINS='^(win_out|cfg_out|lnk_in_.*|scan_out)(\[|$$)' \
 	    $(PNR_RUN) checks/neighbour_nets.tcl)
 
@@ -163,6 +166,27 @@ check-frozen_mesh_bad_input:
 	        > $(BAD_MESH_DIR)/$$bad.log 2>&1; \
 	    then echo "FAIL  frozen_mesh passed on the bad input $$bad"; status=1; \
 	    else echo "PASS  frozen_mesh failed on the bad input $$bad, as it must: $$(grep '^FAIL' $(BAD_MESH_DIR)/$$bad.log | head -1)"; fi; \
+	done; exit $$status
+
+# Release 1.3's held top: its DEF, netlists, extraction and constraints are
+# release 1.2's byte for byte
+HELD_START ?= build/ddb_top/rec_final
+HELD_DIR ?= build/ddb_top/r13_final
+HELD_FILES = ddb_top.def ddb_top.v ddb_top_pg.v ddb_top.spef ddb_top.sdc
+.PHONY: check-held_layout check-held_layout_bad_input
+check-held_layout:
+	$(call run_check,held_layout,python3 checks/held_layout.py $(HELD_START) $(HELD_DIR) $(HELD_FILES))
+
+# The same check on two bad inputs made from the held DEF: a component moved
+# by one site, and a wire's end moved by one track
+BAD_HELD_DIR = $(CHECK_DIR)/bad_held
+check-held_layout_bad_input:
+	@mkdir -p $(BAD_HELD_DIR)
+	@python3 tests/checks/held_layout_bad.py $(HELD_DIR)/ddb_top.def $(BAD_HELD_DIR)
+	@status=0; for bad in bad_placement bad_wire; do \
+	    if python3 checks/held_layout.py $(HELD_START) $(BAD_HELD_DIR)/$$bad ddb_top.def > $(BAD_HELD_DIR)/$$bad.log 2>&1; \
+	    then echo "FAIL  held_layout passed on the bad input $$bad"; status=1; \
+	    else echo "PASS  held_layout failed on the bad input $$bad, as it must: $$(grep -m1 '^FAIL' $(BAD_HELD_DIR)/$$bad.log | cut -c1-160)"; fi; \
 	done; exit $$status
 
 # Record port of release 1.2
@@ -215,8 +239,8 @@ check-record_loss_bad_input: check-record_loss
 # reference registers of its last run: rec_ready reaches no more than eight
 # registers, all of the port control and no clock-gate enable, and every
 # path from it keeps 100 ps of setup at SS and 12 ps of hold at FF
-REC_SIGNOFF ?= build/signoff/ddb_top_rec
-REC_READY_ENV = REC_DB=build/ddb_top/rec_final/ddb_top.odb REC_SIGNOFF=$(REC_SIGNOFF) \
+REC_SIGNOFF ?= build/signoff/$(RELEASE_CONFIG_ddb_top)
+REC_READY_ENV = REC_DB=build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.odb REC_SIGNOFF=$(REC_SIGNOFF) $(RELEASE_MACRO_ENV) \
     REC_READY_ALLOWED='^u_merge\.(stage_valid\[[01]\]|stage_select|rec_valid|record_taken)\$$'
 rec_ready = $(call check_command,$(1),env $(REC_READY_ENV) REC_CORNER=$(2) REC_READY_MAX_FLOPS=$(3) \
 	REC_READY_SETUP=$(4) REC_READY_HOLD=$(5) $(PNR_RUN) checks/rec_ready.tcl)
@@ -241,7 +265,7 @@ check-rec_ready_bad_input:
 # netlist and the patched RTL, into a folder of their own
 REC_RTL_FILES_CHECK = $(patsubst rtl/%,build/ddb_top/rec_rtl/%,$(TOP_RTL))
 rec-checks: check-rec_ready check-record_loss
-	@$(MAKE) --no-print-directory LEVEL=ddb_top CHECK_DIR=$(CHECK_DIR)/rec CHECK_STAGES="rec_final final" \
+	@$(MAKE) --no-print-directory LEVEL=ddb_top CHECK_DIR=$(CHECK_DIR)/rec CHECK_STAGES="$(RELEASE_STAGE_ddb_top) final" \
 	    CHECK_SCAN_ADDED=build/ddb_top/rec_netlist/scan_added.txt check-scan_shift
-	@$(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/rec RESET_TOP_NETLIST=build/ddb_top/rec_final/ddb_top.v \
+	@$(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/rec RESET_TOP_NETLIST=build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.v \
 	    TOP_RTL="$(REC_RTL_FILES_CHECK)" check-reset_4state

@@ -4,3 +4,7 @@
 # scan_in and scan_out pins.
 export SCAN_REGROUP = leaf
 
+
+# The release's own bound on the tile's hold cells, as a share of its cell
+# area (the requirement allows 7%)
+HOLD_AREA_GOAL = 3.6

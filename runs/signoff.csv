@@ -11,6 +11,18 @@ ddb_tile,setup_slack_ns,0.026598
 ddb_tile,synth_cells,13953
 ddb_tile,timed_endpoints,21390
 ddb_tile,wire_length_um,119223
+ddb_tile_r13,cell_area_um2,2919.5
+ddb_tile_r13,core_area_um2,4344.72
+ddb_tile_r13,die_area_um2,4480.38
+ddb_tile_r13,excepted_endpoints,0
+ddb_tile_r13,exceptions,2
+ddb_tile_r13,hold_slack_ns,0.004613
+ddb_tile_r13,period_ns,0.714
+ddb_tile_r13,power_mw,10.9067
+ddb_tile_r13,setup_slack_ns,0.032747
+ddb_tile_r13,synth_cells,13953
+ddb_tile_r13,timed_endpoints,21390
+ddb_tile_r13,wire_length_um,119402
 ddb_top,bench_line_cycles,134
 ddb_top,cell_area_um2,8096.93
 ddb_top,core_area_um2,253723

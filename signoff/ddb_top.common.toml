@@ -6,11 +6,14 @@
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# The tile's views come from the build that each release's configuration
+# names in [vars]: tile = "ddb_tile" for releases 1.0 to 1.2, "ddb_tile_r13"
+# for release 1.3
 [[macro]]
 name = "ddb_tile"
-lef = "build/ddb_tile/abstract/ddb_tile.lef"
-gds = "build/ddb_tile/final/ddb_tile.gds"
-lib = { slow = "build/ddb_tile/abstract/ddb_tile_slow.lib", typical = "build/ddb_tile/abstract/ddb_tile_typical.lib", fast = "build/ddb_tile/abstract/ddb_tile_fast.lib" }
+lef = "build/$tile/abstract/ddb_tile.lef"
+gds = "build/$tile/final/ddb_tile.gds"
+lib = { slow = "build/$tile/abstract/ddb_tile_slow.lib", typical = "build/$tile/abstract/ddb_tile_typical.lib", fast = "build/$tile/abstract/ddb_tile_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -3,6 +3,10 @@
 include = ["signoff/ddb_top.limits.toml", "signoff/ddb_top.common.toml"]
 design = "design.json"
 
+# The tile build whose views the top reads (signoff/ddb_top.common.toml)
+[vars]
+tile = "ddb_tile"
+
 [files]
 synth = "build/ddb_top/synth/ddb_top.v"
 def = "build/ddb_top/final/ddb_top.def"

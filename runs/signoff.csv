@@ -51,6 +51,23 @@ ddb_top_eco,setup_slack_ns,0.014557
 ddb_top_eco,synth_cells,35183
 ddb_top_eco,timed_endpoints,88336
 ddb_top_eco,wire_length_um,820035
+ddb_top_r13,bench_line_cycles,134
+ddb_top_r13,bench_record_run_cycles,128
+ddb_top_r13,bench_records_held,26
+ddb_top_r13,bench_records_lost,102
+ddb_top_r13,cell_area_um2,8137.2
+ddb_top_r13,core_area_um2,253723
+ddb_top_r13,die_area_um2,255325
+ddb_top_r13,excepted_endpoints,1420
+ddb_top_r13,exceptions,18
+ddb_top_r13,hold_slack_ns,0.002067
+ddb_top_r13,max_delays_ns,13.714
+ddb_top_r13,period_ns,0.714
+ddb_top_r13,power_mw,289.027
+ddb_top_r13,setup_slack_ns,0.033779
+ddb_top_r13,synth_cells,35175
+ddb_top_r13,timed_endpoints,88610
+ddb_top_r13,wire_length_um,824494
 ddb_top_rec,bench_line_cycles,134
 ddb_top_rec,bench_record_run_cycles,128
 ddb_top_rec,bench_records_held,26

@@ -22,15 +22,16 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # The stage whose layout each level hands off and signs off: the tile's final
-# layout, and for the top (release 1.2) the rec_ready ECO on release 1.1's
-# layout, the supply ECO on the top's final layout
+# layout, and for the top (release 1.3) release 1.2's final top held on the
+# new tile's views (r13_final); release 1.2's top was the rec_ready ECO on
+# release 1.1's layout, itself the supply ECO on the top's final layout
 RELEASE_STAGE_ddb_tile = final
-RELEASE_STAGE_ddb_top = rec_final
-# The tile's build variant that the release takes (empty: build/ddb_tile;
-# r13: release 1.3's tile in build/ddb_tile_r13), and the top's sign-off
-# configuration
-RELEASE_VARIANT_ddb_tile =
-RELEASE_CONFIG_ddb_top = ddb_top_rec
+RELEASE_STAGE_ddb_top = r13_final
+# The tile's build variant that the release takes (empty: build/ddb_tile, the
+# tile of releases 1.0 to 1.2; r13: release 1.3's tile in build/ddb_tile_r13),
+# and the top's sign-off configuration
+RELEASE_VARIANT_ddb_tile = r13
+RELEASE_CONFIG_ddb_top = ddb_top_r13
 TILE_RELEASE_BUILD = build/ddb_tile$(if $(RELEASE_VARIANT_ddb_tile),_$(RELEASE_VARIANT_ddb_tile))
 TILE_RELEASE_TARGET = tile-$(if $(RELEASE_VARIANT_ddb_tile),$(RELEASE_VARIANT_ddb_tile)-)
 
@@ -284,7 +285,7 @@ else
 # Both levels, tile first
 .PHONY: handoff pictures worst-paths-record hold-cells-record
 handoff:
-	@$(MAKE) --no-print-directory tile-handoff
+	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)handoff
 	@$(MAKE) --no-print-directory top-handoff
 
 # Worst paths of both levels' last sign-off runs, into runs/
@@ -308,7 +309,7 @@ hold-cells-record-r13:
 	    $$(grep '^ddb_tile_r13,cell_area_um2,' runs/signoff.csv | cut -d, -f3)
 
 pictures:
-	@$(MAKE) --no-print-directory tile-picture
+	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)picture
 	@$(MAKE) --no-print-directory top-picture
 endif
 

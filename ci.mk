@@ -1,75 +1,107 @@
 # Continuous integration: `make ci` runs on every landing
+#
+# The steps that share no build output run side by side: the reference
+# model, the benches of each level, and the layouts; once the layouts stand,
+# equivalence, the early checks, the release's benches and the project's
+# checks. CI_JOBS cores go to each sign-off run and CI_PARALLEL steps run at
+# once; at the defaults the machine's 15 cores carry two sign-off runs and a
+# layout run.
 CI_OUT = build/ci
 CI_JOBS ?= 4
+CI_PARALLEL ?= 4
 
-.PHONY: ci ci-model ci-function ci-flow ci-rec-function ci-early ci-equivalence ci-checks
-ci: ci-model ci-function ci-flow ci-rec-function ci-equivalence ci-early ci-checks
+.PHONY: ci ci-model ci-function ci-function-tile ci-function-top ci-layout ci-flow ci-after-flow \
+    ci-rec-function ci-early ci-equivalence ci-checks
+ci:
+	$(MAKE) --no-print-directory -j $(CI_PARALLEL) ci-model ci-function ci-layout
 
 # Reference model self-checks, and the committed cases against their generator
 ci-model:
 	python3 model/test_model.py
 
 # Benches on the RTL, mutants and coverage, at both levels
-ci-function:
+ci-function: ci-function-tile ci-function-top
+ci-function-tile:
 	signoff run signoff/ddb_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
+ci-function-top:
 	signoff run signoff/ddb_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
 
-# Release 1.2's benches and coverage on the patched RTL, once the released
-# top (and so the patched copy and its synthesis) is built; its mutants run
-# in the whole sign-off runs, not here
-ci-rec-function: ci-flow
-	$(MAKE) --no-print-directory rec-bench
-	signoff run signoff/ddb_top_rec.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/top_rec_function
+# The layouts, then every step that reads them, side by side
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory -j $(CI_PARALLEL) ci-after-flow
+ci-after-flow: ci-rec-function ci-equivalence ci-early ci-checks
 
-# Both levels at full size through detailed routing and the released layout
+# Both levels at full size through detailed routing and the released layout:
+# release 1.2's tile, which the top's layout was built on, the released
+# tile's own build where it is another, and the top's released layout; then
+# the bench copy that the release's benches and checks read
 ci-flow:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-check
 	$(MAKE) --no-print-directory tile-final-check
+	$(if $(RELEASE_VARIANT_ddb_tile),$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)final)
+	$(if $(RELEASE_VARIANT_ddb_tile),$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)check)
+	$(if $(RELEASE_VARIANT_ddb_tile),$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)final-check)
 	$(MAKE) --no-print-directory top-release
 	$(MAKE) --no-print-directory top-check
 	$(MAKE) --no-print-directory top-final-check
+	$(MAKE) --no-print-directory rec-bench
 
-# The last netlist of the flow against the RTL
+# The release's benches and coverage on the patched RTL; its mutants run in
+# the whole sign-off runs, not here
+ci-rec-function:
+	signoff run signoff/$(RELEASE_CONFIG_ddb_top).toml --only lock,design,bench,coverage -j $(CI_JOBS) \
+	    --out $(CI_OUT)/top_release_function
+
+# The last netlist of the flow against the RTL, one proof after the other
+# (the top's share a folder)
 ci-equivalence:
-	$(MAKE) --no-print-directory eq-tile eq-top eq-top-rec
+	$(MAKE) --no-print-directory eq-tile eq-top eq-top-rec $(if $(RELEASE_VARIANT_ddb_tile),eq-tile-r13 eq-top-r13)
 
 # Constraints and taps of the placed databases
 ci-early:
 	signoff run signoff/ddb_tile.toml --early build/ddb_tile/place/ddb_tile.def --out $(CI_OUT)/tile_early
 	signoff run signoff/ddb_top.toml --early build/ddb_top/place/ddb_top.def --out $(CI_OUT)/top_early
 
-# The project's own checks of what sign-off does not measure; a failing check
-# passes CI only while signoff/pending lists it
+# The project's own checks of what sign-off does not measure, side by side
+# where they share no output; a failing check passes CI only while
+# signoff/pending lists it
 CHECK_LOGS = ddb_tile_utilization ddb_top_utilization slvt_share ddb_tile_hold_buffer_area \
     ddb_top_hold_buffer_area array_clock_slow array_clock_fast array_timing_slow array_timing_fast \
     neighbour_nets reset_4state_tile_rtl reset_4state_tile_netlist reset_4state_top_rtl \
     reset_4state_top_netlist ddb_tile_scan_chains ddb_tile_scan_shift ddb_top_scan_chains ddb_top_scan_shift \
-    frozen_mesh
+    frozen_mesh $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),held_layout)
 ci-checks:
 	rm -f $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
-	-$(MAKE) --no-print-directory -k checks CHECK_TIMEOUT=3600
+	-$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) checks CHECK_TIMEOUT=3600
 	python3 flow/pending_gate.py $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
 
 # Sign-off: every level from its sources to its released layout, GDS, pin
 # order and (for the top) bump sources, the sign-off command on each, tile
-# first, then equivalence and the project's checks. The top's released layout
-# is release 1.2, the rec_ready ECO on release 1.1's layout (ddb_top_rec.toml),
-# proved against the patched RTL; release 1.2's own checks (rec_ready's
-# fan-out and margins on that run's extraction, scan shift and the four-state
-# reset on the ECO'd netlist and the patched RTL) follow the others. Every
-# step after the layouts runs even when one before it fails, and the target
-# fails if any did. SIGNOFF_FLAGS takes --release.
+# first, then equivalence and the project's checks, and the release's own
+# checks of rec_ready (its fan-out and margins on the top's sign-off
+# extraction, scan shift and the four-state reset on the ECO'd netlist and
+# the patched RTL). The released tile is the build that
+# RELEASE_VARIANT_ddb_tile names, judged by its own configuration; release
+# 1.2's tile is built too, since the top's layout was built on it. The top's
+# released layout is RELEASE_STAGE_ddb_top, judged by RELEASE_CONFIG_ddb_top.
+# Every step after the layouts runs even when one before it fails, and the
+# target fails if any did. SIGNOFF_FLAGS takes --release.
 SIGNOFF_FLAGS ?=
+RELEASE_TILE_CONFIG = ddb_tile$(if $(RELEASE_VARIANT_ddb_tile),_$(RELEASE_VARIANT_ddb_tile))
+RELEASE_EQ = $(if $(RELEASE_VARIANT_ddb_tile),eq-tile-$(RELEASE_VARIANT_ddb_tile) eq-top-$(RELEASE_VARIANT_ddb_tile),eq-tile eq-top-rec)
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory tile-release tile-gds tile-pins
+	$(if $(RELEASE_VARIANT_ddb_tile),$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)release \
+	    $(TILE_RELEASE_TARGET)gds $(TILE_RELEASE_TARGET)pins $(TILE_RELEASE_TARGET)abstract)
 	$(MAKE) --no-print-directory top-release top-gds top-pins top-bumps
 	$(MAKE) --no-print-directory rec-bench
 	@status=0; \
-	signoff run signoff/ddb_tile.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ddb_top_rec.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eq-tile eq-top-rec || status=1; \
+	signoff run signoff/$(RELEASE_TILE_CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(RELEASE_CONFIG_ddb_top).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory $(RELEASE_EQ) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=ddb_top rec-checks || status=1; \
 	echo "make signoff: $$([ $$status -eq 0 ] && echo every step passed || echo a step failed)"; \

@@ -31,7 +31,8 @@ run_check = @$(call check_command,$(1),$(2))
     check-array_timing check-neighbour_nets check-reset_4state check-scan_shift check-frozen_mesh \
     check-frozen_mesh_bad_input
 
-checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state check-frozen_mesh
+checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state check-frozen_mesh \
+    $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),check-held_layout)
 	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)check-utilization $(TILE_RELEASE_TARGET)check-hold_buffer_area \
 	    $(TILE_RELEASE_TARGET)check-scan_shift
 	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift

@@ -26,11 +26,13 @@ $(R13_DIR)/$(DESIGN).gds: $(R13_TILE_BUILD)/final/ddb_tile.gds
 
 # Every step on this stage reads the new tile's views, and none of them
 # passes to the held stages that it is copied from. The top's hand-off views
-# take them once release 1.3 is the top's release.
+# and the final layout's check take them once release 1.3 is the top's
+# release.
 R13_TARGETS = $(R13_DB) $(R13_DIR)/$(DESIGN).gds $(R13_DIR)/report_slow.log $(R13_DIR)/report_fast.log \
     $(R13_DIR)/$(DESIGN)_pins.csv $(R13_DIR)/$(DESIGN)_bumps.toml
 ifeq ($(RELEASE_STAGE_$(LEVEL)),r13_final)
-R13_TARGETS += $(BUILD_DIR)/handoff/$(DESIGN).lef $(BUILD_DIR)/handoff/$(DESIGN)_func.sdc $(BUILD_DIR)/handoff/$(DESIGN)_shift.sdc
+R13_TARGETS += $(BUILD_DIR)/handoff/$(DESIGN).lef $(BUILD_DIR)/handoff/$(DESIGN)_func.sdc $(BUILD_DIR)/handoff/$(DESIGN)_shift.sdc \
+    final-check
 endif
 $(R13_TARGETS): private MACRO_LEFS = $(SRAM) $(R13_TILE_VIEWS).lef
 $(R13_TARGETS): private MACRO_LIBS = $(R13_SRAM_LIB) $(R13_TILE_VIEWS)_slow.lib

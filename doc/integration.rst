@@ -13,29 +13,44 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels, the tile first. Only the pin
 order is committed (``views/``). Every other view is rebuilt from the
-repository into ``build/``. Below, ``LEVEL`` stands for ``ddb_top`` or
-``ddb_tile``, and ``make top-X`` or ``make tile-X`` builds target ``X`` of one
-level.
+repository into ``build/``. Release 1.3's tile is built in a folder of its
+own, ``build/ddb_tile_r13`` (``make tile-r13-X``), with the same RTL, pins,
+pin order and outline as the tile of releases 1.0 to 1.2 (``build/ddb_tile``,
+``make tile-X``), and its scan chains regrouped by clock leaf (Scan, below).
+Below, ``LEVEL`` stands for ``ddb_top`` or ``ddb_tile_r13``, and ``make
+top-X`` or ``make tile-r13-X`` builds target ``X`` of one level.
 
 .. csv-table::
    :header: file, made by, corner or mode, used for
    :widths: 34, 26, 14, 26
 
    ``build/ddb_top/final/ddb_top.gds``, "``gds``, ``flow/stream_gds.py``", , "chip assembly, tile layouts merged"
-   ``build/ddb_tile/final/ddb_tile.gds``, "``gds``, ``flow/stream_gds.py``", , the tile alone (already in the top GDS)
+   ``build/ddb_tile_r13/final/ddb_tile.gds``, "``gds``, ``flow/stream_gds.py``", , the tile alone (already in the top GDS)
    ``build/ddb_top/handoff/ddb_top.lef``, "``handoff``, ``flow/handoff.tcl``", , placing and routing the chip
-   ``build/ddb_tile/abstract/ddb_tile.lef``, "``abstract``, ``flow/abstract.tcl``", , a hierarchical view of the top
+   ``build/ddb_tile_r13/abstract/ddb_tile.lef``, "``abstract``, ``flow/abstract.tcl``", , a hierarchical view of the top
    ``build/LEVEL/final/LEVEL.v``, "``final``, ``flow/final.tcl``", , "chip timing, gate-level simulation, equivalence"
    ``build/LEVEL/final/LEVEL.spef``, "``final``, ``flow/final.tcl``", one extraction for SS and FF, chip timing
    "``build/LEVEL/handoff/LEVEL_func.sdc``, ``LEVEL_shift.sdc``", "``handoff``, ``flow/handoff.tcl``", "``func``, ``shift``", clocks and port budgets
-   "``build/ddb_tile/abstract/ddb_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``", "``abstract``, ``flow/abstract.tcl``", "SS, TT, FF in ``func``", timing the top with the tiles as cells
+   "``build/ddb_tile_r13/abstract/ddb_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``", "``abstract``, ``flow/abstract.tcl``", "SS, TT, FF in ``func``", timing the top with the tiles as cells
    "``build/LEVEL/final/report_slow.log``, ``report_fast.log``", "``report``, ``flow/report.tcl``", "SS, FF in ``func``", the flow's own timing of the final layout
    ``views/LEVEL_pins.csv`` (committed), "``pins``, ``flow/pin_order.tcl``", , "edge, layer and centre of every signal pin"
 
 For the top, the folder ``final`` in these paths stands for the released
-stage: ``build/ddb_top/rec_final`` in release 1.2 (the GDS, netlist, SPEF,
-pin order and bump sources), ``grid_final`` in release 1.1; the top's LEF and
-SDC in ``build/ddb_top/handoff`` are written from the released stage.
+stage: ``build/ddb_top/r13_final`` in release 1.3, ``rec_final`` in release
+1.2 and ``grid_final`` in release 1.1; the top's LEF and SDC in
+``build/ddb_top/handoff`` are written from the released stage. Release 1.3's
+top is release 1.2's, held: its DEF, netlists, SPEF and SDC are release 1.2's
+byte for byte (``make check-held_layout``), its database is that DEF read
+with the new tile's LEF, and its GDS merges in the new tile's layout.
+
+Release 1.3's tile views against release 1.2's: the LEF abstract is the same
+file byte for byte, since the abstract covers each routing layer with one
+obstruction, and the pins, their order and the outline are held by sign-off's
+frozen check. The Liberty views, GDS, netlist, SPEF and SDC are rebuilt from
+the new tile. Its mean clock arrival moved by 0.7 ps at FF and 0.8 ps at SS
+(sign-off's figures, ``runs/tile_hold_recovery.rst``), and the top's slack,
+VDD drop and clock figures on the new views equal release 1.2's; the chip's power
+fell by 0.38 mW with the tiles' own.
 
 The PDK has no layout for ``fakeram7_64x256``, so each SRAM stands in the top
 GDS as the pins and obstructions of its LEF only. The top netlist instantiates
@@ -259,7 +274,12 @@ The top has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, with one
 0's west edge to tile 15's east edge, and return along the strip. The tile's
 four chains and the top's chains 4 to 11 are stitched by location after global
 placement (``flow/stitch.tcl``), with each clock's flops cut into chains of
-equal count.
+equal count. From release 1.3 the tile's chains are then regrouped by clock
+leaf once the tile's clock tree stands (``flow/restitch.tcl``): each keeps its
+flops and its count, visits all flops of one leaf together and the leaves in
+the tree's depth-first order (Tamalpais-DDB specification, Scan). The order of
+the flops in a tile's chain therefore differs from release 1.2's; the scan
+check lists it.
 
 .. csv-table::
    :header: chains, clock, flops
@@ -270,9 +290,10 @@ equal count.
    4 to 10, ``core_clk``, "the top's core flops, in equal shares"
    11, ``fabric_clk``, the top's fabric flops
 
-The chains hold 89,195 flops in all and each tile 4,833 (Tamalpais-DDB,
+The chains hold 89,263 flops in all and each tile 4,833 (Tamalpais-DDB,
 Targets and results, from ``make top-check-scan_shift`` and
-``make tile-check-scan_shift``), which leaves 11,867 for chains 4 to 11. The
+``make tile-r13-check-scan_shift``), which leaves 11,935 for chains 4 to 11;
+release 1.2's ECO added 68 flops to chain 10. The
 tile's counts follow from ``SCAN_CHAINS`` in ``flow/ddb_tile.mk``, four chains
 on ``clk``. A full load of chain 3 takes 193.4 us at 100 MHz.
 
@@ -435,6 +456,13 @@ the views' figures. The flat check judged every path between registers
 (setup +20.6 ps at SS, hold +3.8 ps at FF) and printed the crossings as
 notes. All three crossings lie inside the macro.
 
+On release 1.3's layouts (the new tile and the held top), the flat check
+notes: tile to tile +188.8 ps of setup at SS and +33.8 ps of hold at FF,
+window bank to tile 0 +155.3 and +23.0 ps, tile 0 to the merge +272.0 and
++17.6 ps; every path between registers keeps +25.07 ps of setup at SS and
++4.61 ps of hold at FF (``make check-array_timing``, the run of Tamalpais-DDB,
+Status).
+
 Open weaknesses
 ---------------
 
@@ -452,13 +480,13 @@ No check fails on these, but the chip should know about them
   its own beyond the minimum input delay of 0. Rebuilt tops with a moved
   placement missed setup on these paths by 23 to 137 ps in the flow.
 * The top meets its 2.1% drop on the bump model with 0.014 points to spare
-  on VDD (2.0856% at a clock root buffer in the leg) and 0.14 on VSS (1.96% at
-  tile 14), run e3 of the supply ECO. A bump plan
+  on VDD (2.0861% at a clock root buffer in the leg) and 0.14 on VSS (1.96% at
+  tile 14), in the whole runs of releases 1.2 and 1.3. A bump plan
   any sparser than the one above, or more current in the SRAMs or the tiles,
   takes it over.
-* The tile's hold cells take 6.83% of its cell area, against 7%. Scan chains
-  regrouped by clock leaf take it to 3.58%, but need the top rebuilt on the
-  new tile views.
+* The tile's hold cells take 3.48% of its cell area (release 1.3; 6.83% in
+  release 1.2). 1,121 of its 1,183 delay cells serve the inputs' hold share
+  of 12 ps at the edge (``runs/tile_hold_recovery.rst``).
 * Three top mutants survive. The runs do not reach the records counter above
   2^20 within their time limit, so ``RECORDS`` beyond about a million records
   is untested, and two control changes show at no port. Two tile mutants

@@ -722,6 +722,38 @@ derating. It was budgeted about 1,000 hold buffers in the top. As built, the
 bank's registers sit against tile 0's west edge and the crossing needs only
 4 delay cells.
 
+Scan
+~~~~
+
+Every flop is a scan flop (SDFH, QN only, so every hop inverts), on 12
+chains with one ``scan_en``: chains 0 to 3 run through the 16 tiles, four
+chains of each tile in series (1,208, 1,208, 1,208 and 1,209 flops a tile),
+chains 4 to 10 hold the top's core flops and chain 11 its fabric flops. Shift
+runs both clocks at 100 MHz; ``scan_en`` is a constant 0 in functional
+operation.
+
+Chains are stitched by location after global placement: each clock's flops
+are cut into bands of equal count, and each band is walked in 4 um columns,
+up one and down the next. Before the clock tree exists, such a walk joins
+flops on different leaves at almost every hop. A hop's hold takes the
+launching flop's early clock arrival and the capturing flop's late one, with
+the 5% derates, and credits back only the clock path that the two share, so a
+hop between distant branches of the tree costs about 20 ps at FF, as much as
+a flop's clock-to-output leaves over its hold. Release 1.2's tile took 1,750
+delay cells on scan inputs for that.
+
+From release 1.3, the tile's chains are regrouped by clock leaf once its
+clock tree stands, before any repair. Each chain keeps its flops, its count
+and its scan input and output, so the chains still pass tile to tile at the
+same lengths, but it visits all flops of one leaf together and the leaves in
+the tree's depth-first order: the branches below each buffer one after the
+other, so that most hops between leaves join two leaves of one buffer. At
+each level the branches, and within a leaf the flops, follow a short path by
+location, since every hop's wire loads a functional output. The tile's
+scan-input delay cells fell from 1,750 to 40, and its hold cells from 6.83% to
+3.48% of the cell area. The top's chains 4 to 11 keep their stitch by
+location.
+
 Budgets
 -------
 
@@ -879,3 +911,10 @@ macro's typical-only timing model and are estimates.
    * - static IR drop
      - 0.4% tile, 2.1% top
      - 0.26% tile, 1.78% top, with the supply fed along every M9 strap
+
+Release 1.3's tile, with its chains regrouped by clock leaf, has 15,946
+placed cells (2,919.5 um2, 1,183 delay cells at 3.48% of the cell area) and
+draws 10.91 mW; the chip then holds 301,979 placed cells with 16 SRAMs
+(``make check-slvt_share``), and the insertion delay of ``core_clk`` is
+626.8 ps at SS and 390.2 ps at FF over a skew of 58.2 and 46.6 ps (``make
+check-array_clock``). The top is release 1.2's, held.

@@ -51,3 +51,11 @@ ddb_top,rec k0,rec_route,,,,0,1474,,,,drop fix: obstruction bands beside held cl
 ddb_top,rec k1,rec_final,33.5,,2.067,0,0,,,,drop fix: routed nets at three times the spacing on M6/M7; VDD drop 2.0869%; rec_ready setup 92.7 ps at SS (own branch faster; fail)
 ddb_top,rec k2,rec_final,33.8,,2.067,0,0,8137.2,4.81,6b163fc,drop fix: as k1 with the ECO's own clock nets at the layers' spacing; VDD drop 2.0861%; rec_ready setup 103.0 ps (SS) and hold 20.3 ps (FF)
 ddb_top,rec r4,rec_final,33.8,,2.067,0,0,8137.2,4.81,6b163fc,release 1.2 whole sign-off run with --release on the layout of k2: SIGNOFF PASS ddb_top_rec (33 passed)
+ddb_tile,r13a,final,25.8,,1.9,0,0,2922.6,3.58,,release 1.3 trial: commit c15ed1b's regrouping in the tile's own build; power 10.941 mW over the 10.93 mW goal (2860 SLVT cells); setup and hold from sign-off's --only run t_a
+ddb_tile,r13b,final,,,,0,0,2925.8,3.76,,release 1.3 trial: leaves by their centres and flops nearest first; scan-input delay cells 176 (short hops between leaves lost their wire delay)
+ddb_tile,r13c,final,,,,0,0,2927.6,3.74,,release 1.3 trial: leaves in the old walk's order and flops nearest first
+ddb_tile,r13d,final,,,,0,0,2925.8,3.76,,release 1.3 trial: leaves in bands of placed-estimate clock arrival (15 and 25 ps); one band each
+ddb_tile,r13e,final,,,,0,0,2927.2,3.74,,release 1.3 trial: leaves in bands of release 1.2's routed arrivals at FF (6 ps; 10 ps gave 3.76%)
+ddb_tile,r13f,final,32.7,0,4.6,0,0,2919.5,3.48,4ed75f7,release 1.3's tile: leaves in the clock tree's depth-first order; scan-input delay cells 40; power 10.907 mW; setup and hold from sign-off's --only run
+ddb_tile,s4,final,32.7,0,4.6,0,0,2919.5,3.48,6af5a68,release 1.3 tile whole sign-off run with --release on the layout of r13f: SIGNOFF PASS ddb_tile_r13 (30 passed); setup and hold are sign-off's
+ddb_top,h1,r13_final,33.8,,2.067,0,0,8137.2,4.81,6af5a68,release 1.3 whole sign-off run with --release: release 1.2's top held on the tile of run s4: SIGNOFF PASS ddb_top_r13 (33 passed); power 289.03 mW; drop VDD 2.0861% VSS 1.955%

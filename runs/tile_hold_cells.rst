@@ -111,3 +111,7 @@ stitched by location, 6.83% is where the tile stands. Regrouping the chains
 takes it to about 3.6% once the top's bank column has the denser M5 straps
 and the ``rec_ready`` paths have margin against a moved placement. Both are
 open.
+
+Release 1.3 takes the regrouping up again in a tile build of its own, with
+the top held as it stands rather than rebuilt, and orders the leaves by the
+clock tree: ``runs/tile_hold_recovery.rst``.

@@ -1,0 +1,206 @@
+Releases
+========
+
+Each release of Tamalpais-DDB, newest first: what changed, how it was judged,
+and on which layouts. The README gives the signed-off release's status and
+figures; ``runs/`` holds the record of each run that decided something.
+
+Release 1.3
+-----------
+
+What changes: the tile's hold cells, recovered by regrouping its scan
+chains by clock leaf once its clock tree stands (``flow/restitch.tcl``,
+``runs/tile_hold_recovery.rst``), in a tile build of its own (``make
+tile-r13-final``, settings ``flow/ddb_tile_r13.mk``, folder
+``build/ddb_tile_r13``). Each chain keeps its flops, its count and its scan
+pins; it visits the flops of one leaf together and the leaves in the clock
+tree's depth-first order, so most hops between leaves share most of their
+clock path. The tile's hold cells fall from 6.83% to 3.48% of its cell area
+(1,750 scan-input delay cells to 40), its cell area from 3,024.4 to
+2,919.5 um2 and its power from 10.93 to 10.907 mW; its pins, their order,
+its outline and its LEF abstract are release 1.2's. The tile of releases 1.0
+to 1.2 (``make tile-final``) rebuilds byte for byte.
+
+The top is release 1.2's final top held as it stands (``make LEVEL=ddb_top
+held``, stage ``r13_final``): the same DEF, netlists, extraction and
+constraints, byte for byte (``make check-held_layout``), read with the new
+tile's LEF and streamed with its layout. The top's slack, VDD drop and clocks on
+the new tile's views equal release 1.2's (VSS drop 1.955% against
+1.9586%), so no timing ECO was needed; the
+chip's power falls from 289.4 to 289.03 mW and its cell area from 56,527 to
+54,849 um2 (the top's 8,137.2 um2 and 16 tiles).
+
+Each level has its own configuration, ``signoff/ddb_tile_r13.toml`` (the
+tile's locked limits, a ``[frozen]`` table that holds its pins, pin order and
+outline to release 1.2's tile, and goals of at most 2,930 um2 of cells and
+10.93 mW) and ``signoff/ddb_top_r13.toml`` (the same limits, common and bump
+files as release 1.2, its tile views from ``build/ddb_tile_r13``, goals of
+release 1.2's slack and 289.4 mW). Sign-off's frozen check refuses a start
+equal to the final layout ("frozen.start is the final layout itself"), so the
+top's table keeps release 1.2's start (release 1.1's layout: pins, pin order,
+outline and the M8/M9 mesh, no cell moved, release 1.2's counts of cells
+added and removed), and the project's check of the held layout stands in
+for the rest.
+
+Status: signed off, on the layouts of commit 6af5a68. The tile's whole run
+s4 (``signoff run signoff/ddb_tile_r13.toml --release``)::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  power        3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       14 of 14 items passed
+    SIGNOFF PASS ddb_tile_r13: 30 passed; not applicable: macros, antenna, levels, faults
+
+and the top's whole run h1 (``signoff run signoff/ddb_top_r13.toml
+--release``, 58 min 40 s)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       9 of 9 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ddb_top_r13: 33 passed; not applicable: antenna
+
+Tile: setup +32.7 ps at SS, hold +4.6 ps at FF, 2,919.5 um2 of cells,
+10.907 mW, drop 0.27%. Top: setup +33.8 ps at SS, hold +2.067 ps at FF and
++5.0 ps at SS, drop VDD 2.0861% (14.6 mV) and VSS 1.955% (13.7 mV, now at a
+leaf buffer of the leg rather than at tile 14), 289.03 mW, port registers
+within 30.1 ps of their mean arrival, cells added, removed and moved against
+release 1.1's layout 386, 209 and 0, as in release 1.2. The levels check
+found run s4 on the same GDS. The ``runs/signoff.csv`` rows
+``ddb_tile_r13`` and ``ddb_top_r13`` come from ``--record --only`` runs on
+the same layouts, and both whole runs' record checks passed. A first whole
+tile run on the same layout failed only its record check, three figures of
+the constraint checks being unrecorded; a second passed but was judged on a
+GDS whose timestamps a rebuild then changed, so GDS are now written without
+them (commit af8b155) and run s4 judged the GDS that a rebuild makes.
+
+The project's checks on the same layouts (``make -k checks``, 71 PASS and no
+FAIL; ``make LEVEL=ddb_top rec-checks``): flat setup +25.07 ps at SS, hold
++7.91 ps at SS and +4.61 ps at FF; skew 58.2 and 46.6 ps, insertion 626.8 and
+390.2 ps, tile clk spread 1.4 and 1.1 ps (SS and FF); neighbour nets 1.02
+times at most; utilization tile 67.2%, top 31.6%; hold cells tile 3.48%
+(at most 3.6%), top 4.81%; SLVT 5.6% of 301,979 cells; scan shift through
+the tile's 4 chains (4,833 flops) and the top's 12 (89,263, with release
+1.2's flops); the four-state reset on the RTL, the patched RTL and both final
+netlists; the M8/M9 mesh as in release 1.1; the held layout byte for byte;
+``rec_ready`` at least 103.0 ps of setup at SS and 20.3 ps of hold at FF on
+run h1's extraction, and 102 records lost behind a held ``rec_ready``
+against release 1.1's 103. ``make eq-tile-r13 eq-top-r13``: EQUIVALENT for
+both.
+
+
+Release 1.2
+-----------
+
+What changes: the merge's record port, by a functional ECO on release 1.1's
+final database (``make top-rec-eco``; settings in ``flow/ddb_top_rec.mk``,
+record in ``runs/rec_ready_eco.rst``). The patched RTL gives the port a
+two-entry output stage, so ``rec_ready`` reaches five control flops and no
+clock-gate enable, pointer, count or credit (``doc/plan.rst``, Record output
+stage), and the merge holds 18 records where release 1.1 held 17. The ECO
+removes 209 cells of the merge and adds 386 (sign-off's frozen count), locks
+every other start cell in place, routes the touched nets with every other net
+held, and keeps the pins, their order, the outline and the M8/M9 mesh. The
+five ``rec_ready`` registers take their clock from chains of high-threshold
+buffers tapped from the leg's trunk, the valid bits and ``rec_valid`` take
+``rec_ready`` in one last gate, and each register's delay cells are set from
+sign-off's extraction (``doc/plan.rst``, Record port budget). The routed
+nets keep a free track beside every held wire on M6 and M7, so that none
+adds to a start clock net's load. The ECO'd netlist is EQUIVALENT to the
+patched RTL (``make eq-top-rec``).
+
+Status: signed off. Run r4 (``signoff run signoff/ddb_top_rec.toml
+--release``, layout of commit 6b163fc)::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       9 of 9 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ddb_top_rec: 33 passed; not applicable: antenna
+
+Setup +33.8 ps at SS, hold +2.067 ps at FF (release 1.1's figure, the goal's
+bound) and +5.0 ps at SS; drop on the bump model VDD 2.0861% (14.6 mV), VSS
+1.9586% (13.7 mV); power 289.4 mW; port registers within 30.1 ps of their
+mean arrival (35.7 allowed); 0 cells moved, 1,094 nets routed again. The
+``ddb_top_rec`` rows of ``runs/signoff.csv`` come from run r3 and from the
+``--record --only`` run rec4 on this layout (slack, power, wire length), and
+r4's record check found every figure within its bound. The earlier whole
+run r3 (attempt D's layout, commit 4333732) failed only the VDD drop,
+2.1083%; its cause, one new net beside the hot-spot buffer's output, and the
+fix are in ``runs/rec_ready_eco.rst``, section The drop's cause. The top's
+picture is not redrawn: the ECO's cells lie in the leg and the merge and do
+not show at its scale.
+
+The project's checks on the same layout: ``rec_ready``'s cone ends at 5
+registers, all port control; every ``rec_ready`` path keeps at least 103.0 ps
+of setup at SS and 20.3 ps of hold at FF, on r4's extraction and reference
+registers; scan shift through all 12 chains with the new flops (chain 10 at
+1,653) and the four-state reset on the ECO'd netlist and the patched RTL
+(``make LEVEL=ddb_top rec-checks``, pass); ``make -k checks`` all pass
+(skew 56.9 and 46.6 ps, insertion 625.5 and 390.2 ps, flat setup +20.58 ps,
+hold +7.91 ps at SS and +3.77 ps at FF, hold cells 4.81% at the top). Records lost behind a held ``rec_ready``: 102 against release 1.1's
+103 (pass, run r2; the RTL has not changed since). The first layout (runs r1
+and r2), attempts A to D, run r3 and the trials of the drop are in
+``runs/rec_ready_eco.rst``.
+
+Release 1.1
+-----------
+
+What changed: the top's supply, by a metal-only ECO on release 1.0's final
+layout (``make top-grid-eco``; settings in ``flow/ddb_top_eco.mk``). M7
+straps stand at a quarter, a half and three quarters of the grid's pitch over
+the tile row and the strip (727 pieces, 37,091 um, with 7,361 vias onto the
+tiles' M6 pins and the top's M6 stripes and 2,047 up to M8), cut where they
+would cross the tiles' clock wires. The window bank column's M2 rails from
+38 to 66 um are carried on to the M5 strap over the last SRAM column's halo,
+each with that strap's via stack (85 rails, 88 um). The 130 signal nets that
+the new metal displaced were routed again at the layer's own spacing (the
+longest grew by 4.0 um), no other net moved, and no cell was added, removed,
+moved or resized. The tile and the M8/M9 straps are unchanged, and the pin
+order is the same. The release configuration ``signoff/ddb_top_eco.toml``
+feeds the top at the bump model's sources (``signoff/ddb_top_bumps.toml``,
+generated by ``flow/bumps.py``) and holds the ECO to release 1.0's layout by
+a ``[frozen]`` table and four no-cell goals.
+
+Status: signed off. Run e3 (``signoff run signoff/ddb_top_eco.toml
+--release``, layout of commit bb3f27f, tile run of the same session in the
+build folder)::
+
+    PASS  frozen       11 of 11 items passed
+            note: layer/M8: frozen.except allows 2 changes
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS ddb_top_eco: 32 passed; not applicable: antenna, faults
+
+Drop on the bump model: VDD 2.0856% (14.6 mV), VSS 1.9586% (13.7 mV); fed
+along every M9 strap as release 1.0 was judged, 1.46% and 1.36%
+(``runs/supply_eco_table.rst``). Release 1.0's top stays buildable (``make top-final``) and its
+configuration ``signoff/ddb_top.toml`` judges it with the supply fed along
+every M9 strap, at 1.78%.
+
+Release 1.0
+-----------
+
+Release 1.0 was the layouts of commit 25da6e4, rebuilt bit for bit and judged
+by ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+fb266bf (``SIGNOFF PASS ddb_tile: 29 passed``, ``SIGNOFF PASS ddb_top: 31 passed``). To rebuild the hand-off views, run ``make handoff``; to sign off, run
+``make signoff`` with ``build/`` empty. The views and their uses are listed
+in ``doc/integration.rst``.
+

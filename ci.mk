@@ -71,7 +71,7 @@ CHECK_LOGS = ddb_tile_utilization ddb_top_utilization slvt_share ddb_tile_hold_b
     ddb_top_hold_buffer_area array_clock_slow array_clock_fast array_timing_slow array_timing_fast \
     neighbour_nets reset_4state_tile_rtl reset_4state_tile_netlist reset_4state_top_rtl \
     reset_4state_top_netlist ddb_tile_scan_chains ddb_tile_scan_shift ddb_top_scan_chains ddb_top_scan_shift \
-    frozen_mesh $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),held_layout)
+    frozen_mesh $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),held_layout) $(if $(RELEASE_VARIANT_ddb_tile),chain_sets)
 ci-checks:
 	rm -f $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
 	-$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) checks CHECK_TIMEOUT=3600

@@ -36,6 +36,7 @@ checks: check-slvt_share check-array_clock check-array_timing check-neighbour_ne
 	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)check-utilization $(TILE_RELEASE_TARGET)check-hold_buffer_area \
 	    $(TILE_RELEASE_TARGET)check-scan_shift
 	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift
+	$(if $(RELEASE_VARIANT_ddb_tile),@$(MAKE) --no-print-directory check-chain_sets)
 
 # Utilization
 check-utilization:
@@ -168,6 +169,25 @@ check-frozen_mesh_bad_input:
 	    then echo "FAIL  frozen_mesh passed on the bad input $$bad"; status=1; \
 	    else echo "PASS  frozen_mesh failed on the bad input $$bad, as it must: $$(grep '^FAIL' $(BAD_MESH_DIR)/$$bad.log | head -1)"; fi; \
 	done; exit $$status
+
+# Release 1.3's tile keeps the flops of each scan chain: the scan check's
+# listing of release 1.2's tile against the released tile's
+CHAIN_SETS_BEFORE = $(CHECK_DIR)/release_1_2/ddb_tile/scan/chains.txt
+CHAIN_SETS_AFTER = $(CHECK_DIR)/ddb_tile/scan/chains.txt
+.PHONY: check-chain_sets check-chain_sets_bad_input
+check-chain_sets:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile CHECK_DIR=$(CHECK_DIR)/release_1_2 CHECK_SCAN_ADDED= check-scan_shift > /dev/null
+	@test -f $(CHAIN_SETS_AFTER) || $(MAKE) --no-print-directory LEVEL=ddb_tile \
+	    $(if $(RELEASE_VARIANT_ddb_tile),VARIANT=$(RELEASE_VARIANT_ddb_tile)) CHECK_SCAN_ADDED= check-scan_shift > /dev/null
+	$(call run_check,chain_sets,python3 checks/chain_sets.py $(CHAIN_SETS_BEFORE) $(CHAIN_SETS_AFTER))
+
+# The same check on a bad input: the released listing with one flop moved
+# from chain 0 to chain 1
+check-chain_sets_bad_input: check-chain_sets
+	@python3 tests/checks/chain_sets_bad.py $(CHAIN_SETS_AFTER) $(CHECK_DIR)/chain_sets_bad.txt
+	@if python3 checks/chain_sets.py $(CHAIN_SETS_BEFORE) $(CHECK_DIR)/chain_sets_bad.txt > $(CHECK_DIR)/chain_sets_bad.log 2>&1; \
+	then echo "FAIL  chain_sets passed on the bad input"; exit 1; \
+	else echo "PASS  chain_sets failed on the bad input, as it must: $$(grep -m1 '^FAIL' $(CHECK_DIR)/chain_sets_bad.log)"; fi
 
 # Release 1.3's held top: its DEF, netlists, extraction and constraints are
 # release 1.2's byte for byte

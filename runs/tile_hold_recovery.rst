@@ -48,6 +48,12 @@ four chains still pass tile to tile at the same lengths. Within a chain:
   path), since every hop hangs a wire on a functional output;
 * no chain ends on a synchronizer's first stage, as before.
 
+``make check-chain_sets`` compares the scan check's listings of release 1.2's
+tile and release 1.3's: each of the four chains holds the same flops, 1,204
+to 1,208 of them at another place in the chain (it fails on a listing with
+one flop moved from chain 0 to chain 1, ``make
+check-chain_sets_bad_input``). ``make checks`` runs it with the others.
+
 Trials
 ------
 

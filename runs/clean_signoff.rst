@@ -1,6 +1,63 @@
 Clean make signoff
 ==================
 
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+a13d9a6 (the release switch) with no ``build/`` folder, at the pinned thread
+counts (4, and 8 for detailed routing), alone on the machine. It took 54 min
+1 s of wall time and ended with ``make signoff: every step passed`` (exit 0).
+Every DEF is byte for byte the one that runs s4 and h1 judged or that the
+earlier releases' runs judged: release 1.2's tile (MD5 7a63e1fe...), release
+1.3's tile (bd26e8a3...), the top's final DEF (57475066...), release 1.1's
+(da865f5d...), release 1.2's (1c4a0918...) and release 1.3's held top (the
+same 1c4a0918...). The GDS, now written without timestamps, are those of
+runs s4 and h1 too (SHA-256 e2febf2b... for the tile, bac90d6c... for the
+top)::
+
+    SIGNOFF PASS ddb_tile_r13: 29 passed; not applicable: lock, macros, antenna, levels, faults
+    SIGNOFF PASS ddb_top_r13: 32 passed; not applicable: lock, antenna
+    ddb_tile: Verdict: EQUIVALENT (exit 0)
+    ddb_top: Verdict: EQUIVALENT (exit 0)      (the held top against the patched RTL)
+    make signoff: every step passed
+
+The lock check is not applicable in a clone outside the project's own
+checkout, which has no lock folder beside it; runs s4 and h1, in the
+checkout, passed it (30 and 33 passed).
+
+Figure by figure against the README: tile setup +32.7 ps (SS), hold +4.6 ps
+(FF), 2,919.5 um2 of cells, 10.907 mW, drop 0.27%, mutants 28 and 20,
+coverage 98.6% and 98.2%; top setup +33.8 ps (SS), hold +2.067 ps (FF),
+power 289.03 mW, drop VDD 2.0861% and VSS 1.955%, port registers within
+30.1 ps of their mean arrival, 386 cells added, 209 removed and 0 moved
+against release 1.1's layout, mutants 29 and 18, coverage 98.8% and 98.6%.
+The project's checks in the same run, all PASS: flat setup +25.07 ps (SS),
+hold +7.91 ps (SS) and +4.61 ps (FF); skew 58.2 / 46.6 ps, insertion 626.8 /
+390.2 ps, tile clk spread 1.4 / 1.1 ps (SS / FF); neighbour nets 1.02 times
+at most; utilization tile 67.2%, top 31.6%; hold cells tile 3.48% (at most
+3.6%), top 4.81%; SLVT 5.6% of 301,979 cells; scan shift through the tile's
+4 chains (4,833 flops) and the top's 12 (89,263); the four-state reset on
+the RTL, the patched RTL and both final netlists; the M8/M9 mesh as in
+release 1.1; the held layout byte for byte; ``rec_ready``'s cone 5
+registers, setup at least 103.0 ps at SS and hold at least 20.3 ps at FF on
+the run's own extraction, 102 records lost behind a held ``rec_ready``
+against release 1.1's 103. No figure differs from the README's. The chain-set
+check (``make check-chain_sets``) came after commit a13d9a6 and ran in the
+project's checkout on the same layouts (pass).
+
+CI (``.ci/run``) then ran from a fresh clone of commit 36f82f8 with an empty
+``HOME`` and no build folder, alone on the machine, and passed (exit 0) in
+15 min 25 s of wall time: the model, both levels' benches with coverage and
+mutants and the layouts side by side, then equivalence of five netlists,
+the early checks, release 1.3's benches and the project's checks side by
+side (``CI_PARALLEL`` 4, ``CI_JOBS`` 4).
+
+``make handoff`` ran in the clean sign-off's clone on the same build (exit 0): the
+tile's views from ``build/ddb_tile_r13`` (LEF, Liberty at SS, TT and FF,
+GDS, netlist, SPEF, SDC of func and shift, pin order) and the top's from
+``build/ddb_top/r13_final`` and ``build/ddb_top/handoff``.
+
 Release 1.2
 -----------
 

@@ -47,6 +47,10 @@ tile-%:
 tile-r13-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r13 $*
 
+# The 1.50 GHz grade's tile, in build/ddb_tile_1500
+tile-1500-%:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=1500 $*
+
 # The top reads the tile's views, so the tile is brought up to date first:
 # release 1.2's tile, which the top's layout was built on, and the released
 # tile's own build where it is another (its views and layout)

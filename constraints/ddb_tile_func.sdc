@@ -1,7 +1,9 @@
 # ddb_tile, functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
-set period 714
+# The core period: the 1.40 GHz part's, or the grade's where the grade's own
+# constraints name one first (constraints/grade_1500.sdc)
+set period [expr {[info exists grade_core_period] ? $grade_core_period : 714}]
 set outside [expr {0.4 * $period}]
 
 # Core clock

@@ -2,7 +2,9 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-set core_period 714
+# The core period: the 1.40 GHz part's, or the grade's where the grade's own
+# constraints name one first (constraints/grade_1500.sdc)
+set core_period [expr {[info exists grade_core_period] ? $grade_core_period : 714}]
 set fabric_period 2000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]

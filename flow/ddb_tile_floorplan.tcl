@@ -19,6 +19,10 @@ set site_width 0.054
 set row_height 0.270
 set core_width [expr {$site_width * ceil(sqrt($core_area / $::env(ASPECT_RATIO)) / $site_width)}]
 set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
+# A variant that takes an earlier tile's place in the row keeps its core
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -5,13 +5,17 @@ EQCHECK_MK = 1
 
 EQ_TIMEOUT ?= 3600
 
-.PHONY: eq-tile eq-tile-r13 eq-top eq-top-rec eq-top-r13
+.PHONY: eq-tile eq-tile-r13 eq-tile-1500 eq-top eq-top-rec eq-top-r13 eq-top-1500
 eq-tile:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile eq
 
 # Release 1.3's tile against the same RTL
 eq-tile-r13:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile VARIANT=r13 eq
+
+# The 1.50 GHz grade's tile against the same RTL
+eq-tile-1500:
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile VARIANT=1500 eq
 
 eq-top:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq
@@ -28,6 +32,13 @@ eq-top-r13:
 	@$(MAKE) --no-print-directory LEVEL=ddb_top rec-sources
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_r13 \
 	    EQ_DEF=build/ddb_top/r13_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top rec-rtl-files)"
+
+# The 1.50 GHz grade's top (its ECO on release 1.3's) against the patched RTL,
+# the tile compared at its pins
+eq-top-1500:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top rec-sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_1500 \
+	    EQ_DEF=build/ddb_top/g15_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top rec-rtl-files)"
 
 ifdef LEVEL
 

@@ -32,6 +32,31 @@ RELEASE_STAGE_ddb_top = r13_final
 # and the top's sign-off configuration
 RELEASE_VARIANT_ddb_tile = r13
 RELEASE_CONFIG_ddb_top = ddb_top_r13
+
+# The 1.50 GHz grade: GRADE=1500 on make's command line points the same
+# variables at the grade's builds (its tile variant, its top stage g15_final
+# and their configurations), so that make signoff, checks, handoff and the
+# rest judge the grade. The grade's period and bounds come from its own files.
+GRADE ?=
+ifeq ($(GRADE),1500)
+RELEASE_STAGE_ddb_top = g15_final
+RELEASE_VARIANT_ddb_tile = 1500
+RELEASE_CONFIG_ddb_top = ddb_top_1500
+# The grade's settings for the project's checks: flat timing at its period,
+# its record-port bound (every rec_ready path keeps the same arrival inside
+# the shorter period: 52 ps of setup at SS), and its mesh against release
+# 1.3's top
+CHECK_DIR = build/checks_1500
+FLAT_SDC = constraints/ddb_top_func_1500.sdc
+REC_READY_SETUP_PS = 52
+MESH_START = build/ddb_top/r13_final/ddb_top.def
+MESH_FINAL = build/ddb_top/g15_final/ddb_top.def
+include flow/grade_supply.mk
+MESH_ALLOW = 'via7_8_*' 'via8_9_*'
+MESH_ADDED = $(G15_M8_STRAPS)
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE): the only grade is 1500)
+endif
 TILE_RELEASE_BUILD = build/ddb_tile$(if $(RELEASE_VARIANT_ddb_tile),_$(RELEASE_VARIANT_ddb_tile))
 TILE_RELEASE_TARGET = tile-$(if $(RELEASE_VARIANT_ddb_tile),$(RELEASE_VARIANT_ddb_tile)-)
 
@@ -52,11 +77,13 @@ tile-1500-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=1500 $*
 
 # The top reads the tile's views, so the tile is brought up to date first:
-# release 1.2's tile, which the top's layout was built on, and the released
-# tile's own build where it is another (its views and layout)
+# release 1.2's tile, which the top's layout was built on, release 1.3's,
+# which its held stage reads, and the 1.50 GHz grade's, which its stages read
+# (their views and layouts)
 top-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile abstract
-	$(if $(RELEASE_VARIANT_ddb_tile),@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=$(RELEASE_VARIANT_ddb_tile) abstract gds)
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r13 abstract gds
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=1500 abstract gds
 	@$(MAKE) --no-print-directory LEVEL=ddb_top $*
 
 ifdef LEVEL
@@ -179,6 +206,12 @@ endif
 HELD_SETTINGS = $(wildcard flow/$(LEVEL)_held.mk)
 ifneq ($(HELD_SETTINGS),)
 include $(HELD_SETTINGS)
+endif
+
+# The 1.50 GHz grade's top, for the levels that have one
+GRADE_SETTINGS = $(wildcard flow/$(LEVEL)_grade.mk)
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
 endif
 
 # The layout that the level hands off

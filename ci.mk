@@ -11,7 +11,7 @@ CI_JOBS ?= 4
 CI_PARALLEL ?= 4
 
 .PHONY: ci ci-model ci-function ci-function-tile ci-function-top ci-layout ci-flow ci-after-flow \
-    ci-rec-function ci-early ci-equivalence ci-checks
+    ci-rec-function ci-early ci-equivalence ci-checks ci-grade ci-grade-early
 ci:
 	$(MAKE) --no-print-directory -j $(CI_PARALLEL) ci-model ci-function ci-layout
 
@@ -26,11 +26,12 @@ ci-function-tile:
 ci-function-top:
 	signoff run signoff/ddb_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function
 
-# The layouts, then every step that reads them, side by side
+# The layouts, then every step that reads them, side by side; the 1.50 GHz
+# grade's steps beside the rest
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory -j $(CI_PARALLEL) ci-after-flow
-ci-after-flow: ci-rec-function ci-equivalence ci-early ci-checks
+ci-after-flow: ci-rec-function ci-equivalence ci-early ci-checks ci-grade
 
 # Both levels at full size through detailed routing and the released layout:
 # release 1.2's tile, which the top's layout was built on, the released
@@ -47,6 +48,22 @@ ci-flow:
 	$(MAKE) --no-print-directory top-check
 	$(MAKE) --no-print-directory top-final-check
 	$(MAKE) --no-print-directory rec-bench
+
+# The 1.50 GHz grade: its tile through detailed routing, and its top's ECO on
+# release 1.3's routed top, each with the flow's checks (no negative slack or
+# router violation that signoff/pending does not list); then its early
+# checks and both levels' equivalence
+ci-grade:
+	$(MAKE) --no-print-directory tile-1500-final
+	$(MAKE) --no-print-directory tile-1500-check
+	$(MAKE) --no-print-directory tile-1500-final-check
+	$(MAKE) --no-print-directory LEVEL=ddb_top grade
+	$(MAKE) --no-print-directory GRADE=1500 top-final-check
+	$(MAKE) --no-print-directory ci-grade-early
+	$(MAKE) --no-print-directory eq-tile-1500 eq-top-1500
+ci-grade-early:
+	signoff run signoff/ddb_tile_1500.toml --early build/ddb_tile_1500/place/ddb_tile.def --out $(CI_OUT)/tile_1500_early
+	signoff run signoff/ddb_top_1500.toml --early build/ddb_top/g15_start/ddb_top.def --out $(CI_OUT)/top_1500_early
 
 # The release's benches and coverage on the patched RTL; its mutants run in
 # the whole sign-off runs, not here
@@ -86,23 +103,32 @@ ci-checks:
 # RELEASE_VARIANT_ddb_tile names, judged by its own configuration; release
 # 1.2's tile is built too, since the top's layout was built on it. The top's
 # released layout is RELEASE_STAGE_ddb_top, judged by RELEASE_CONFIG_ddb_top.
-# Every step after the layouts runs even when one before it fails, and the
-# target fails if any did. SIGNOFF_FLAGS takes --release.
+# GRADE=1500 signs off the 1.50 GHz grade in the same way. Every step after
+# the layouts runs even when one before it fails (make -k), and the target
+# fails if any did. SIGNOFF_FLAGS takes --release. Each recipe line is either
+# a sub-make or a command, never both, so that make -n signoff runs nothing.
 SIGNOFF_FLAGS ?=
 RELEASE_TILE_CONFIG = ddb_tile$(if $(RELEASE_VARIANT_ddb_tile),_$(RELEASE_VARIANT_ddb_tile))
 RELEASE_EQ = $(if $(RELEASE_VARIANT_ddb_tile),eq-tile-$(RELEASE_VARIANT_ddb_tile) eq-top-$(RELEASE_VARIANT_ddb_tile),eq-tile eq-top-rec)
-.PHONY: signoff
+SIGNOFF_STEPS = signoff-tile signoff-top signoff-equivalence signoff-checks signoff-rec-checks
+.PHONY: signoff signoff-layouts $(SIGNOFF_STEPS)
 signoff:
+	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+	@echo "make signoff: every step passed"
+signoff-layouts:
 	$(MAKE) --no-print-directory tile-release tile-gds tile-pins
 	$(if $(RELEASE_VARIANT_ddb_tile),$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)release \
 	    $(TILE_RELEASE_TARGET)gds $(TILE_RELEASE_TARGET)pins $(TILE_RELEASE_TARGET)abstract)
 	$(MAKE) --no-print-directory top-release top-gds top-pins top-bumps
 	$(MAKE) --no-print-directory rec-bench
-	@status=0; \
-	signoff run signoff/$(RELEASE_TILE_CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(RELEASE_CONFIG_ddb_top).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory $(RELEASE_EQ) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory LEVEL=ddb_top rec-checks || status=1; \
-	echo "make signoff: $$([ $$status -eq 0 ] && echo every step passed || echo a step failed)"; \
-	exit $$status
+signoff-tile:
+	signoff run signoff/$(RELEASE_TILE_CONFIG).toml $(SIGNOFF_FLAGS)
+signoff-top:
+	signoff run signoff/$(RELEASE_CONFIG_ddb_top).toml $(SIGNOFF_FLAGS)
+signoff-equivalence:
+	$(MAKE) --no-print-directory $(RELEASE_EQ)
+signoff-checks:
+	$(MAKE) --no-print-directory -k checks
+signoff-rec-checks:
+	$(MAKE) --no-print-directory LEVEL=ddb_top rec-checks

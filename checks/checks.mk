@@ -3,7 +3,7 @@
 
 include tools/checks_tools.mk
 
-CHECK_DIR = build/checks
+CHECK_DIR ?= build/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_LEVEL = $(or $(LEVEL),ddb_tile)
 CHECK_BUILD ?= $(or $(BUILD_DIR),build/$(CHECK_LEVEL))
@@ -32,7 +32,8 @@ run_check = @$(call check_command,$(1),$(2))
     check-frozen_mesh_bad_input
 
 checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state check-frozen_mesh \
-    $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),check-held_layout)
+    $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),check-held_layout) \
+    $(if $(filter g15_final,$(RELEASE_STAGE_ddb_top)),check-macro_places)
 	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)check-utilization $(TILE_RELEASE_TARGET)check-hold_buffer_area \
 	    $(TILE_RELEASE_TARGET)check-scan_shift
 	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift
@@ -153,9 +154,13 @@ check-neighbour_nets:
 # as a whole for the ECO's M7 to M8 vias
 MESH_START ?= build/ddb_top/final/ddb_top.def
 MESH_FINAL ?= build/ddb_top/grid_final/ddb_top.def
-MESH_ALLOW = via7_8_*
+MESH_ALLOW ?= via7_8_*
+# The 1.50 GHz grade's supply ECO adds whole M8 straps of its own, with M7 to
+# M8 and M8 to M9 vias (the Makefile's GRADE settings name them)
+MESH_ADDED ?=
+MESH_ADDED_ARGS = $(foreach i,$(shell seq 1 4 $(words $(MESH_ADDED))),--added-strap $(wordlist $(i),$(shell echo $$(($(i)+3))),$(MESH_ADDED)))
 check-frozen_mesh:
-	$(call run_check,frozen_mesh,python3 checks/frozen_mesh.py $(MESH_START) $(MESH_FINAL) --lef $(TECH_LEF) --allow '$(MESH_ALLOW)')
+	$(call run_check,frozen_mesh,python3 checks/frozen_mesh.py $(MESH_START) $(MESH_FINAL) --lef $(TECH_LEF) --allow $(MESH_ALLOW) $(MESH_ADDED_ARGS))
 
 # The same check on two bad inputs made from the ECO'd DEF: a new via moved
 # off its strap, and an M9 strap shortened
@@ -164,7 +169,7 @@ check-frozen_mesh_bad_input:
 	@mkdir -p $(BAD_MESH_DIR)
 	@python3 tests/checks/frozen_mesh_bad.py $(MESH_START) $(MESH_FINAL) $(BAD_MESH_DIR)
 	@status=0; for bad in bad_via bad_strap; do \
-	    if python3 checks/frozen_mesh.py $(MESH_START) $(BAD_MESH_DIR)/$$bad.def --lef $(TECH_LEF) --allow '$(MESH_ALLOW)' \
+	    if python3 checks/frozen_mesh.py $(MESH_START) $(BAD_MESH_DIR)/$$bad.def --lef $(TECH_LEF) --allow $(MESH_ALLOW) $(MESH_ADDED_ARGS) \
 	        > $(BAD_MESH_DIR)/$$bad.log 2>&1; \
 	    then echo "FAIL  frozen_mesh passed on the bad input $$bad"; status=1; \
 	    else echo "PASS  frozen_mesh failed on the bad input $$bad, as it must: $$(grep '^FAIL' $(BAD_MESH_DIR)/$$bad.log | head -1)"; fi; \
@@ -209,6 +214,24 @@ check-held_layout_bad_input:
 	    then echo "FAIL  held_layout passed on the bad input $$bad"; status=1; \
 	    else echo "PASS  held_layout failed on the bad input $$bad, as it must: $$(grep -m1 '^FAIL' $(BAD_HELD_DIR)/$$bad.log | cut -c1-160)"; fi; \
 	done; exit $$status
+
+# The 1.50 GHz grade's top keeps release 1.3's tile row and SRAM places
+MACRO_PLACES_START ?= build/ddb_top/r13_final/ddb_top.def
+MACRO_PLACES_FINAL ?= build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.def
+MACRO_PLACES_MASTERS = ddb_tile fakeram7_64x256
+.PHONY: check-macro_places check-macro_places_bad_input
+check-macro_places:
+	$(call run_check,macro_places,python3 checks/macro_places.py $(MACRO_PLACES_START) $(MACRO_PLACES_FINAL) $(MACRO_PLACES_MASTERS))
+
+# The same check on a bad input: the final DEF with its first SRAM moved by
+# one site
+check-macro_places_bad_input:
+	@mkdir -p $(CHECK_DIR)
+	@python3 tests/checks/macro_places_bad.py $(MACRO_PLACES_FINAL) $(CHECK_DIR)/macro_places_bad.def
+	@if python3 checks/macro_places.py $(MACRO_PLACES_START) $(CHECK_DIR)/macro_places_bad.def $(MACRO_PLACES_MASTERS) \
+	    > $(CHECK_DIR)/macro_places_bad.log 2>&1; \
+	then echo "FAIL  macro_places passed on the bad input"; exit 1; \
+	else echo "PASS  macro_places failed on the bad input, as it must: $$(grep -m1 '^FAIL' $(CHECK_DIR)/macro_places_bad.log | cut -c1-160)"; fi
 
 # Record port of release 1.2
 # The bench copy with the record port runs, which designs/ddb_top_rec_bench.json
@@ -259,7 +282,9 @@ check-record_loss_bad_input: check-record_loss
 # Release 1.2's own targets on the ECO'd top, on sign-off's extraction and
 # reference registers of its last run: rec_ready reaches no more than eight
 # registers, all of the port control and no clock-gate enable, and every
-# path from it keeps 100 ps of setup at SS and 12 ps of hold at FF
+# path from it keeps 100 ps of setup at SS (the grade's settings give 52 ps,
+# the same arrival inside its shorter period) and 12 ps of hold at FF
+REC_READY_SETUP_PS ?= 100
 REC_SIGNOFF ?= build/signoff/$(RELEASE_CONFIG_ddb_top)
 REC_READY_ENV = REC_DB=build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.odb REC_SIGNOFF=$(REC_SIGNOFF) $(RELEASE_MACRO_ENV) \
     REC_READY_ALLOWED='^u_merge\.(stage_valid\[[01]\]|stage_select|rec_valid|record_taken)\$$'
@@ -268,8 +293,8 @@ rec_ready = $(call check_command,$(1),env $(REC_READY_ENV) REC_CORNER=$(2) REC_R
 .PHONY: check-rec_ready check-rec_ready_bad_input rec-checks
 check-rec_ready:
 	@status=0; \
-	$(call rec_ready,rec_ready_slow,slow,8,100,12) || status=1; \
-	$(call rec_ready,rec_ready_fast,fast,8,100,12) || status=1; \
+	$(call rec_ready,rec_ready_slow,slow,8,$(REC_READY_SETUP_PS),12) || status=1; \
+	$(call rec_ready,rec_ready_fast,fast,8,$(REC_READY_SETUP_PS),12) || status=1; \
 	exit $$status
 
 # The same check on bad bounds: four registers at most, and 40 ps of hold

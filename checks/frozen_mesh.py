@@ -11,12 +11,19 @@ This check covers that gap shape by shape, on the special nets of both DEFs:
   (--allow, by name pattern), lies on M7 and M8 only, and its M8 shape lies
   wholly inside one M8 wire of its net in the start.
 
+A later ECO may add whole M8 straps where the drop needs them: each one that
+--added-strap names (net, y of its centre, x from and to, in um; 1.6 um
+wide) must be in the final layout exactly, and is then counted as the
+start's. A new via may then also reach M9 (an M8 to M9 via), if its M9
+shape lies wholly inside one M9 wire of its net in the start.
+
 Special wires are taken without end extension, which can only make the
 containment test stricter. A special-net line that names one of these
 layers, or a via, and is not read fails the check, as does a via whose
 definition is missing.
 
 Usage: frozen_mesh.py START.def FINAL.def --lef TECH.lef [--allow PATTERN ...]
+       [--added-strap NET Y X1 X2 ...]
 Prints PASS or FAIL lines.
 """
 import argparse
@@ -180,6 +187,8 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--lef", required=True, help="the technology LEF, for its fixed vias")
     parser.add_argument("--allow", nargs="*", default=[], help="name patterns of vias that may be new")
+    parser.add_argument("--added-strap", nargs=4, action="append", default=[], metavar=("NET", "Y", "X1", "X2"),
+                        help="an M8 strap that the ECO adds, in um")
     args = parser.parse_args()
 
     units = set()
@@ -192,7 +201,8 @@ def main():
     if len(units) != 1:
         print(f"FAIL  frozen_mesh: the DEFs' units are not read or differ: {sorted(units)}")
         return 1
-    lef_vias = parse_lef_vias(args.lef, units.pop())
+    dbu = units.pop()
+    lef_vias = parse_lef_vias(args.lef, dbu)
     if not lef_vias:
         print(f"FAIL  frozen_mesh: no via read from {args.lef}")
         return 1
@@ -211,6 +221,17 @@ def main():
         return any(layer in boxes for layer in LAYERS)
 
     status = 0
+    straps = set()
+    for net, y, x1, x2 in args.added_strap:
+        y, x1, x2 = (round(float(v) * dbu) for v in (y, x1, x2))
+        straps.add((net, "M8", (x1, y - round(0.8 * dbu), x2, y + round(0.8 * dbu))))
+    absent = sorted(straps - final_wires)
+    if straps:
+        print(f"{'PASS' if not absent else 'FAIL'}  frozen_mesh added straps: {len(straps)} M8 straps named, "
+              f"{len(straps) - len(absent)} of them in the final layout as named"
+              + (f"; first absent {absent[0]}" if absent else ""))
+        status |= bool(absent)
+    start_wires = start_wires | (straps & final_wires)
     missing = sorted(start_wires - final_wires)
     added = sorted(final_wires - start_wires)
     print(f"{'PASS' if not missing and not added else 'FAIL'}  frozen_mesh wires: M8/M9 wires "
@@ -225,10 +246,10 @@ def main():
           f"at the start, {len(lost)} of them missing after" + (f"; first {lost[0]}" if lost else ""))
     status |= bool(lost)
 
-    m8 = {}
+    held = {}
     for net, layer, box in start_wires:
-        if layer == "M8":
-            m8.setdefault(net, []).append(box)
+        held.setdefault((net, layer), []).append(box)
+    reach = {"M7", "V7", "M8"} | ({"V8", "M9"} if straps else set())
     new = sorted(mesh_final - mesh_start)
     bad = []
     for net, name, x, y in new:
@@ -236,15 +257,21 @@ def main():
         if not any(fnmatch.fnmatch(name, p) for p in args.allow):
             bad.append((net, name, x, y, "not an allowed kind"))
             continue
-        if set(boxes) - {"M7", "V7", "M8"}:
-            bad.append((net, name, x, y, "has shapes beyond M7 to M8"))
+        if set(boxes) - reach or "M8" not in boxes:
+            bad.append((net, name, x, y, "has shapes beyond " + ("M7 to M9" if straps else "M7 to M8")))
             continue
-        bx1, by1, bx2, by2 = boxes["M8"]
-        bx1, by1, bx2, by2 = bx1 + x, by1 + y, bx2 + x, by2 + y
-        if not any(sx1 <= bx1 and sy1 <= by1 and sx2 >= bx2 and sy2 >= by2 for sx1, sy1, sx2, sy2 in m8.get(net, [])):
-            bad.append((net, name, x, y, "M8 shape outside the start's M8 of its net"))
+        for layer in ("M8", "M9"):
+            if layer not in boxes:
+                continue
+            bx1, by1, bx2, by2 = boxes[layer]
+            bx1, by1, bx2, by2 = bx1 + x, by1 + y, bx2 + x, by2 + y
+            if not any(sx1 <= bx1 and sy1 <= by1 and sx2 >= bx2 and sy2 >= by2
+                       for sx1, sy1, sx2, sy2 in held.get((net, layer), [])):
+                bad.append((net, name, x, y, f"{layer} shape outside the {layer} of its net"))
+                break
     print(f"{'PASS' if not bad else 'FAIL'}  frozen_mesh new vias: {len(new)} new vias on M8, "
-          f"{len(new) - len(bad)} of them allowed M7 to M8 vias inside the start's M8 straps"
+          f"{len(new) - len(bad)} of them allowed vias inside the start's "
+          + ("and the added straps' M8 and M9" if straps else "M8 straps")
           + (f"; {len(bad)} not, first {bad[0]}" if bad else ""))
     status |= bool(bad)
     return status

@@ -20,15 +20,22 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 }
 
 # The view's arcs must not hold the driving cell of the constraints, which the
-# top adds again, so the constraints are read without it
-set source [open $::env(SDC_FUNC)]
-set view_sdc [open $out/view_$corner.sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
-        puts $view_sdc $line
+# top adds again, so the constraints are read without it. The project's own
+# files that they source (a grade's period) are taken in line, so that their
+# lines are left out too.
+proc copy_without_driver {path view_sdc} {
+    set source [open $path]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^source (constraints/\S+)$} $line -> included]} {
+            copy_without_driver $included $view_sdc
+        } elseif {![string match set_driving_cell* $line]} {
+            puts $view_sdc $line
+        }
     }
+    close $source
 }
-close $source
+set view_sdc [open $out/view_$corner.sdc w]
+copy_without_driver $::env(SDC_FUNC) $view_sdc
 close $view_sdc
 set ::clock_tree_built 1
 read_sdc $out/view_$corner.sdc

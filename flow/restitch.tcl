@@ -1,22 +1,36 @@
-# Scan chains regrouped by clock leaf, once the clock tree stands
-#
-# The stitch after global placement walks each chain by location, so that a
-# hop often joins two flops on different leaves of the clock tree. A hop
-# between two leaves keeps only the clock path that they share free of the
-# on-chip derates, so a hop between distant branches of the tree needs delay
-# cells for shift-mode hold, and the tile's hold cells were more than half
-# such hops. Each chain keeps its flops and its scan input and output, but
-# visits all flops of one leaf together, and the leaves in the tree's own
-# depth-first order: the branches below each buffer one after the other, so
-# that most hops between leaves join two leaves of one buffer.
-#
-# The order is kept short, since every hop hangs a wire on a functional
-# output: at each level the branches are ordered by their centres from where
-# the chain enters to where it goes next, and the flops of a leaf likewise
-# (nearest first, then improved by reversing runs while that shortens the
-# path).
+# Scan chains regrouped by clock leaf once the clock tree stands. Each chain
+# keeps its flops and scan pins, visits one leaf's flops together and the
+# leaves in the tree's depth-first order, so that most shift hops share their
+# clock path and need no delay cells. At each level the order is kept short
+# by location.
 
 set block [ord::get_db_block]
+
+# Does the flop's output reach a port, on its own net or through buffers and
+# inverters?
+proc drives_port {flop} {
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} {
+                return 1
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
 
 # The leaf of the clock tree that clocks a flop: the cell driving its clock pin
 proc clock_leaf {flop} {
@@ -279,10 +293,19 @@ foreach {number clock} $::env(SCAN_CHAINS) {
         error "scan chain $number: the new order does not hold the chain's flops once each"
     }
 
-    # No chain ends on a synchronizer's first stage
+    # No chain ends on a synchronizer's first stage, nor on a flop whose
+    # output is a port, whose net scan_out would then share: the nearest such
+    # flop to the end that is neither is moved to the end
     set last [lindex $chain end]
-    if {[string match $::env(SCAN_AVOID_END) [$last getName]]} {
-        set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+    if {[string match $::env(SCAN_AVOID_END) [$last getName]] || [drives_port $last]} {
+        for {set k [expr {[llength $chain] - 2}]} {$k >= 0} {incr k -1} {
+            set flop [lindex $chain $k]
+            if {![string match $::env(SCAN_AVOID_END) [$flop getName]] && ![drives_port $flop]} break
+        }
+        if {$k < 0} {
+            error "scan chain $number: every flop is a synchronizer's first stage or drives a port"
+        }
+        set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
     }
 
     set before [path_length [concat [list $start] [lmap flop $walk { inst_point $flop }] [list $end]]]

@@ -8,16 +8,19 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 # The tile's views come from the build that each release's configuration
 # names in [vars]: tile = "ddb_tile" for releases 1.0 to 1.2, "ddb_tile_r13"
-# for release 1.3
+# for release 1.3, "ddb_tile_1500" for the 1.50 GHz grade
 [[macro]]
 name = "ddb_tile"
 lef = "build/$tile/abstract/ddb_tile.lef"
 gds = "build/$tile/final/ddb_tile.gds"
 lib = { slow = "build/$tile/abstract/ddb_tile_slow.lib", typical = "build/$tile/abstract/ddb_tile_typical.lib", fast = "build/$tile/abstract/ddb_tile_fast.lib" }
 
+# The functional constraints come from each configuration's [vars] too:
+# func_sdc = "constraints/ddb_top_func.sdc" for the 1.40 GHz releases,
+# "constraints/ddb_top_func_1500.sdc" for the 1.50 GHz grade
 [[mode]]
 name = "func"
-sdc = ["constraints/ddb_top_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -5,9 +5,11 @@
 include = ["signoff/ddb_top.limits.toml", "signoff/ddb_top.common.toml", "signoff/ddb_top_bumps.toml"]
 design = "designs/ddb_top_rec_bench.json"
 
-# The tile build whose views the top reads (signoff/ddb_top.common.toml)
+# The tile build whose views the top reads and the functional constraints
+# (signoff/ddb_top.common.toml)
 [vars]
 tile = "ddb_tile"
+func_sdc = "constraints/ddb_top_func.sdc"
 
 [files]
 synth = "build/ddb_top/rec_synth/ddb_top.v"

@@ -1,0 +1,175 @@
+# The 1.50 GHz grade's ECO on release 1.3's routed top (stage g15_start):
+# the drop's causes first, then the paths that miss at the grade's period,
+# repaired on the routed database with the router's own extraction. Macros
+# and start cells keep their places; cells are resized and added, and their
+# nets routed again.
+source flow/common.tcl
+read_stage_corners g15_start
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set out $::env(BUILD_DIR)/g15_eco
+file mkdir $out
+
+proc report_eco {when} {
+    puts "grade eco: $when"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+}
+
+remove_fillers
+extract_for_timing $rules
+report_eco before
+
+set block [ord::get_db_block]
+global_route -start_incremental
+
+# Supply straps: where the bump plan leaves a gap (tile 14 lies 64.8 um
+# between two VSS bump columns, against 43.2 elsewhere) or a corner far from
+# any bump (the leg's south-west corner), the M8 mesh carries the current a
+# long way to a bump. Each strap of G15_M8_STRAPS (net, y of its centre, x
+# from and to, in um) lies half way between two of the mesh's own, as wide,
+# with vias to every M9 strap of its net that it crosses and to every M7
+# strap of its net that runs under its whole width. M8 carries nothing else.
+proc add_m8_strap {net_name y x1 x2} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set net [$block findNet $net_name]
+    set half [expr {round(0.8 * $dbu)}]
+    set yc [expr {round($y * $dbu)}]
+    set xa [expr {round($x1 * $dbu)}]
+    set xb [expr {round($x2 * $dbu)}]
+    set crossings {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getWireShapeType] ne "STRIPE"} continue
+            set layer [[$sbox getTechLayer] getName]
+            if {$layer ni {M7 M9}} continue
+            set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            if {$cx - $half < $xa || $cx + $half > $xb} continue
+            if {[$sbox yMin] > $yc - $half || [$sbox yMax] < $yc + $half} continue
+            lappend crossings [list $layer $cx]
+        }
+    }
+    set swire [lindex [$net getSWires] 0]
+    odb::dbSBox_create $swire [$tech findLayer M8] $xa [expr {$yc - $half}] $xb [expr {$yc + $half}] STRIPE
+    set counts [dict create M7 0 M9 0]
+    foreach crossing [lsort -unique $crossings] {
+        lassign $crossing layer cx
+        set via_name [expr {$layer eq "M9" ? "via8_9_1600_1600_14_14_114_114" : "via7_8_544_1600_21_7_78_78"}]
+        set via [$block findVia $via_name]
+        if {$via eq "NULL"} {
+            error "grade eco: via $via_name not found"
+        }
+        odb::dbSBox_create $swire $via $cx $yc STRIPE
+        dict incr counts $layer
+    }
+    puts [format "grade eco: %s M8 strap at y %.3f um from x %.3f to %.3f um, %d vias to M9 and %d to M7" \
+        $net_name $y $x1 $x2 [dict get $counts M9] [dict get $counts M7]]
+}
+foreach {net_name y x1 x2} $::env(G15_M8_STRAPS) {
+    add_m8_strap $net_name $y $x1 $x2
+}
+
+# Supply: each named cell (G15_SUPPLY_CELLS, pairs of a cell and its net)
+# draws its current into its rail several um from the nearest via stack of
+# that net, and the rail run is the most of its drop. The cell is centred
+# over that stack, in its own row, and the cells in its way are legalized
+# around it.
+proc rail_stacks {net_name ylo yhi} {
+    set xs {}
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || ![regexp {^VIA(12|23)} [[$sbox getBlockVia] getName]]} continue
+            set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            if {$cy >= $ylo && $cy <= $yhi} {
+                lappend xs [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            }
+        }
+    }
+    return $xs
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_x0 [[lindex [$block getRows] 0] getOrigin]
+set row_x0 [lindex $row_x0 0]
+foreach {name net_name} $::env(G15_SUPPLY_CELLS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "grade eco: supply cell $name not found"
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set stacks [rail_stacks $net_name [expr {[$box yMin] - 10}] [expr {[$box yMax] + 10}]]
+    if {![llength $stacks]} {
+        error "grade eco: no via stack of $net_name on the rails of $name"
+    }
+    set best [lindex $stacks 0]
+    foreach x $stacks {
+        if {abs($x - $centre) < abs($best - $centre)} {
+            set best $x
+        }
+    }
+    set x [expr {$row_x0 + $site * round(($best - $width / 2.0 - $row_x0) / double($site))}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $old_y
+    $inst setPlacementStatus LOCKED
+    puts [format "grade eco: %s moved from x %.3f to %.3f um, centred on the %s stack at %.3f um (%.2f um from its old centre)" \
+        $name [um $old_x] [um $x] $net_name [um $best] [um [expr {abs($best - $centre)}]]]
+}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [$inst getLocation]
+}
+detailed_placement
+check_placement
+foreach {name net_name} $::env(G15_SUPPLY_CELLS) {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+set touched {}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])] && $before([$inst getName]) eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+}
+foreach name $::env(G15_SUPPLY_CELLS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "grade eco: [expr {[llength $::env(G15_SUPPLY_CELLS)] / 2}] supply cells placed, $moved cells moved in all, [llength $touched] nets routed again"
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $out/drc_supply.rpt -droute_end_iter 64
+set_thread_count $::env(THREADS)
+extract_for_timing $rules
+report_eco "supply cells placed"
+
+# Timing: setup at the slow corner and hold at the fast one, with margins
+# for the difference between the router's extraction and sign-off's
+set_thread_count $::env(ROUTE_THREADS)
+repair_routed $rules $::env(G15_SETUP_MARGIN) $::env(G15_HOLD_MARGIN) $::env(G15_REPAIR_HOLD) $::env(G15_ROUNDS)
+set_thread_count $::env(THREADS)
+
+write_stage g15_eco
+extract_for_timing $rules
+report_eco after

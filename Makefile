@@ -254,7 +254,9 @@ BUMPS = $(RELEASE_DIR)/$(LEVEL)_bumps.toml
 bumps: $(BUMPS)
 $(BUMPS): $(RELEASE) flow/bumps.py
 	python3 flow/bumps.py $(RELEASE_DIR)/$(LEVEL).def $@
-HANDOFF = $(BUILD_DIR)/handoff/$(LEVEL)
+# The grade's views go to a folder of their own, beside the release's
+export HANDOFF_DIR = $(BUILD_DIR)/handoff$(if $(GRADE),_$(GRADE))
+HANDOFF = $(HANDOFF_DIR)/$(LEVEL)
 handoff: $(GDS) $(REPORTS) $(PINS) $(HANDOFF)_func.sdc $(HANDOFF)_shift.sdc \
     $(if $(filter ddb_tile,$(LEVEL)),abstract,$(HANDOFF).lef)
 $(HANDOFF).lef: $(RELEASE) flow/handoff.tcl
@@ -319,11 +321,13 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 else
-# Both levels, tile first
+# Both levels, tile first; without GRADE, release 1.3's views and then the
+# 1.50 GHz grade's beside them
 .PHONY: handoff pictures worst-paths-record hold-cells-record
 handoff:
 	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)handoff
 	@$(MAKE) --no-print-directory top-handoff
+	$(if $(GRADE),,@$(MAKE) --no-print-directory GRADE=1500 handoff)
 
 # Worst paths of both levels' last sign-off runs, into runs/
 worst-paths-record:

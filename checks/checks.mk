@@ -186,6 +186,14 @@ check-chain_sets:
 	    $(if $(RELEASE_VARIANT_ddb_tile),VARIANT=$(RELEASE_VARIANT_ddb_tile)) CHECK_SCAN_ADDED= check-scan_shift > /dev/null
 	$(call run_check,chain_sets,python3 checks/chain_sets.py $(CHAIN_SETS_BEFORE) $(CHAIN_SETS_AFTER))
 
+# The file that the 1.50 GHz grade's tile takes its chains' flops from
+# (SCAN_CHAIN_SETS), generated from the scan check's listing of release 1.2's
+# tile and committed
+.PHONY: chain-sets-view
+chain-sets-view:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile CHECK_DIR=$(CHECK_DIR)/release_1_2 CHECK_SCAN_ADDED= check-scan_shift > /dev/null
+	python3 flow/chain_membership.py $(CHAIN_SETS_BEFORE) views/ddb_tile_chain_sets.txt
+
 # The same check on a bad input: the released listing with one flop moved
 # from chain 0 to chain 1
 check-chain_sets_bad_input: check-chain_sets

@@ -840,6 +840,54 @@ on the registers' own branch, the worst output keeps 63.1 ps of setup at SS
 (``rec_data[33]``) and 34.4 ps of hold at FF (``rec_valid``) in sign-off's
 timing of release run r4.
 
+The 1.50 GHz grade (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is the same block at a core period of 0.666 ns (1.5015 GHz), set
+once in ``constraints/grade_1500.sdc``, which each level's functional
+constraints for the grade (``constraints/ddb_tile_func_1500.sdc``,
+``constraints/ddb_top_func_1500.sdc``) read before the level's own. Every
+other number below is the 1.40 GHz part's, unchanged in ns, or follows from
+the period:
+
+* Line rate: a sensor line of up to 11.2 MHz lasts 89.286 ns, and 134 cycles
+  at 0.666 ns take 89.244 ns. The core clock must be at least 134 x 11.2 MHz
+  = 1.5008 GHz; 0.666 ns gives 1.5015 GHz, 467 ppm above that by this
+  arithmetic (the design review's R14-03 quotes 464 ppm). A core clock of
+  exactly 1.500 GHz would be 530 ppm short.
+* Tile ports: each input and output keeps 40% of the period outside the
+  tile, 266.4 ps (285.6 ps at 0.714 ns), and the hold share of 12 ps at the
+  edge is unchanged.
+* Crossings: the core-to-fabric and fabric-to-core data keep a bound of one
+  core period, 666 ps, and the raw resets reach every first stage within one
+  core period; both follow the period in the constraints. The fabric clock
+  (2 ns) and scan shift (10 ns) are unchanged.
+* Top ports: the port budgets in ns are the specification's: 320 ps on the
+  die stream, 250 ps on the reference stream, 360 ps on the record port, 1 ns
+  on the AHB side. Each port's path inside the block therefore loses the
+  whole 48 ps: ``rec_*`` outputs keep about 281 ps of the period less the
+  uncertainty for clock-to-output and wire.
+* ``rec_ready``: its arrival stays where release 1.2 put it inside the period.
+  Setup plus hold at SS on its registers is about 144 ps less their clock
+  spread at 0.714 ns and loses all 48 ps at 0.666 ns, so the grade asks every
+  ``rec_ready`` path for at least 52 ps of setup at SS (100 less 48) and 12 ps
+  of hold at FF, with the 360 ps input delay unchanged (R14-01). ``make
+  GRADE=1500 rec-checks`` takes that bound from the grade's settings.
+* Drop: the 2.5% stays split as 0.4% in the tile and 2.1% in the top, with
+  each SRAM at its model's power and 1.29 mW more (1.2 mW scaled to an access
+  every cycle). Release 1.3's layout at the grade reads 2.2337% on VDD at the
+  clock root buffer ``clkbuf_0__032091_`` and 2.0939% on VSS at the leg's
+  south-west corner, with tile 14 at 2.08% (run g15 before,
+  ``runs/speed_grade_1500.rst``).
+* Power: dynamic power grows with the clock (0.714 / 0.666 = 1.072), so the
+  tile's 10.907 mW becomes 11.693 mW and the chip's 289.03 mW 309.87 mW.
+  Closure may add 1% to that: the tile at most 11.81 mW and the chip at most
+  313 mW (R14-02).
+* Clock: skew at most 120 ps and insertion at most 650 ps, as before; every
+  flat path across a level boundary is judged at 0.666 ns at both corners.
+* Hold cells: the tile keeps release 1.3's bound of 3.6% of its cell area,
+  with its chains grouped by clock leaf; each level stays under 7%.
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 

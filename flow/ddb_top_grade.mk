@@ -34,6 +34,13 @@ export G15_SETUP_MARGIN = 15
 export G15_HOLD_MARGIN = 5
 export G15_REPAIR_HOLD = 1
 export G15_ROUNDS = 3
+# Input-port endpoints under this hold slack in ps after the repair take a
+# delay cell each, unless their setup is under the floor: run g15 e3 met
+# hold at the reference port by 0.6 ps in sign-off where this session read
+# 5 ps, after a supply cell moved a branch of its capture clock
+export G15_PORT_HOLD_MARGIN = 9
+export G15_PORT_SETUP_FLOOR = 60
+export G15_PORT_HOLD_CELL = HB1xp67_ASAP7_75t_L
 $(G15_ECO_DB): $(G15_START_DB) flow/grade_eco.tcl tools/layout_hooks.tcl $(GRADE_SETTINGS)
 	$(call run_stage,g15_eco,$(PNR_RUN) flow/grade_eco.tcl)
 
@@ -45,8 +52,8 @@ $(G15_DIR)/$(DESIGN).gds: $(G15_TILE_BUILD)/final/ddb_tile.gds
 G15_TARGETS = $(G15_START_DB) $(G15_ECO_DB) $(G15_DB) $(G15_DIR)/$(DESIGN).gds \
     $(G15_DIR)/report_slow.log $(G15_DIR)/report_fast.log $(G15_DIR)/$(DESIGN)_pins.csv $(G15_DIR)/$(DESIGN)_bumps.toml
 ifeq ($(RELEASE_STAGE_$(LEVEL)),g15_final)
-G15_TARGETS += $(BUILD_DIR)/handoff/$(DESIGN).lef $(BUILD_DIR)/handoff/$(DESIGN)_func.sdc $(BUILD_DIR)/handoff/$(DESIGN)_shift.sdc \
-    final-check
+G15_TARGETS += $(BUILD_DIR)/handoff_$(GRADE)/$(DESIGN).lef $(BUILD_DIR)/handoff_$(GRADE)/$(DESIGN)_func.sdc \
+    $(BUILD_DIR)/handoff_$(GRADE)/$(DESIGN)_shift.sdc final-check
 endif
 $(G15_TARGETS): private MACRO_LEFS = $(SRAM) $(G15_TILE_VIEWS).lef
 $(G15_TARGETS): private MACRO_LIBS = $(G15_SRAM_LIB) $(G15_TILE_VIEWS)_slow.lib

@@ -170,6 +170,61 @@ set_thread_count $::env(ROUTE_THREADS)
 repair_routed $rules $::env(G15_SETUP_MARGIN) $::env(G15_HOLD_MARGIN) $::env(G15_REPAIR_HOLD) $::env(G15_ROUNDS)
 set_thread_count $::env(THREADS)
 
+# Port hold: a path from an input port counts from the reference register
+# that each session takes as the mean clock arrival, and sign-off's session
+# takes another than this one's. The supply cells moved a branch of the
+# reference port's capture clock, so every input-port endpoint under
+# G15_PORT_HOLD_MARGIN of hold takes a delay cell in front of it, driving
+# that pin alone, unless its setup is under G15_PORT_SETUP_FLOOR.
+extract_for_timing $rules
+global_route -start_incremental
+set touched {}
+set inserted 0
+foreach path [find_timing_paths -path_delay min -from [all_inputs] -slack_max $::env(G15_PORT_HOLD_MARGIN) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    if {$setup < $::env(G15_PORT_SETUP_FLOOR)} {
+        puts [format "grade eco: %s left at %.1f ps of hold, %.1f ps of setup" [get_full_name $pin] \
+            [get_property $path slack] $setup]
+        continue
+    }
+    lappend touched [get_full_name [get_nets -of_objects $pin]]
+    set buffer [insert_buffer -buffer_cell $::env(G15_PORT_HOLD_CELL) -load_pins $pin \
+                    -buffer_name g15_hold -net_name g15_hold_net]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched [[$iterm getNet] getName]
+        }
+    }
+    incr inserted
+}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [$inst getLocation]
+}
+detailed_placement
+check_placement
+foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])] && $before([$inst getName]) eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched [$net getName]
+        }
+    }
+}
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "grade eco: $inserted delay cells at input-port endpoints"
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $out/drc_port_hold.rpt -droute_end_iter 64
+set_thread_count $::env(THREADS)
+
 write_stage g15_eco
 extract_for_timing $rules
 report_eco after

@@ -3,7 +3,7 @@
 source flow/common.tcl
 
 set view $::env(HANDOFF_VIEW)
-set out $::env(BUILD_DIR)/handoff
+set out $::env(HANDOFF_DIR)
 file mkdir $out
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {

@@ -236,14 +236,59 @@ proc path_length {points} {
     return $total
 }
 
+# Each chain's flops as stitched, traced before any chain is rewired
+set walks {}
 foreach {number clock} $::env(SCAN_CHAINS) {
-    set walk [trace_chain $number]
+    dict set walks $number [trace_chain $number]
+}
+
+# A build variant may take each chain's flops from a file (SCAN_CHAIN_SETS:
+# "chain N COUNT" lines, each followed by its flops' names), so that its
+# chains hold an earlier tile's flops; only their order is then its own
+set members {}
+if {[info exists ::env(SCAN_CHAIN_SETS)] && $::env(SCAN_CHAIN_SETS) ne ""} {
+    set by_name {}
+    dict for {number walk} $walks {
+        foreach flop $walk {
+            dict set by_name [string map {\\ {}} [$flop getName]] $flop
+        }
+    }
+    set file [open $::env(SCAN_CHAIN_SETS)]
+    set current ""
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^chain (\d+) (\d+)$} $line -> current count]} {
+            dict set members $current {}
+            dict set counts $current $count
+            continue
+        }
+        if {$current eq "" || ![dict exists $by_name $line]} {
+            error "scan chain sets: $line is no scan flop of a chain here"
+        }
+        dict lappend members $current [dict get $by_name $line]
+        dict unset by_name $line
+    }
+    close $file
+    if {[dict size $by_name]} {
+        error "scan chain sets: [dict size $by_name] flops of the chains are in no set, such as [lindex [dict keys $by_name] 0]"
+    }
+    dict for {number flops} $members {
+        if {[llength $flops] != [dict get $counts $number] || ![dict exists $walks $number]} {
+            error "scan chain sets: chain $number holds [llength $flops] flops, not [dict get $counts $number]"
+        }
+    }
+    puts "Scan chain sets taken from $::env(SCAN_CHAIN_SETS)"
+}
+
+foreach {number clock} $::env(SCAN_CHAINS) {
+    set walk [dict get $walks $number]
+    set chain_flops [expr {[dict exists $members $number] ? [dict get $members $number] : $walk}]
     set scan_in [$block findBTerm "$::env(SCAN_IN)\[$number\]"]
     set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$number\]"]
     set start [port_point $scan_in]
     set end [port_point $scan_out]
     set leaves {}
-    foreach flop $walk {
+    foreach flop $chain_flops {
         dict lappend leaves [clock_leaf $flop] $flop
     }
 
@@ -289,7 +334,7 @@ foreach {number clock} $::env(SCAN_CHAINS) {
         lappend chain {*}$ordered
         set here [inst_point [lindex $ordered end]]
     }
-    if {[llength $chain] != [llength $walk] || [llength [lsort -unique $chain]] != [llength $walk]} {
+    if {[llength $chain] != [llength $chain_flops] || [llength [lsort -unique $chain]] != [llength $chain_flops]} {
         error "scan chain $number: the new order does not hold the chain's flops once each"
     }
 

@@ -21,13 +21,19 @@ def = "build/ddb_top/$stage/ddb_top.def"
 gds = "build/ddb_top/$stage/ddb_top.gds"
 
 # Release 1.3's top, whose place on the chip the grade takes: pins, their
-# order, the outline and the M8/M9 mesh stay. The tile row and the SRAM
-# places are held by the project's check (make check-macro_places).
+# order, the outline and the M8/M9 mesh stay. The written exception: VSS
+# gains M8 straps half way between the mesh's own where its drop needs them
+# (flow/grade_supply.mk), with vias to M7 and M9. Sign-off's frozen check
+# names its changes by net, so the exception covers VSS on M8, V8 and M9;
+# the project's mesh check (make GRADE=1500 check-frozen_mesh) holds every
+# other shape of the mesh and admits only the named straps and their vias.
+# The tile row and the SRAM places are held by make check-macro_places.
 [frozen]
 start = "build/ddb_top/r13_final/ddb_top.def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "the grade's timing and supply ECO on release 1.3's routed top: cells are resized and added and their nets routed again; the tile row, the SRAMs and the M8/M9 mesh stay"
+except = ["VSS"]
+reason = "the grade's timing and supply ECO on release 1.3's routed top: cells are resized, added and moved and their nets routed again, and VSS gains M8 straps where its drop needs them; the tile row, the SRAMs and the rest of the M8/M9 mesh stay"
 
 # The grade's goals: slack in both modes at both corners, and chip power
 # within the clock-scaled figure and 1% for closure

@@ -112,9 +112,13 @@ eq-folder:
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_IN)
 
+# The job and the netlist script are written by the recipe from the
+# environment, so that make -n writes nothing
+eq: export EQ_JOB_TEXT = $(EQ_JOB)
+eq: export EQ_NETLIST_TEXT = $(EQ_NETLIST_TCL)
 eq: eq-folder
-	$(file >$(EQ_DIR)/job.yaml,$(EQ_JOB))
-	$(file >$(EQ_DIR)/netlist.tcl,$(EQ_NETLIST_TCL))
+	@printf '%s\n' "$$EQ_JOB_TEXT" > $(EQ_DIR)/job.yaml
+	@printf '%s\n' "$$EQ_NETLIST_TEXT" > $(EQ_DIR)/netlist.tcl
 	@echo "$(LEVEL): reference from the RTL"
 	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES)) \
 	    --remove-port $(SCAN_OUT) --findings $(EQ_IN)/ref.findings \

@@ -4,8 +4,9 @@ Design review
 Findings DR-01 to DR-12 were raised against the plan before design work, and
 the cases R2-1 to R2-6 were found later by reading the plan against the
 requirements. Every one of them held for the plan as written. The R3 findings
-came from layout and sign-off runs of this design, and R12-01 and R12-02 from
-reading the plan of release 1.2 (``rec_ready`` registered at the port). The table gives the failing
+came from layout and sign-off runs of this design, R12-01 and R12-02 from
+reading the plan of release 1.2 (``rec_ready`` registered at the port), and
+R14-01 to R14-04 from reading the plan of release 1.4 (the 1.50 GHz grade). The table gives the failing
 case, its severity, the fix now in the specification or the flow, and the test
 or run that covers it. Test names are tile testbench runs (``ddb_tile_tb``),
 top testbench runs (``ddb_top_tb``), generated cases in ``tests/cases`` and
@@ -242,3 +243,48 @@ flow runs recorded in ``runs/``.
        flops.
      - the fan-out cone check of ``rec_ready`` on the ECO'd netlist; the
        worst-path record of the release 1.2 runs (``runs/rec_ready_eco.rst``)
+   * - R14-01
+     - The record-port check still asks 100 ps of setup at SS on every
+       ``rec_ready`` path. Release 1.3's worst has 103.0 ps, so 55 ps at
+       0.666 ns. Setup plus hold at SS on those registers is about 144 ps
+       less their spread at 0.714 ns and loses the whole 48 ps, so 100 ps of
+       setup would need about -31 ps of hold at SS.
+     - serious
+     - The grade keeps the same arrival inside the period: at least 52 ps of
+       setup at SS and 12 ps of hold at FF on every ``rec_ready`` path, the
+       bound taken from the grade's settings (``REC_READY_SETUP_PS`` under
+       ``GRADE=1500`` in the Makefile).
+     - ``make GRADE=1500 LEVEL=ddb_top rec-checks`` on the grade's top, with
+       sign-off's extraction and reference registers of the grade's whole
+       run (``runs/speed_grade_1500.rst``)
+   * - R14-02
+     - Power caps at the pure clock ratio fail before any closure work:
+       289.027 x 1.072 = 309.87 mW is over a 309.8 mW cap, and the tile's
+       10.9067 x 1.072 = 11.693 mW is at 11.69 mW. Leakage is about 0.03 mW
+       a tile, so no SLVT or upsizing fits.
+     - serious
+     - Clock-scaled power plus at most 1% for closure: tile 11.81 mW, chip
+       313 mW. The drop is judged at whatever that spends.
+     - sign-off's power goals in ``signoff/ddb_tile_1500.toml`` and
+       ``signoff/ddb_top_1500.toml``, in the grade's whole runs
+   * - R14-03
+     - A core clock of exactly 1.500 GHz runs 134 cycles in 89.33 ns against
+       an 89.29 ns line at 11.2 MHz, 530 ppm short, so lines would be lost at
+       the input.
+     - minor
+     - The grade is 0.666 ns (1.5015 GHz). The integration notes state the
+       clock as at least 1.5008 GHz.
+     - timing sign-off at 0.666 ns in the grade's whole runs; the grade's
+       section of ``doc/integration.rst``
+   * - R14-04
+     - With the drop scaled, VSS near tile 14 reaches about 2.096% against
+       2.1%, and 2.1% at about 11.72 mW a tile, so the closure allowance of
+       R14-02 breaks VSS unless it is fixed too.
+     - serious
+     - The VSS hot spots are lowered as well as the VDD one, at their
+       causes: M8 straps of VSS over the leg's south-west corner and over
+       tile 14, which lies in a gap of the bump plan; the VDD clock buffers
+       at the row ends moved over their rails' via stacks
+       (``flow/grade_supply.mk``).
+     - sign-off's ir check on the grade's top, both rails, in its whole run;
+       the drop before and after in ``runs/speed_grade_1500.rst``

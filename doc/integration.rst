@@ -5,7 +5,8 @@ Tamalpais-DDB compares the sensor's image of a photomask die with the
 reference that the rasterizer renders from the mask data, one 2,048-pixel line
 every 134 core cycles, and sends a record for every pixel whose residual
 exceeds its threshold. It is delivered as one hard macro, ``ddb_top``,
-hardened in ASAP7 for 1.40 GHz, which contains 16 hardened ``ddb_tile``
+hardened in ASAP7 for 1.40 GHz (and, as the grade of release 1.4, for 1.50
+GHz: section The 1.50 GHz grade), which contains 16 hardened ``ddb_tile``
 instances in a row and 16 ``fakeram7_64x256`` SRAMs.
 
 Hand-off views
@@ -462,6 +463,66 @@ window bank to tile 0 +155.3 and +23.0 ps, tile 0 to the merge +272.0 and
 +17.6 ps; every path between registers keeps +25.07 ps of setup at SS and
 +4.61 ps of hold at FF (``make check-array_timing``, the run of Tamalpais-DDB,
 Status).
+
+The 1.50 GHz grade
+------------------
+
+The grade (release 1.4) is the same block for a core clock of at least
+1.5008 GHz: 134 cycles must fit in the 89.286 ns line of an 11.2 MHz
+sensor, so ``core_clk`` needs at least 134 x 11.2 MHz. It is signed off at
+0.666 ns (1.5015 GHz), 467 ppm above that by this arithmetic (the design
+review's R14-03 quotes 464 ppm); a clock of exactly 1.500 GHz would lose
+lines. Every other requirement of the clocks, resets and ports above holds
+unchanged in ns: the fabric clock, scan shift, uncertainties, derates, port
+budgets and reset timing.
+
+It takes release 1.3's place on the chip: the same L outline, pins, pin
+order, tile row, SRAM places and M8/M9 mesh, with VSS gaining nine M8 straps
+between the mesh's own (four over the leg's south-west corner, five over
+tile 14). The bump plan is release 1.3's (``signoff/ddb_top_bumps.toml``),
+and the pin order (``views/ddb_top_pins.csv``, ``views/ddb_tile_pins.csv``)
+equals release 1.3's.
+
+Hand-off views: ``make handoff`` builds release 1.3's views and then the
+grade's beside them (``make GRADE=1500 handoff`` builds only the grade's),
+the same kinds as the table above:
+
+* the tile: ``build/ddb_tile_1500/`` (``final/ddb_tile.gds``, ``.v``,
+  ``.spef``, ``_pins.csv``; ``abstract/ddb_tile.lef`` and the Liberty views
+  ``ddb_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``; ``handoff_1500/``
+  with ``ddb_tile_func.sdc`` and ``ddb_tile_shift.sdc``);
+* the top: ``build/ddb_top/g15_final/`` (``ddb_top.gds`` with the grade's
+  tile merged, ``.v``, ``.spef``, ``_pins.csv``) and
+  ``build/ddb_top/handoff_1500/`` (``ddb_top.lef``, ``ddb_top_func.sdc``,
+  ``ddb_top_shift.sdc``).
+
+The grade's functional constraints are ``constraints/ddb_tile_func_1500.sdc``
+and ``constraints/ddb_top_func_1500.sdc``; they read the period from
+``constraints/grade_1500.sdc`` and then the level's own file.
+
+Scan: the same 12 top chains and 4 tile chains as release 1.3, of the same
+lengths, with the same scan ports. Each tile chain holds the flops of
+release 1.2's and 1.3's chain of that number (``make GRADE=1500
+check-chain_sets``), in an order of its own by clock leaf; the top's chains
+are release 1.3's.
+
+Drop: on the bump model, with each SRAM at its model's power and 1.29 mW
+more, the grade's top reads 1.925% on VDD (at tile 4, which lies in a gap of
+the VDD bump plan) and 1.8939% on VSS (run e4 of
+``runs/speed_grade_1500.rst``). Power: the chip 308.01 mW at 0.666 ns
+(each tile at 11.607 mW in its own run).
+
+Weaknesses of the grade:
+
+* The top's hold at FF is +2.067 ps in sign-off; the reference port's
+  registers meet it with delay cells set from one extraction, and the ECO's
+  own timing reads port paths from another reference register than
+  sign-off's (5 ps apart at the reference port in run e3).
+* The grade keeps release 1.3's top as it stands outside the ECO, so the
+  weaknesses listed below for the top hold for it too.
+* Tile 4 (VDD) and tile 14 (VSS) lie in gaps of the bump plan, where the
+  bumps drawn every 45 um onto the 43.2 um mesh skip a column; a denser or
+  realigned bump plan would lower both.
 
 Open weaknesses
 ---------------

@@ -5,6 +5,35 @@ Each release of Tamalpais-DDB, newest first: what changed, how it was judged,
 and on which layouts. The README gives the signed-off release's status and
 figures; ``runs/`` holds the record of each run that decided something.
 
+Release 1.4: the 1.50 GHz grade
+-------------------------------
+
+What changes: a speed grade of the same block at a core period of 0.666 ns
+(1.5015 GHz, for a sensor line of up to 11.2 MHz), with the same RTL and
+release 1.3's outline, pins and pin order, beside release 1.3, which stays
+the signed-off 1.40 GHz part. The grade has its own locked limits (the
+period, and 1.29 mW of SRAM power for the drop), its own configurations
+(``signoff/ddb_tile_1500.toml``, ``signoff/ddb_top_1500.toml``) and
+constraints that take the period from ``constraints/grade_1500.sdc``.
+``GRADE=1500`` on make's command line points ``make signoff``, ``make
+checks``, ``make handoff`` and the rest at the grade.
+
+* The tile: a build of its own (``make tile-1500-final``, folder
+  ``build/ddb_tile_1500``), synthesized, placed, built and repaired at
+  0.666 ns inside release 1.3's core, its chains regrouped by clock leaf and
+  each holding release 1.2's flops; hold margin 5 ps at the tree.
+* The top: a scripted ECO on release 1.3's routed top (``make LEVEL=ddb_top
+  grade``, stages ``g15_start``, ``g15_eco``, ``g15_final``): five clock
+  buffers centred over their rails' via stacks, nine VSS M8 straps where the
+  bump plan leaves VSS far, the router's repair of the routed database, and
+  delay cells at the input-port endpoints near hold.
+
+The paths, the trials and the drop before and after are in
+``runs/speed_grade_1500.rst``.
+
+Status: see the README, which gives the grade's whole runs and their
+figures.
+
 Release 1.3
 -----------
 

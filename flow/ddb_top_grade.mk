@@ -1,7 +1,7 @@
 # The 1.50 GHz grade's top: release 1.3's top (stage r13_final) on the
 # grade's tile at the grade's period, with a scripted timing and supply ECO on
 # the routed database (make top-grade). Stages, each in build/ddb_top:
-#   g15_start  release 1.3's top as it stands, read with the grade's tile views
+#   g15_start  release 1.3's top as it stands, in release 1.2's database of it
 #   g15_eco    the ECO: the drop's causes, then the paths that miss at 0.666 ns
 #   g15_final  fill, views and extraction, as for the final layout
 G15_TILE_BUILD = build/ddb_tile_1500
@@ -14,15 +14,24 @@ G15_ECO_DB = $(BUILD_DIR)/g15_eco/$(DESIGN).odb
 G15_DIR = $(BUILD_DIR)/g15_final
 G15_DB = $(G15_DIR)/$(DESIGN).odb
 
-# Release 1.3's layout, copied as it is
+# Release 1.3's layout, copied as it is: its DEF, netlists, extraction and
+# constraints, and the database that release 1.2's flow wrote for the same
+# DEF (rec_final). A database read back from the DEF lost the routed shapes
+# of the non-default-rule clock nets' tapers, and the router then routed
+# those nets again wherever it worked near them (runs/speed_grade_1500.rst).
+# The grade's tile LEF is the same file as release 1.2's and 1.3's.
 $(G15_START_DIR)/$(DESIGN).def: $(R13_DIR)/$(DESIGN).def
 	@mkdir -p $(@D)
 	@for ext in $(R13_COPIED); do \
 	    case $$ext in _*) name=$(DESIGN)$$ext;; *) name=$(DESIGN).$$ext;; esac; \
 	    cp $(R13_DIR)/$$name $(@D)/$$name; \
 	done
-$(G15_START_DB): $(G15_START_DIR)/$(DESIGN).def $(G15_TILE_VIEWS).lef flow/held_views.tcl
-	$(call run_stage,g15_views,env HELD_TO=g15_start $(PNR_RUN) flow/held_views.tcl)
+$(G15_START_DB): $(G15_START_DIR)/$(DESIGN).def $(REC_FINAL_DB) $(G15_TILE_VIEWS).lef
+	@cmp -s $(G15_START_DIR)/$(DESIGN).def $(BUILD_DIR)/rec_final/$(DESIGN).def || \
+	    { echo "$(LEVEL): release 1.3's DEF is not rec_final's"; exit 1; }
+	@cmp -s $(G15_TILE_VIEWS).lef build/ddb_tile/abstract/ddb_tile.lef || \
+	    { echo "$(LEVEL): the grade's tile LEF is not release 1.2's"; exit 1; }
+	cp $(REC_FINAL_DB) $@
 
 # The ECO's supply metal and supply cells (also read by the project's mesh
 # check)
@@ -30,7 +39,7 @@ include flow/grade_supply.mk
 
 # The ECO's repair: setup and hold margins in ps on the router's extraction,
 # whether hold is repaired, and the most rounds of repair and routing
-export G15_SETUP_MARGIN = 15
+export G15_SETUP_MARGIN = 8
 export G15_HOLD_MARGIN = 5
 export G15_REPAIR_HOLD = 1
 export G15_ROUNDS = 3
@@ -41,6 +50,11 @@ export G15_ROUNDS = 3
 export G15_PORT_HOLD_MARGIN = 9
 export G15_PORT_SETUP_FLOOR = 60
 export G15_PORT_HOLD_CELL = HB1xp67_ASAP7_75t_L
+# Threshold swaps (cell, master): rec_ready's last gate before rec_valid
+# takes LVT for SLVT, which gives the flow's own hold at SS the picoseconds
+# that its reference register lost when the router routed the merge's
+# clock nets again; sign-off kept 55.6 ps of setup there (bound 52)
+export G15_SWAPS = rec_eco_ready_rec_valid__DFFE_PP__last XOR2xp5_ASAP7_75t_L
 $(G15_ECO_DB): $(G15_START_DB) flow/grade_eco.tcl tools/layout_hooks.tcl $(GRADE_SETTINGS)
 	$(call run_stage,g15_eco,$(PNR_RUN) flow/grade_eco.tcl)
 
@@ -69,8 +83,9 @@ grade: $(G15_DB) $(G15_DIR)/$(DESIGN).gds
 	@$(MAKE) --no-print-directory LEVEL=$(LEVEL) RELEASE_STAGE=g15_final pins bumps
 
 # Once the grade is the top's release (GRADE=1500), the project's checks that
-# read the top's database take the grade's tile views too
+# read the top's database take the grade's tile views and constraints too
 ifeq ($(RELEASE_STAGE_$(LEVEL)),g15_final)
 RELEASE_MACRO_ENV = MACRO_LEFS="$(SRAM) $(G15_TILE_VIEWS).lef" \
-    SLOW_MACRO_LIBS="$(G15_SRAM_LIB) $(G15_TILE_VIEWS)_slow.lib" FAST_MACRO_LIBS="$(G15_SRAM_LIB) $(G15_TILE_VIEWS)_fast.lib"
+    SLOW_MACRO_LIBS="$(G15_SRAM_LIB) $(G15_TILE_VIEWS)_slow.lib" FAST_MACRO_LIBS="$(G15_SRAM_LIB) $(G15_TILE_VIEWS)_fast.lib" \
+    SDC_FUNC=$(G15_SDC_FUNC)
 endif

@@ -23,6 +23,11 @@ extract_for_timing $rules
 report_eco before
 
 set block [ord::get_db_block]
+# The start is a DEF, whose database holds no rules for the supply pins of
+# new cells: the fill and the cells that this ECO adds join the rails as in
+# the floorplan
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_route -start_incremental
 
 # Supply straps: where the bump plan leaves a gap (tile 14 lies 64.8 um
@@ -157,6 +162,20 @@ foreach net $touched {
     }
 }
 puts "grade eco: [expr {[llength $::env(G15_SUPPLY_CELLS)] / 2}] supply cells placed, $moved cells moved in all, [llength $touched] nets routed again"
+
+# The clock network keeps its wires: the router and the repairs below take
+# no clock net but those of the moved cells. Read back from a DEF, clock nets
+# with a non-default rule were otherwise routed again wherever the router
+# worked near them, and their coupling moved the arrival of the register
+# that the port budgets count from.
+set held_clocks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && $net ni $touched} {
+        lappend held_clocks [get_nets [$net getName]]
+    }
+}
+set_dont_touch $held_clocks
+puts "grade eco: [llength $held_clocks] clock nets held"
 global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/drc_supply.rpt -droute_end_iter 64
@@ -225,6 +244,21 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/drc_port_hold.rpt -droute_end_iter 64
 set_thread_count $::env(THREADS)
 
+# Threshold swaps of named cells (G15_SWAPS: cell and master, same
+# footprint, so no wire moves): rec_ready's last gate before rec_valid, whose
+# hold at SS the flow's own session reads from another reference register
+# than sign-off's (runs/speed_grade_1500.rst)
+foreach {name master} $::env(G15_SWAPS) {
+    set inst [$block findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+        error "grade eco: swap of $name to $master: no such cell or master"
+    }
+    puts "grade eco: $name from [[$inst getMaster] getName] to $master"
+    $inst swapMaster $new
+}
+
+unset_dont_touch $held_clocks
 write_stage g15_eco
 extract_for_timing $rules
 report_eco after

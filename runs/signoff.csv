@@ -11,18 +11,18 @@ ddb_tile,setup_slack_ns,0.026598
 ddb_tile,synth_cells,13953
 ddb_tile,timed_endpoints,21390
 ddb_tile,wire_length_um,119223
-ddb_tile_1500,cell_area_um2,2923.01
+ddb_tile_1500,cell_area_um2,2924.81
 ddb_tile_1500,core_area_um2,4344.72
 ddb_tile_1500,die_area_um2,4480.38
 ddb_tile_1500,excepted_endpoints,0
 ddb_tile_1500,exceptions,2
-ddb_tile_1500,hold_slack_ns,0.004204
+ddb_tile_1500,hold_slack_ns,0.003697
 ddb_tile_1500,period_ns,0.666
-ddb_tile_1500,power_mw,11.588
-ddb_tile_1500,setup_slack_ns,0.026608
+ddb_tile_1500,power_mw,11.6071
+ddb_tile_1500,setup_slack_ns,0.027984
 ddb_tile_1500,synth_cells,14093
 ddb_tile_1500,timed_endpoints,21390
-ddb_tile_1500,wire_length_um,115673
+ddb_tile_1500,wire_length_um,118263
 ddb_tile_r13,cell_area_um2,2919.5
 ddb_tile_r13,core_area_um2,4344.72
 ddb_tile_r13,die_area_um2,4480.38

@@ -1,0 +1,183 @@
+The 1.50 GHz grade (release 1.4)
+================================
+
+The grade is the same block at a core period of 0.666 ns (1.5015 GHz), with
+the same RTL (release 1.2's patched RTL at the top), the same outline and
+pins as release 1.3, and every other target of the specification unchanged.
+Its limits are ``signoff/ddb_tile_1500.limits.toml`` and
+``signoff/ddb_top_1500.limits.toml`` (the core period, and 1.29 mW of SRAM
+power for the drop); its configurations are ``signoff/ddb_tile_1500.toml``
+and ``signoff/ddb_top_1500.toml``; its budgets are in the specification
+(Budgets, The 1.50 GHz grade). Releases 1.0 to 1.3 are untouched: every
+one of their DEFs rebuilt byte for byte after each change below (tile
+7a63e1fe..., tile r13 bd26e8a3..., top final 57475066..., grid_final
+da865f5d..., rec_final and r13_final 1c4a0918...).
+
+Runs were made at the pinned thread counts (4, 8 for detailed routing and
+the top's sign-off runs, 4 or 6 for the tile's).
+
+Worst paths at 0.666 ns on release 1.3's layouts
+------------------------------------------------
+
+**Tile datapath.** Release 1.3's tile (run s4's layout and extraction),
+timed at 0.666 ns at SS by the flow's timer on sign-off's SS parasitics:
+worst -15.7 ps, total -206.5 ps over 31 endpoints, all in the datapath:
+
+.. csv-table::
+   :header: class, endpoints, worst (ps)
+
+   "patch sums, load path (``u_sums.bank0``)", 14, -15.7
+   "resampler, first adder stage (``u_vertical_b.u_tree_first``)", 9, -10.4
+   "resampler, first adder stage (``u_vertical_a.u_tree_first``)", 5, -10.9
+   "``level5``", 2, -7.5
+   "gradient (``u_gradient.gradient_x``)", 1, -7.5
+
+**Top.** Release 1.3's top as it stands (stage ``g15_start``, release
+1.2's DEF read with the grade's tile views), signed off at 0.666 ns with
+``signoff run signoff/ddb_top_1500.toml -D stage=g15_start --only
+parasitics,slack,power,ir`` (run ``g15 before``, on tile trial t15d's
+views and sign-off run; an earlier such run, before the tile had a sign-off
+run of its own, counted the tiles at their pins' power alone, 122.6 mW, and
+was set aside):
+
+.. csv-table::
+   :header: class, worst path, slack at 0.666 ns (ps)
+
+   "solver", "``u_solver.syy[1]`` to ``u_solver.axis_ok``", -14.2 (setup SS)
+   "merge (credit to tile 0)", "``u_merge.stage_valid[1]`` to ``u_merge.lnk_credit[0]``, 216 um", -9.1 (setup SS)
+   "solver divider", "``u_solver.divide_check`` to ``remainder[45]``", +0.9 (setup SS)
+   "ports", "``die_eos`` to ``u_linebuf.u_die_port.taken[130]``", +2.9 (setup SS)
+   "solver multiplier", "``stage_rows[1][38]`` to ``result[54]``", +4.9 (setup SS)
+   "crossing tile 0 to the merge", "``u_tile_0/lnk_out_data[29]`` to ``u_merge.in_data[29]``", -12.5 (hold FF; 3 endpoints)
+   "SRAM read / write", "``g_strip[2]`` ``rd_out[239]``; ``g_strip[13]`` ``wd_in[83]``", +350.8 / +34.1 (setup SS; flow's timer on sign-off's parasitics, estimates)
+
+Two setup endpoints and three hold endpoints missed. The record outputs
+were not among sign-off's five worst core-clock paths (the specification's
+budget gives them about 15 ps at 0.666 ns). Power 308.11 mW. Drop on the
+bump model: VDD 2.2337% (15.6 mV at the clock buffer ``clkbuf_0__032091_``),
+VSS 2.0939% (14.7 mV at ``clkbuf_leaf_0__032108_``, the leg's south-west
+corner), with tile 14 at 14.5 mV on VSS.
+
+**Flat array** (``make GRADE=1500 check-array_timing`` with the top's
+netlist and extraction of ``g15_start``, the flow's extraction): setup -22.9
+ps over 9 endpoints inside the top at SS, hold -14.5 ps at FF on the tile 0
+to merge crossing; tile-to-tile crossings +165 ps of setup and +34.7 ps of
+hold.
+
+The tile
+--------
+
+A build variant of its own (``make tile-1500-STAGE``, settings
+``flow/ddb_tile_1500.mk`` on top of release 1.3's, folder
+``build/ddb_tile_1500``): synthesis, placement, tree and repair aim at
+0.666 ns, and the chains are regrouped by clock leaf as in release 1.3.
+Synthesizing at the grade's period was enough to close the paths above: it
+maps the sums' load path and the adders' first stages faster (with SLVT and
+sizing, 8.1% of the tile's cells against release 1.3's 3.8%), so neither
+useful skew nor a retimed RTL stage was needed. Each trial is the whole tile
+flow (about 30 s), judged by ``signoff run --only parasitics,slack,power``
+and ``make tile-1500-check-hold_buffer_area``:
+
+.. csv-table::
+   :header: trial, change, "setup SS (ps)", "hold FF (ps)", power (mW), hold cells, note
+
+   t15a, "release 1.3's settings at 0.666 ns", +33.7, +3.9, 11.810, , "die 4,503.3 um2: the floorplan sized the core from the new netlist, over the goal and off release 1.3's outline"
+   t15b, "release 1.3's core size held (``CORE_SIZE``)", +18.3, +4.7, 11.595, 3.58%, "scan check: chain 0's end flop drives ``win_out[104]`` through its port buffer"
+   t15c, "no chain ends on a flop whose output reaches a port", +26.7, +4.6, 11.606, 3.60%, over the 3.6% bound
+   t15d, "hold margin 5 ps at the tree (6)", +26.6, +4.2, 11.588, 3.49%, "chain sets: the chains hold other flops than release 1.2's"
+   t15e, "each chain keeps release 1.2's flops (``SCAN_CHAIN_SETS``)", +28.0, +3.7, 11.607, 3.51%, kept
+
+The chain-end rule changes nothing in release 1.3's tile (its chains' end
+flops drive no port; its DEF rebuilt byte for byte). The grade's chains
+take their flops from ``views/ddb_tile_chain_sets.txt``, generated by
+``flow/chain_membership.py`` (``make chain-sets-view``) from the scan
+check's listing of release 1.2's tile, so ``make check-chain_sets`` finds
+each chain with release 1.2's flops; only their order is the grade's.
+
+The tile's timing views are written from constraints without the driving
+cell. The grade's constraints source the period and the tile's own file, so
+``flow/abstract.tcl`` now takes the project's sourced files in line and
+leaves their ``set_driving_cell`` lines out too (release 1.2's and 1.3's
+views are the same files as before).
+
+The top
+-------
+
+**Route chosen: a scripted ECO on release 1.3's routed top.** The paths
+that miss at 0.666 ns are few and local (two setup endpoints, the worst
+14.2 ps, three hold endpoints on one crossing), the clock tree is within
+its skew and insertion limits with 30 ps to spare, and the drop's hot spots
+have local causes (below). A fresh implementation would rebuild the floorplan,
+trees and routes that release 1.3 already holds at the grade's drop-in
+place, with release 1.1's supply and release 1.2's record stage to design
+in again, for no path that needs them. The ECO keeps the pins, pin order,
+outline, tile row, SRAM places and M8/M9 mesh by construction.
+
+``make LEVEL=ddb_top grade`` (``flow/ddb_top_grade.mk``,
+``flow/grade_supply.mk``, ``flow/grade_eco.tcl``, then ``flow/final.tcl``):
+
+* ``g15_start``: release 1.3's top (``r13_final``) copied as it is and read
+  with the grade's tile LEF.
+* ``g15_eco``, in order: the supply metal, the supply cells and their nets
+  routed again, the router's repair of the routed database in rounds (setup
+  margin 15 ps, hold margin 5 ps, on the router's own extraction; slew and
+  load repair left out, since the routed layout meets sign-off's limits), and
+  a delay cell in front of every input-port endpoint under 9 ps of hold.
+* ``g15_final``: fill, views and extraction.
+
+**The drop, at its causes.**
+
+* VDD: the hot spot is a clock buffer (``clkbuf_0__032091_``, a BUFx24) at
+  the west end of a row in the third SRAM column's pair channel. Those rows
+  begin past the SRAM's halo, so the nearest via stack of VDD stands 3.2 um
+  east, and the buffer's current runs that far along one M1/M2 rail pair
+  (7.9 mV of its 15.6 mV; ``flow/drop_map.py``). The ECO centres each of the
+  leg's large clock buffers that stood highest on VDD over the nearest via
+  stack of its rail, in its own row: ``clkbuf_0__032091_``,
+  ``clkbuf_1_0_0__032107_``, ``clkbuf_0__032089_`` and
+  ``clkbuf_leaf_5_clk_leg_root9057`` (moved 3.2 to 3.5 um east) and
+  ``clkbuf_1_0_0__032108_`` (2.8 um); the cells in their way were legalized
+  around them (13 cells moved in all, 57 nets routed again).
+* VSS: the leg's south-west corner lies 37 um west of the nearest VSS bump
+  column, and tile 14 lies in a gap of the bump plan, where the bumps, drawn
+  every 45 um onto the 43.2 um mesh, leave 64.8 um between two VSS columns
+  (x 845.48 and 910.28). Both draw their current a long way along the M8
+  mesh. The ECO adds VSS M8 straps half way between the mesh's own, as wide
+  (1.6 um), with vias to every M9 and M7 strap of VSS that they cross: four
+  over the corner (y 12.8 to 77.6 um, x 1.8 to 70 um) and five over tile 14
+  (y 12.8 to 99.2 um, x 843 to 913 um), 160 vias in all. M8 carries only the
+  supply, so nothing else moved.
+
+.. csv-table::
+   :header: run, change, "setup SS (ps)", "hold FF (ps)", "VDD drop", "VSS drop", power (mW)
+
+   g15 before, "release 1.3's top at 0.666 ns", -14.2, -12.5, "2.2337% (15.6 mV, ``clkbuf_0__032091_``)", "2.0939% (14.7 mV, south-west corner)", 308.11
+   e2, "three VDD buffers moved; repair", +12.6, +2.1, "2.0364% (14.3 mV, ``clkbuf_leaf_5_clk_leg_root9057``)", "2.1066% (14.7 mV, south-west corner): fail", 308.13
+   e3, "five VDD buffers; nine VSS M8 straps", +13.9, +0.62, "1.925% (13.5 mV, tile 4)", "1.8939% (13.3 mV, SRAM ``g_strip[4]``)", 308.01
+   e4, "delay cells at input-port endpoints under 9 ps", +13.8, +2.067, "1.925%", "1.8939%", 308.01
+
+Each row is ``signoff run signoff/ddb_top_1500.toml --only
+parasitics,slack,power,ir`` on the stage's layout (e2 and e3 on tile trial
+t15d's views). In e3 one moved buffer (``clkbuf_1_0_0__032107_``) lies on
+the reference port's capture branch: its longer output wire put that
+branch's registers later, and the port's hold at FF fell to +0.62 ps in
+sign-off's session, where the ECO's own timing, which counts port paths from
+another reference register, read 5 ps. The port-hold step of e4 gives every
+input-port endpoint under 9 ps a delay cell that drives that pin alone (22
+cells); two die-port endpoints with under 60 ps of setup were left as they
+are.
+
+From run g15 before to e4 the VDD hot spot fell by 13.8% (15.6 to 13.5 mV;
+the plan asked at least 7%) and the VSS one by 9.6% (14.7 to 13.3 mV), and
+tile 4, in the VDD gap of the bump plan, is now the VDD worst point.
+
+What was not done or not run
+----------------------------
+
+* No useful skew, placement change or retimed RTL stage: the tile closed
+  by synthesis and repair at the grade's period.
+* The M8 straps and the moved buffers were chosen from sign-off's drop maps
+  of these runs; no trial took a smaller set.
+* The flow's own hold and setup figures at the top's ports differ from
+  sign-off's by the reference register that each session takes (5 ps at the
+  reference port in e3); the margins above cover that on these layouts only.

@@ -20,7 +20,7 @@ proc extract_for_timing {rules} {
 proc repair_routed {rules setup_margin hold_margin repair_hold rounds} {
     set options [list -setup_margin $setup_margin -hold_margin $hold_margin -rounds $rounds \
                      -extract_args [list -ext_model_file $rules] -skip_design \
-                     -repair_args {-skip_cell_moves} -hold_args $::hold_options]
+                     -repair_args {-skip_cell_moves -skip_last_gasp} -hold_args $::hold_options]
     if {!$repair_hold} {
         lappend options -skip_hold
     }

@@ -236,9 +236,12 @@ $(BUILD_DIR)/%/$(LEVEL).gds: $(BUILD_DIR)/%/$(LEVEL).odb flow/stream_gds.py
 
 # Picture of the final layout: the tile's metal, or the top's floor map with
 # the supply ECO's new wires (against the final layout before it) and a legend
-PICTURE = doc/images/$(LEVEL).png
+# (the 1.50 GHz grade's: its own pictures, the top's new metal against
+# release 1.3's layout)
+PICTURE = doc/images/$(LEVEL)$(if $(GRADE),_$(GRADE)).png
 PICTURE_SCRIPT = $(if $(filter ddb_top,$(LEVEL)),flow/picture_top.py,flow/picture.py)
-PICTURE_INPUTS = $(if $(filter ddb_top,$(LEVEL)),$(BUILD_DIR)/final/$(LEVEL).def $(RELEASE_DIR)/$(LEVEL).def $(SRAM))
+PICTURE_START = $(BUILD_DIR)/$(if $(GRADE),r13_final,final)/$(LEVEL).def
+PICTURE_INPUTS = $(if $(filter ddb_top,$(LEVEL)),$(PICTURE_START) $(RELEASE_DIR)/$(LEVEL).def $(SRAM))
 picture: $(PICTURE)
 $(PICTURE): $(GDS) $(PICTURE_INPUTS) $(PICTURE_SCRIPT)
 	@mkdir -p $(@D)

@@ -225,11 +225,26 @@ proc hold_block_nets {} {
 # sees one known driver or load. It runs after hold repair, whose delay cells
 # already stand at most inputs, and the buffers are held from later repair.
 # Clock nets are left to the tree.
+# A build variant may also give a buffer to each input whose net carries
+# more than PORT_BUFFER_MAX_CAP fF on the placement's estimates (hold cells
+# placed far from the pin), so that a neighbour's small output driver meets
+# the input's slew limit.
 proc buffer_logic_ports {} {
+    set heavy {}
+    if {[info exists ::env(PORT_BUFFER_MAX_CAP)] && $::env(PORT_BUFFER_MAX_CAP) ne ""} {
+        estimate_parasitics -placement
+        foreach port [get_ports -filter "direction == input"] {
+            set port_net [get_nets -quiet -of_objects $port]
+            if {$port_net ne "" && [get_property $port_net capacitance] > $::env(PORT_BUFFER_MAX_CAP)} {
+                lappend heavy [get_full_name $port]
+            }
+        }
+        puts "Inputs over $::env(PORT_BUFFER_MAX_CAP) fF: [llength $heavy]"
+    }
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
-        set logic 0
+        set logic [expr {[$bterm getName] in $heavy}]
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
             if {[[$iterm getMTerm] getName] in {CLK clk}} {

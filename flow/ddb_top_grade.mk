@@ -15,11 +15,9 @@ G15_DIR = $(BUILD_DIR)/g15_final
 G15_DB = $(G15_DIR)/$(DESIGN).odb
 
 # Release 1.3's layout, copied as it is: its DEF, netlists, extraction and
-# constraints, and the database that release 1.2's flow wrote for the same
-# DEF (rec_final). A database read back from the DEF lost the routed shapes
-# of the non-default-rule clock nets' tapers, and the router then routed
-# those nets again wherever it worked near them (runs/speed_grade_1500.rst).
-# The grade's tile LEF is the same file as release 1.2's and 1.3's.
+# constraints, and the database that release 1.2's flow wrote for that same
+# DEF (rec_final), rather than the DEF read back. The grade's tile LEF is
+# the same file as release 1.2's and 1.3's, which the recipe checks.
 $(G15_START_DIR)/$(DESIGN).def: $(R13_DIR)/$(DESIGN).def
 	@mkdir -p $(@D)
 	@for ext in $(R13_COPIED); do \

@@ -163,11 +163,12 @@ foreach net $touched {
 }
 puts "grade eco: [expr {[llength $::env(G15_SUPPLY_CELLS)] / 2}] supply cells placed, $moved cells moved in all, [llength $touched] nets routed again"
 
-# The clock network keeps its wires: the router and the repairs below take
-# no clock net but those of the moved cells. Read back from a DEF, clock nets
-# with a non-default rule were otherwise routed again wherever the router
-# worked near them, and their coupling moved the arrival of the register
-# that the port budgets count from.
+# The clock nets are held from the repairs below (no buffer or size on
+# them), but those of the moved cells. The router still routes some of the
+# merge's clock nets again whenever it runs on this layout (38 to 43 nets in
+# every trial, with or without the repairs; the cause was not found), and
+# their new coupling moves the arrival of the register that the flow's port
+# budgets count from (runs/speed_grade_1500.rst).
 set held_clocks {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && $net ni $touched} {

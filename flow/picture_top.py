@@ -29,7 +29,7 @@ SRAM = "fakeram7_64x256"
 # Layer numbers of the platform's GDS map
 METAL = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
 GROW_UM = 0.3
-WIRE = re.compile(r"^\s*(?:\+ ROUTED|NEW) (M[2-7]) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
+WIRE = re.compile(r"^\s*(?:\+ ROUTED|NEW) (M[2-8]) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)")
 
 # Derived layers: (number, legend text, colour, dither pattern, frame only)
 LAYERS = [
@@ -37,7 +37,7 @@ LAYERS = [
     (102, "tile row: 16 ddb_tile blocks", 0x1e4f91, 2, False),
     (103, "SRAMs: 16 fakeram7_64x256", 0xf29b1d, 0, False),
     (104, "M8/M9 supply mesh (outlines)", 0x9e9e9e, 1, True),
-    (105, "supply ECO: new supply wires on M2 to M7 (grown 0.3 um)", 0xff2bd1, 0, False),
+    (105, "supply ECO: new supply wires on M2 to M8 (grown 0.3 um)", 0xff2bd1, 0, False),
 ]
 TEXT = 110
 
@@ -69,7 +69,7 @@ def def_units(path, cache={}):
 
 
 def special_wires(path):
-    """The special nets' wires on M2 to M7 of a DEF, as boxes in DEF units."""
+    """The special nets' wires on M2 to M8 of a DEF, as boxes in DEF units."""
     boxes = set()
     inside = False
     with open(path) as f:

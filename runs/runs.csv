@@ -59,3 +59,19 @@ ddb_tile,r13e,final,,,,0,0,2927.2,3.74,,release 1.3 trial: leaves in bands of re
 ddb_tile,r13f,final,32.7,0,4.6,0,0,2919.5,3.48,4ed75f7,release 1.3's tile: leaves in the clock tree's depth-first order; scan-input delay cells 40; power 10.907 mW; setup and hold from sign-off's --only run
 ddb_tile,s4,final,32.7,0,4.6,0,0,2919.5,3.48,6af5a68,release 1.3 tile whole sign-off run with --release on the layout of r13f: SIGNOFF PASS ddb_tile_r13 (30 passed); setup and hold are sign-off's
 ddb_top,h1,r13_final,33.8,,2.067,0,0,8137.2,4.81,6af5a68,release 1.3 whole sign-off run with --release: release 1.2's top held on the tile of run s4: SIGNOFF PASS ddb_top_r13 (33 passed); power 289.03 mW; drop VDD 2.0861% VSS 1.955%
+ddb_tile,t15a,final,33.7,,3.9,0,0,2926.7,,,1.50 GHz grade trial: release 1.3's settings at 0.666 ns; die 4503.3 um2 (the floorplan sized the core from the new netlist); 11.810 mW; sign-off --only
+ddb_tile,t15b,final,18.3,,4.7,0,0,2923.1,3.58,79828de,1.50 GHz grade trial: release 1.3's core size held (CORE_SIZE); 11.595 mW; scan check: chain 0 ends on a flop whose output reaches win_out[104]
+ddb_tile,t15c,final,26.7,,4.6,0,0,2926.5,3.60,,1.50 GHz grade trial: no chain ends on a flop whose output reaches a port; 11.606 mW; hold cells over the 3.6% bound
+ddb_tile,t15d,final,26.6,,4.2,0,0,2923.0,3.49,2c837d3,1.50 GHz grade trial: hold margin 5 ps at the tree; 11.588 mW; chain sets differ from release 1.2's
+ddb_tile,t15e,final,28.0,,3.7,0,0,2924.8,3.51,4a82a7e,1.50 GHz grade's tile: each chain keeps release 1.2's flops (SCAN_CHAIN_SETS); 11.607 mW
+ddb_tile,s5,final,28.0,0,3.7,0,0,2924.8,3.51,4a82a7e,1.50 GHz grade tile whole sign-off run with --release on the layout of t15e: SIGNOFF PASS ddb_tile_1500 (30 passed); setup and hold are sign-off's
+ddb_top,g15 before,g15_start,-14.2,,-12.5,0,0,,,,1.50 GHz grade: release 1.3's top at 0.666 ns on tile t15d (sign-off --only parasitics/slack/power/ir); VDD 2.2337% VSS 2.0939%; 308.11 mW
+ddb_top,g15 e2,g15_final,12.6,,2.1,0,0,,,,1.50 GHz grade trial: three VDD clock buffers over their rails' via stacks; repair at 15 ps; VDD 2.0364% VSS 2.1066% (fail); 308.13 mW
+ddb_top,g15 e3,g15_final,13.9,,0.62,0,0,,,,1.50 GHz grade trial: five buffers and nine VSS M8 straps; VDD 1.925% VSS 1.8939%; 308.01 mW; hold at the reference port 0.62 ps
+ddb_top,g15 e4,g15_final,13.8,,2.067,0,0,,,2c837d3,1.50 GHz grade trial: a delay cell at each input-port endpoint under 9 ps of hold; VDD 1.925% VSS 1.8939%; 308.01 mW; frozen passes
+ddb_top,g15 e5-e8,g15_final,,,,0,0,,,,1.50 GHz grade trials on tile t15e: the flow's final check read hold -3.8 to -1.0 ps at rec_valid (its reference register 3 to 5 ps earlier after the merge's clock nets were routed again); trunk leaf left in place; repair at 8 ps
+ddb_top,g15 e9,g15_final,,,,0,0,,,0323625,1.50 GHz grade's top: rec_ready's last gate before rec_valid LVT; flow final check setup +6.3 ps hold +1.5 ps
+ddb_top,h2,g15_final,13.053,0,2.067,0,0,8142.2,,0323625,1.50 GHz grade whole sign-off run with --release on the layout of e9: SIGNOFF FAIL ddb_top_1500 (32 passed; electrical: 60 window inputs of the tiles at 0.312 ns against their 0.296 ns slew limit); VDD and VSS drop and power passed (308.34 mW)
+ddb_tile,t15f,final,26.5,,4.2,0,0,2934.0,3.50,,1.50 GHz grade trial: a port buffer on each input over 6 fF at the tree (151 inputs); 11.832 mW over the 11.81 mW goal
+ddb_tile,t15g,final,26.8,,4.6,0,0,2926.7,3.52,,1.50 GHz grade's tile: a port buffer on each input over 9 fF at the tree (24 inputs; widest window input 10.6 fF against 13.75); 11.642 mW
+ddb_top,g15 e10,g15_final,13.565,,2.067,0,0,,,,1.50 GHz grade's top on tile t15g (sign-off --only parasitics/electrical/slack): electrical passes; flow final check setup +5.5 ps hold +0.6 ps

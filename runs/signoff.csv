@@ -11,18 +11,18 @@ ddb_tile,setup_slack_ns,0.026598
 ddb_tile,synth_cells,13953
 ddb_tile,timed_endpoints,21390
 ddb_tile,wire_length_um,119223
-ddb_tile_1500,cell_area_um2,2924.81
+ddb_tile_1500,cell_area_um2,2926.69
 ddb_tile_1500,core_area_um2,4344.72
 ddb_tile_1500,die_area_um2,4480.38
 ddb_tile_1500,excepted_endpoints,0
 ddb_tile_1500,exceptions,2
-ddb_tile_1500,hold_slack_ns,0.003697
+ddb_tile_1500,hold_slack_ns,0.004589
 ddb_tile_1500,period_ns,0.666
-ddb_tile_1500,power_mw,11.6071
-ddb_tile_1500,setup_slack_ns,0.027984
+ddb_tile_1500,power_mw,11.6415
+ddb_tile_1500,setup_slack_ns,0.026756
 ddb_tile_1500,synth_cells,14093
 ddb_tile_1500,timed_endpoints,21390
-ddb_tile_1500,wire_length_um,118263
+ddb_tile_1500,wire_length_um,118230
 ddb_tile_r13,cell_area_um2,2919.5
 ddb_tile_r13,core_area_um2,4344.72
 ddb_tile_r13,die_area_um2,4480.38
@@ -49,6 +49,23 @@ ddb_top,setup_slack_ns,0.012221
 ddb_top,synth_cells,35183
 ddb_top,timed_endpoints,88336
 ddb_top,wire_length_um,819998
+ddb_top_1500,bench_line_cycles,134
+ddb_top_1500,bench_record_run_cycles,128
+ddb_top_1500,bench_records_held,26
+ddb_top_1500,bench_records_lost,102
+ddb_top_1500,cell_area_um2,8142.19
+ddb_top_1500,core_area_um2,253723
+ddb_top_1500,die_area_um2,255325
+ddb_top_1500,excepted_endpoints,1420
+ddb_top_1500,exceptions,18
+ddb_top_1500,hold_slack_ns,0.002067
+ddb_top_1500,max_delays_ns,13.666
+ddb_top_1500,period_ns,0.666
+ddb_top_1500,power_mw,308.335
+ddb_top_1500,setup_slack_ns,0.013053
+ddb_top_1500,synth_cells,35175
+ddb_top_1500,timed_endpoints,88610
+ddb_top_1500,wire_length_um,824956
 ddb_top_eco,bench_line_cycles,134
 ddb_top_eco,cell_area_um2,8096.93
 ddb_top_eco,core_area_um2,253723

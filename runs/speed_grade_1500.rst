@@ -171,6 +171,36 @@ From run g15 before to e4 the VDD hot spot fell by 13.8% (15.6 to 13.5 mV;
 the plan asked at least 7%) and the VSS one by 9.6% (14.7 to 13.3 mV), and
 tile 4, in the VDD gap of the bump plan, is now the VDD worst point.
 
+**On the kept tile (t15e), trials e5 to e9.** The tile's chains changed
+their flops and its views were written again, so the ECO ran again on them.
+The flow's own check of the final layout (``make GRADE=1500
+top-final-check``, which CI runs, with the flow's extraction at the slow
+corner) then read hold at ``u_merge.rec_valid`` at -3.8 ps (e5), where the
+held release 1.3 reads +2.0 ps. That path counts from the register that the
+flow's session takes as the mean clock arrival
+(``u_merge.g_record[10].record[11]``), and that register arrived 3 to 5.5 ps
+earlier than in release 1.3:
+
+* e5 (five buffers): ``clkbuf_leaf_5_clk_leg_root9057``, a leaf of the leg's
+  trunk, moved over its via stack, and its parent ``clkbuf_6_2__f``, which
+  also clocks the reference register, sped up by 3.7 ps. The leaf was left in
+  place from e6 on (four buffers; VDD then stands at 14.3 mV or below there,
+  still under the moved buffers' old 15.6 mV by 8% or more).
+* e6 to e8: the reference register still arrived 2.9 ps early: the router
+  routed 38 to 43 of the merge's clock nets again, among them the output of
+  the reference's clock gate (``_032059_``, 2.21 to 1.75 fF of wire), in
+  every trial: with the repairs and without, from the DEF read back and from
+  release 1.2's own database of the same layout, and with the clock nets
+  under ``set_dont_touch``, which holds them from the repairs but not from the
+  router. The cause was not found. Flow hold at ``rec_valid``: -2.3, -2.4
+  and -1.0 ps (the last with a repair margin of 8 ps and the clock tree left
+  out of the repair's last steps).
+* e9: rec_ready's last gate before ``rec_valid`` takes LVT for SLVT
+  (``G15_SWAPS``), which gives its path the picoseconds back: the flow's
+  check passes with setup +6.3 ps and hold +1.5 ps. On sign-off's extraction
+  of e8, ``rec_valid`` kept 55.6 ps of setup at SS against the grade's 52 ps,
+  so the slower gate had room (the whole run's figures below).
+
 What was not done or not run
 ----------------------------
 

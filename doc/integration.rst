@@ -507,10 +507,15 @@ check-chain_sets``), in an order of its own by clock leaf; the top's chains
 are release 1.3's.
 
 Drop: on the bump model, with each SRAM at its model's power and 1.29 mW
-more, the grade's top reads 1.925% on VDD (at tile 4, which lies in a gap of
-the VDD bump plan) and 1.8939% on VSS (run e4 of
-``runs/speed_grade_1500.rst``). Power: the chip 308.01 mW at 0.666 ns
-(each tile at 11.607 mW in its own run).
+more, the grade's top reads 1.9334% on VDD (13.5 mV at tile 4, which lies in
+a gap of the VDD bump plan) and 1.8946% on VSS (13.3 mV at an SRAM of the
+first column), run e10b of ``runs/speed_grade_1500.rst``. Power: the chip
+308.88 mW at 0.666 ns, each tile at 11.642 mW in its own run (s6).
+
+Tile inputs: the grade's tile gives a port buffer to each input whose net
+carried more than 9 fF at its tree stage (24 inputs), so that no window
+input carries more than 10.6 fF for a neighbour's output to drive; the
+tile's Liberty views give each pin's capacitance.
 
 Weaknesses of the grade:
 
@@ -518,6 +523,9 @@ Weaknesses of the grade:
   registers meet it with delay cells set from one extraction, and the ECO's
   own timing reads port paths from another reference register than
   sign-off's (5 ps apart at the reference port in run e3).
+* ``rec_ready`` keeps 52.6 ps of setup at SS against the grade's 52 ps and
+  20.1 ps of hold at FF (``make GRADE=1500 LEVEL=ddb_top rec-checks``), so
+  the chip must hold ``rec_ready`` to its 360 ps input budget.
 * The grade keeps release 1.3's top as it stands outside the ECO, so the
   weaknesses listed below for the top hold for it too.
 * Tile 4 (VDD) and tile 14 (VSS) lie in gaps of the bump plan, where the

@@ -201,6 +201,45 @@ earlier than in release 1.3:
   of e8, ``rec_valid`` kept 55.6 ps of setup at SS against the grade's 52 ps,
   so the slower gate had room (the whole run's figures below).
 
+The last tile change: inputs over 9 fF
+--------------------------------------
+
+The grade's first whole top run, h2 (``signoff run
+signoff/ddb_top_1500.toml --release`` on e9's layout, 52 min), passed every
+check but electrical: 60 window inputs of the tiles (``win_in[44]`` and its
+neighbours in each tile) reached 0.312 ns of slew at SS against their views'
+0.296 ns. Each such input carried 13.75 fF: the tile's hold repair had put
+its hold cells 40 to 50 um from the pin, and the neighbour drives the hop
+with an INVx1 sized for the tile's 5 fF output load. The tile now gives a
+port buffer at the pin to every input whose net carries more than 9 fF at
+its tree stage (``PORT_BUFFER_MAX_CAP``, 24 inputs; trial t15g). At 6 fF
+(151 inputs, trial t15f) the tile drew 11.832 mW, over its goal. The widest
+window input now carries 10.6 fF.
+
+.. csv-table::
+   :header: run, "setup SS (ps)", "hold FF (ps)", other
+
+   "s6, tile t15g, whole ``--release`` run", +26.8, +4.6, "SIGNOFF PASS ddb_tile_1500: 30 passed; 11.642 mW; drop 0.26%; hold cells 3.52%"
+   "e10, top on t15g, ``--only parasitics,electrical,slack``", +13.6, +2.067, "electrical passes (13 of 13)"
+   "e10b, same layout, ``--only parasitics,power,ir``", , , "VDD 1.9334% (13.5 mV, tile 4), VSS 1.8946% (13.3 mV, SRAM ``g_strip[4]``); 308.88 mW"
+
+On the same layout, ``make GRADE=1500 -k checks`` passed every check (flat
+setup +11.79 ps at SS, hold +10.14 ps at SS and +4.87 ps at FF; skew 52.2 and
+51.1 ps; insertion 620.5 and 394.4 ps; tile ``clk`` spread 1.4 and 1.1 ps;
+SLVT 8.6% of the chip's 304,558 cells; hold cells 3.52% in the tile and
+4.86% in the top; scan shift through the tile's 4 chains and the top's 12;
+chain sets; four-state reset; macro places; the mesh with its nine added
+straps), and ``make GRADE=1500 LEVEL=ddb_top rec-checks`` on e10's
+extraction: ``rec_ready`` reaches 5 registers, setup at least 52.6 ps at SS
+(``rec_valid``, against 52) and hold at least 20.1 ps at FF; record loss 102
+against release 1.1's 103. ``make eq-tile-1500 eq-top-1500``: both
+EQUIVALENT.
+
+Before and after, the chip: cell area 54,849 to 54,969 um2 (tile 2,919.5 to
+2,926.7 um2, top 8,137.2 to 8,142.2 um2); SLVT 5.6% of 301,979 cells to
+8.6% of 304,558; power 289.03 mW at 0.714 ns, 308.11 mW for release 1.3's
+layout at 0.666 ns (run g15 before), 308.88 mW for the grade.
+
 What was not done or not run
 ----------------------------
 

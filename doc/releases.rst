@@ -31,8 +31,29 @@ checks``, ``make handoff`` and the rest at the grade.
 The paths, the trials and the drop before and after are in
 ``runs/speed_grade_1500.rst``.
 
-Status: see the README, which gives the grade's whole runs and their
-figures.
+Status: signed off on the layouts of commit caf2c9a. ``make signoff
+GRADE=1500 SIGNOFF_FLAGS=--release`` from a fresh clone (run c15)::
+
+    SIGNOFF PASS ddb_tile_1500: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  frozen       7 of 7 items passed
+            note: layer/M8: frozen.except allows 1 changes
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  faults       9 of 9 items passed
+    SIGNOFF PASS ddb_top_1500: 33 passed; not applicable: antenna
+
+Figures: tile setup +26.8 ps (SS), hold +4.6 ps (FF), 11.642 mW, hold cells
+3.52%; top setup +13.6 ps (SS), hold +2.067 ps (FF), 308.88 mW, drop VDD
+1.9334% and VSS 1.8946% (release 1.3's top at 0.666 ns: 2.2337% and
+2.0939%); ``rec_ready`` setup 52.6 ps at SS against 52 and hold 20.1 ps at
+FF; flat setup +11.79 ps and hold +4.87 ps at FF; chip cell area 54,969 um2
+and SLVT 8.6% of 304,558 cells (release 1.3: 54,849 um2 and 5.6%). The
+first whole top run, h2, failed electrical on 60 tile window inputs, mended
+in the tile (``runs/speed_grade_1500.rst``). Release 1.3 stays the
+signed-off 1.40 GHz part, and its layouts rebuilt byte for byte.
 
 Release 1.3
 -----------

@@ -1,6 +1,56 @@
 Clean make signoff
 ==================
 
+The 1.50 GHz grade (release 1.4)
+--------------------------------
+
+``make signoff GRADE=1500 SIGNOFF_FLAGS=--release`` ran from a fresh clone
+of commit caf2c9a (the grade's last flow change) beside the project's
+checkout, so the lock check applies, with no build folder, at the pinned
+thread counts. CI ran beside it for its first 20 minutes. It took 54 min 2 s of wall time
+and ended with ``make signoff: every step passed`` (exit 0)::
+
+    SIGNOFF PASS ddb_tile_1500: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS ddb_top_1500: 33 passed; not applicable: antenna
+    ddb_tile: Verdict: EQUIVALENT (exit 0)
+    ddb_top: Verdict: EQUIVALENT (exit 0)      (the grade's top against the patched RTL)
+    PASS  rec_ready setup at SS: worst 52.6 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 52 ps asked (5 endpoints)
+    PASS  rec_ready hold at FF: worst 20.1 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 12 ps asked (5 endpoints)
+    make signoff: every step passed
+
+Both whole runs passed the lock check (the clone stands beside the
+project's checkout). The top's figures equal the README's grade column: setup
++13.6 ps (SS), hold +2.067 ps (FF), 308.88 mW, drop VDD 1.9334% and VSS
+1.8946%, mutants 29 and 18, coverage 98.8% and 98.6%; the tile's +26.8 ps,
++4.6 ps, 11.642 mW. ``make handoff`` in the same clone then built release
+1.3's views and the grade's beside them (exit 0): the grade's tile views in
+``build/ddb_tile_1500`` (LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF,
+pin order, and ``handoff_1500/`` with the SDC of each mode at 666 ps) and its
+top's in ``build/ddb_top/g15_final`` and ``build/ddb_top/handoff_1500``.
+
+Every layout that the run rebuilt is byte for byte the checkout's: the
+tile of releases 1.0 to 1.2 (DEF MD5 7a63e1fe...), release 1.3's tile
+(bd26e8a3...), the grade's tile (052c9fc2..., GDS d2850131...), the top's
+final layout (57475066...), release 1.1's (da865f5d...), release 1.2's and
+release 1.3's (1c4a0918...) and the grade's top (0c4271b5..., GDS
+c42e2447...).
+
+``make -n signoff`` and ``make -n signoff GRADE=1500`` in the checkout, with
+every layout up to date, exited 0 and printed the commands, among them the
+two ``signoff run`` lines of each, and no file under the checkout or its
+build folder was newer after them than a marker made before (``find -newer``).
+Before the change, the same dry run had run both sign-off runs for real.
+
+CI (``.ci/run``) ran from a fresh clone of commit caf2c9a with an empty
+``HOME`` and no build folder and passed (exit 0) in 20 min 23 s of wall
+time, beside the clean sign-off above: release 1.3's steps as before, and the
+grade's tile through routing, its top's ECO, both levels' final checks
+(tile: hold +4.6 ps; top: setup +5.5 ps and hold +0.6 ps in the flow's own
+timing), the grade's early checks and both equivalence proofs. The final
+checks' gate fails on a negative slack that ``signoff/pending`` does not
+list: on trial e5's layout it read ``FAIL  ddb_top_hold is not listed in
+signoff/pending`` and stopped with an error.
+
 Release 1.3
 -----------
 

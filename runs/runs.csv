@@ -75,3 +75,6 @@ ddb_top,h2,g15_final,13.053,0,2.067,0,0,8142.2,,0323625,1.50 GHz grade whole sig
 ddb_tile,t15f,final,26.5,,4.2,0,0,2934.0,3.50,,1.50 GHz grade trial: a port buffer on each input over 6 fF at the tree (151 inputs); 11.832 mW over the 11.81 mW goal
 ddb_tile,t15g,final,26.8,,4.6,0,0,2926.7,3.52,,1.50 GHz grade's tile: a port buffer on each input over 9 fF at the tree (24 inputs; widest window input 10.6 fF against 13.75); 11.642 mW
 ddb_top,g15 e10,g15_final,13.565,,2.067,0,0,,,,1.50 GHz grade's top on tile t15g (sign-off --only parasitics/electrical/slack): electrical passes; flow final check setup +5.5 ps hold +0.6 ps
+ddb_tile,s6,final,26.8,0,4.6,0,0,2926.7,3.52,caf2c9a,1.50 GHz grade tile whole sign-off run with --release on the layout of t15g: SIGNOFF PASS ddb_tile_1500 (30 passed); 11.642 mW
+ddb_tile,c15,final,26.8,0,4.6,0,0,2926.7,3.52,caf2c9a,1.50 GHz grade clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed); DEF byte for byte the checkout's
+ddb_top,c15,g15_final,13.565,0,2.067,0,0,8142.2,4.86,caf2c9a,1.50 GHz grade clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_top_1500 (33 passed); VDD 1.9334% VSS 1.8946%; 308.88 mW; DEF byte for byte the checkout's

@@ -53,7 +53,7 @@ ddb_top_1500,bench_line_cycles,134
 ddb_top_1500,bench_record_run_cycles,128
 ddb_top_1500,bench_records_held,26
 ddb_top_1500,bench_records_lost,102
-ddb_top_1500,cell_area_um2,8142.19
+ddb_top_1500,cell_area_um2,8142.17
 ddb_top_1500,core_area_um2,253723
 ddb_top_1500,die_area_um2,255325
 ddb_top_1500,excepted_endpoints,1420
@@ -61,11 +61,11 @@ ddb_top_1500,exceptions,18
 ddb_top_1500,hold_slack_ns,0.002067
 ddb_top_1500,max_delays_ns,13.666
 ddb_top_1500,period_ns,0.666
-ddb_top_1500,power_mw,308.335
-ddb_top_1500,setup_slack_ns,0.013053
+ddb_top_1500,power_mw,308.88
+ddb_top_1500,setup_slack_ns,0.013565
 ddb_top_1500,synth_cells,35175
 ddb_top_1500,timed_endpoints,88610
-ddb_top_1500,wire_length_um,824956
+ddb_top_1500,wire_length_um,824932
 ddb_top_eco,bench_line_cycles,134
 ddb_top_eco,cell_area_um2,8096.93
 ddb_top_eco,core_area_um2,253723

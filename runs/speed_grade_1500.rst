@@ -240,6 +240,36 @@ Before and after, the chip: cell area 54,849 to 54,969 um2 (tile 2,919.5 to
 8.6% of 304,558; power 289.03 mW at 0.714 ns, 308.11 mW for release 1.3's
 layout at 0.666 ns (run g15 before), 308.88 mW for the grade.
 
+Whole runs
+----------
+
+The tile's whole run s6 (``signoff run signoff/ddb_tile_1500.toml
+--release``, in the checkout, layout of t15g): ``SIGNOFF PASS
+ddb_tile_1500: 30 passed``. The grade's whole runs c15, in ``make signoff
+GRADE=1500 SIGNOFF_FLAGS=--release`` from a fresh clone of commit caf2c9a
+beside the checkout (``runs/clean_signoff.rst``)::
+
+    SIGNOFF PASS ddb_tile_1500: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 1.9334 % (at most 2.1), 13.5 mV at u_tile_4 (404.136, 52.467)
+            drop/VSS: 1.8946 % (at most 2.1), 13.3 mV at u_linebuf.g_strip[4].u_strip.u_ram.u_ram (22.673, 111.984)
+    PASS  mutants      2 of 2 items passed   (29 of 30, 18 of 20)
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed   (build/signoff/ddb_tile_1500/report.json says PASS)
+    PASS  goals        5 of 5 items passed   (134 cycles; setup 0.013565 ns at least 0; ...)
+    PASS  faults       9 of 9 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS ddb_top_1500: 33 passed; not applicable: antenna
+
+The rows ``ddb_tile_1500`` and ``ddb_top_1500`` of ``runs/signoff.csv`` come
+from ``--record --only`` runs on these layouts (the top's first row came
+from e9's layout and c15's record check compared against it; it was then
+recorded again on the final layout).
+
 What was not done or not run
 ----------------------------
 

@@ -5,7 +5,7 @@ EQCHECK_MK = 1
 
 EQ_TIMEOUT ?= 3600
 
-.PHONY: eq-tile eq-tile-r13 eq-tile-1500 eq-top eq-top-rec eq-top-r13 eq-top-1500
+.PHONY: eq-tile eq-tile-r13 eq-tile-1500 eq-tile-r15 eq-top eq-top-rec eq-top-r13 eq-top-1500 eq-top-r15
 eq-tile:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile eq
 
@@ -16,6 +16,11 @@ eq-tile-r13:
 # The 1.50 GHz grade's tile against the same RTL
 eq-tile-1500:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile VARIANT=1500 eq
+
+# Release 1.5's tile against its patched RTL
+eq-tile-r15:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r15 sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile VARIANT=r15 eq
 
 eq-top:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq
@@ -39,6 +44,13 @@ eq-top-1500:
 	@$(MAKE) --no-print-directory LEVEL=ddb_top rec-sources
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_1500 \
 	    EQ_DEF=build/ddb_top/g15_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top rec-rtl-files)"
+
+# Release 1.5's top (its power ECO on release 1.3's) against its patched RTL,
+# the tile compared at its pins
+eq-top-r15:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top power-sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_r15 \
+	    EQ_DEF=build/ddb_top/r15_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top power-rtl-files)"
 
 ifdef LEVEL
 

@@ -22,16 +22,25 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # The stage whose layout each level hands off and signs off: the tile's final
-# layout, and for the top (release 1.3) release 1.2's final top held on the
-# new tile's views (r13_final); release 1.2's top was the rec_ready ECO on
-# release 1.1's layout, itself the supply ECO on the top's final layout
+# layout, and for the top (release 1.5) the power ECO on release 1.3's routed
+# top (r15_final). Release 1.3's top was release 1.2's final top held on its
+# own tile's views (r13_final), and release 1.2's the rec_ready ECO on
+# release 1.1's layout, itself the supply ECO on the top's final layout.
 RELEASE_STAGE_ddb_tile = final
-RELEASE_STAGE_ddb_top = r13_final
+RELEASE_STAGE_ddb_top = r15_final
 # The tile's build variant that the release takes (empty: build/ddb_tile, the
-# tile of releases 1.0 to 1.2; r13: release 1.3's tile in build/ddb_tile_r13),
-# and the top's sign-off configuration
-RELEASE_VARIANT_ddb_tile = r13
-RELEASE_CONFIG_ddb_top = ddb_top_r13
+# tile of releases 1.0 to 1.2; r13: release 1.3's tile in build/ddb_tile_r13;
+# r15: release 1.5's in build/ddb_tile_r15), and the top's sign-off
+# configuration
+RELEASE_VARIANT_ddb_tile = r15
+RELEASE_CONFIG_ddb_top = ddb_top_r15
+# The mesh check holds release 1.5's top to release 1.3's, with the VSS
+# straps that it carries over from the grade
+MESH_START = build/ddb_top/r13_final/ddb_top.def
+MESH_FINAL = build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.def
+include flow/grade_supply.mk
+MESH_ALLOW = 'via7_8_*' 'via8_9_*'
+MESH_ADDED = $(G15_M8_STRAPS)
 
 # The 1.50 GHz grade: GRADE=1500 on make's command line points the same
 # variables at the grade's builds (its tile variant, its top stage g15_final
@@ -44,16 +53,11 @@ RELEASE_VARIANT_ddb_tile = 1500
 RELEASE_CONFIG_ddb_top = ddb_top_1500
 # The grade's settings for the project's checks: flat timing at its period,
 # its record-port bound (every rec_ready path keeps the same arrival inside
-# the shorter period: 52 ps of setup at SS), and its mesh against release
-# 1.3's top
+# the shorter period: 52 ps of setup at SS); its mesh is held to release
+# 1.3's top as release 1.5's is
 CHECK_DIR = build/checks_1500
 FLAT_SDC = constraints/ddb_top_func_1500.sdc
 REC_READY_SETUP_PS = 52
-MESH_START = build/ddb_top/r13_final/ddb_top.def
-MESH_FINAL = build/ddb_top/g15_final/ddb_top.def
-include flow/grade_supply.mk
-MESH_ALLOW = 'via7_8_*' 'via8_9_*'
-MESH_ADDED = $(G15_M8_STRAPS)
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE): the only grade is 1500)
 endif
@@ -76,14 +80,19 @@ tile-r13-%:
 tile-1500-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=1500 $*
 
+# Release 1.5's tile, in build/ddb_tile_r15
+tile-r15-%:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r15 $*
+
 # The top reads the tile's views, so the tile is brought up to date first:
 # release 1.2's tile, which the top's layout was built on, release 1.3's,
-# which its held stage reads, and the 1.50 GHz grade's, which its stages read
-# (their views and layouts)
+# which its held stage reads, and the 1.50 GHz grade's and release 1.5's,
+# which their stages read (their views and layouts)
 top-%:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile abstract
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r13 abstract gds
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=1500 abstract gds
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=r15 abstract gds
 	@$(MAKE) --no-print-directory LEVEL=ddb_top $*
 
 ifdef LEVEL
@@ -214,6 +223,12 @@ ifneq ($(GRADE_SETTINGS),)
 include $(GRADE_SETTINGS)
 endif
 
+# Release 1.5's top, for the levels that have one
+POWER_SETTINGS = $(wildcard flow/$(LEVEL)_power.mk)
+ifneq ($(POWER_SETTINGS),)
+include $(POWER_SETTINGS)
+endif
+
 # The layout that the level hands off
 RELEASE_STAGE ?= $(RELEASE_STAGE_$(LEVEL))
 export RELEASE_DIR = $(BUILD_DIR)/$(RELEASE_STAGE)
@@ -314,11 +329,15 @@ check: $(PLACE) flow/check_floorplan.tcl
 	grep -E '^(PASS|FAIL)|check:' $(BUILD_DIR)/place/check.log; exit $$status
 
 # Final layout: legal, routed, supplied, constrained, and no negative slack
-# unless signoff/pending lists it
-final-check: $(RELEASE) flow/check_final.tcl
+# unless signoff/pending lists it; slack and the port reference registers are
+# taken as sign-off takes them, and the references are compared with
+# sign-off's own run of the same layout where there is one
+CHECK_SIGNOFF_NAME = $(or $(RELEASE_CONFIG_$(LEVEL)),$(LEVEL)$(if $(VARIANT),_$(VARIANT)))
+final-check: export CHECK_SIGNOFF_RUNS = $(wildcard build/signoff/$(CHECK_SIGNOFF_NAME) build/signoff/$(CHECK_SIGNOFF_NAME)_record)
+final-check: $(RELEASE) flow/check_final.tcl flow/check_timing.tcl
 	@$(PNR_RUN) flow/check_final.tcl > $(RELEASE_DIR)/check.log 2>&1; \
 	grep -E '^(PASS|FAIL) ' $(RELEASE_DIR)/check.log || { tail -20 $(RELEASE_DIR)/check.log; exit 1; }; \
-	python3 flow/pending_gate.py $(RELEASE_DIR)/check.log:6
+	python3 flow/pending_gate.py $(RELEASE_DIR)/check.log:7
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -122,6 +122,7 @@ signoff-layouts:
 	    $(TILE_RELEASE_TARGET)gds $(TILE_RELEASE_TARGET)pins $(TILE_RELEASE_TARGET)abstract)
 	$(MAKE) --no-print-directory top-release top-gds top-pins top-bumps
 	$(MAKE) --no-print-directory rec-bench
+	$(if $(filter r15_final,$(RELEASE_STAGE_ddb_top)),$(MAKE) --no-print-directory LEVEL=ddb_top power-synth)
 signoff-tile:
 	signoff run signoff/$(RELEASE_TILE_CONFIG).toml $(SIGNOFF_FLAGS)
 signoff-top:

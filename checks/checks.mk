@@ -33,7 +33,7 @@ run_check = @$(call check_command,$(1),$(2))
 
 checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state check-frozen_mesh \
     $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),check-held_layout) \
-    $(if $(filter g15_final,$(RELEASE_STAGE_ddb_top)),check-macro_places)
+    $(if $(filter g15_final r15_final,$(RELEASE_STAGE_ddb_top)),check-macro_places)
 	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)check-utilization $(TILE_RELEASE_TARGET)check-hold_buffer_area \
 	    $(TILE_RELEASE_TARGET)check-scan_shift
 	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift
@@ -193,6 +193,16 @@ check-chain_sets:
 chain-sets-view:
 	@$(MAKE) --no-print-directory LEVEL=ddb_tile CHECK_DIR=$(CHECK_DIR)/release_1_2 CHECK_SCAN_ADDED= check-scan_shift > /dev/null
 	python3 flow/chain_membership.py $(CHAIN_SETS_BEFORE) views/ddb_tile_chain_sets.txt
+
+# Release 1.5's file of the same (SCAN_CHAIN_SETS of its tile): the same
+# listing with the names that its synthesis gives, which drop the enable from
+# the kind of the flops that its patch gates
+.PHONY: chain-sets-view-r15
+chain-sets-view-r15:
+	@$(MAKE) --no-print-directory LEVEL=ddb_tile CHECK_DIR=$(CHECK_DIR)/release_1_2 CHECK_SCAN_ADDED= check-scan_shift > /dev/null
+	@$(MAKE) --no-print-directory tile-r15-synth
+	python3 flow/chain_membership.py $(CHAIN_SETS_BEFORE) views/ddb_tile_chain_sets_r15.txt \
+	    --names build/ddb_tile_r15/synth/ddb_tile.v
 
 # The same check on a bad input: the released listing with one flop moved
 # from chain 0 to chain 1

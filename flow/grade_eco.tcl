@@ -1,12 +1,15 @@
-# The 1.50 GHz grade's ECO on release 1.3's routed top (stage g15_start):
-# the drop's causes first, then the paths that miss at the grade's period,
-# repaired on the routed database with the router's own extraction. Macros
-# and start cells keep their places; cells are resized and added, and their
-# nets routed again.
+# ECO on release 1.3's routed top, for the 1.50 GHz grade (stages g15_start
+# and g15_eco) and for release 1.5 (r15_start and r15_eco, ECO_FROM and
+# ECO_TO): the level's own steps first (ECO_STEPS), then the drop's causes,
+# then the paths that miss, repaired on the routed database with the
+# router's own extraction. Macros and start cells keep their places; cells
+# are resized and added, and their nets routed again.
 source flow/common.tcl
-read_stage_corners g15_start
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "g15_start"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "g15_eco"}]
+read_stage_corners $eco_from
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set out $::env(BUILD_DIR)/g15_eco
+set out $::env(BUILD_DIR)/$eco_to
 file mkdir $out
 
 proc report_eco {when} {
@@ -29,6 +32,13 @@ set block [ord::get_db_block]
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_route -start_incremental
+
+# The level's own steps
+if {[info exists ::env(ECO_STEPS)]} {
+    foreach step $::env(ECO_STEPS) {
+        source $step
+    }
+}
 
 # Supply straps: where the bump plan leaves a gap (tile 14 lies 64.8 um
 # between two VSS bump columns, against 43.2 elsewhere) or a corner far from
@@ -177,12 +187,49 @@ foreach net [$block getNets] {
 }
 set_dont_touch $held_clocks
 puts "grade eco: [llength $held_clocks] clock nets held"
+
+# The router mends given wires that do not keep their non-default rule (the
+# merge's gate nets, at double spacing, run beside signal wires in release
+# 1.3's layout) and moves held nets to make way for new ones, even under
+# dont_touch. Where the level asks for it (ECO_FIXED_CLOCKS), the held clock
+# nets route as FIXED until the stage is written, so they stay as they are.
+set fixed_clocks {}
+if {[info exists ::env(ECO_FIXED_CLOCKS)] && $::env(ECO_FIXED_CLOCKS)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && $net ni $touched && [$net getWire] ne "NULL"} {
+            $net setWireType FIXED
+            lappend fixed_clocks $net
+        }
+    }
+    puts "grade eco: [llength $fixed_clocks] clock nets route as FIXED"
+}
 global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/drc_supply.rpt -droute_end_iter 64
 set_thread_count $::env(THREADS)
 extract_for_timing $rules
 report_eco "supply cells placed"
+
+# Flops take their regular-threshold twin where setup allows
+# (flow/vt_recovery.tcl); no wire moves
+if {[info exists ::env(ECO_FLOP_TWIN)]} {
+    source flow/vt_recovery.tcl
+    # the registers that the named inputs reach keep their thresholds, so
+    # that their own bound (rec_ready's setup) keeps its margin
+    set keep {}
+    foreach port $::env(ECO_FLOP_KEEP_FROM) {
+        foreach cell [get_fanout -from [get_ports $port] -endpoints_only -only_cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst ne "NULL"} {
+                lappend keep $inst
+            }
+        }
+    }
+    puts "threshold recovery: [llength $keep] registers reached from $::env(ECO_FLOP_KEEP_FROM) keep their thresholds"
+    recover_flop_thresholds $::env(ECO_FLOP_TWIN) $::env(ECO_FLOP_SLACK) $::env(ECO_FLOP_SETUP_MIN) \
+        $::env(ECO_FLOP_HOLD_MIN) $keep
+    report_eco "flop thresholds recovered"
+}
 
 # Timing: setup at the slow corner and hold at the fast one, with margins
 # for the difference between the router's extraction and sign-off's
@@ -260,6 +307,16 @@ foreach {name master} $::env(G15_SWAPS) {
 }
 
 unset_dont_touch $held_clocks
-write_stage g15_eco
+foreach net $fixed_clocks {
+    $net setWireType ROUTED
+}
+# A FIXED net is not routed again when one of its cells moves
+if {[llength $fixed_clocks]} {
+    set faults [check_wiring]
+    if {$faults > 0} {
+        error "grade eco: $faults wiring faults after the route"
+    }
+}
+write_stage $eco_to
 extract_for_timing $rules
 report_eco after

@@ -81,8 +81,112 @@ foreach line [split $setup_report \n] {
 verdict constrained [expr {[llength $open_ends] == 0}] \
     "[llength $open_ends] unconstrained endpoints [lrange $open_ends 0 3]; $bounded bounded by a maximum delay, [llength $unread] unread inputs ($unread)"
 
-# Slack, with the slow libraries
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-verdict setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps" $setup]
-verdict hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps" $hold]
+# Slack, one corner a session, as sign-off times it
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which the SDC picks while it is read. Sign-off picks it in one
+# openroad session for each corner on its own extraction, so the check does
+# the same. This program's timer, and its view of the SRAMs as registers, put
+# that register elsewhere, which moved port slack by several ps.
+set def $::env(RELEASE_DIR)/$::env(DESIGN).def
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne ""} {
+    set ::env(CHECK_SPEF) $::env(CHECK_PARASITICS)
+    set extract 0
+} else {
+    set ::env(CHECK_SPEF) $::env(RELEASE_DIR)/check.spef
+    set extract 1
+}
+set timing {}
+foreach corner {slow fast} {
+    set ::env(CHECK_CORNER) $corner
+    set ::env(CHECK_EXTRACT) [expr {$extract && $corner eq "slow"}]
+    set log $::env(RELEASE_DIR)/check_$corner.log
+    if {[catch {exec openroad -no_init -no_splash -threads $threads -exit flow/check_timing.tcl >& $log}]} {
+        puts "check: timing session at $corner failed, see $log"
+    }
+    set report [open $log]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^reference (\S+) (\S+)$} $line -> clock pin]} {
+            dict set timing $corner reference $clock $pin
+        } elseif {[regexp {^slack setup (\S+) hold (\S+)$} $line -> setup hold]} {
+            dict set timing $corner setup $setup
+            dict set timing $corner hold $hold
+        } elseif {[regexp {^port (\S+) (\S+) setup (\S+) hold (\S+)$} $line -> bus direction setup hold]} {
+            puts [format "port  %-6s %-14s %-6s setup %9s  hold %9s" $corner $bus $direction $setup $hold]
+        }
+    }
+    close $report
+}
+
+proc corner_slack {side} {
+    set worst {}
+    set figures {}
+    foreach corner {slow fast} {
+        if {![dict exists $::timing $corner $side]} {
+            lappend figures "none at $corner"
+            set worst -inf
+            continue
+        }
+        set slack [dict get $::timing $corner $side]
+        lappend figures [format "%.1f ps at %s" $slack $corner]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    list $worst [join $figures ", "]
+}
+lassign [corner_slack setup] setup setup_figures
+lassign [corner_slack hold] hold hold_figures
+verdict setup [expr {$setup >= 0}] "worst setup slack $setup_figures"
+verdict hold [expr {$hold >= 0}] "worst hold slack $hold_figures"
+
+# Reference registers against sign-off's run of this very layout
+set taken {}
+set unreferenced 0
+foreach corner {slow fast} {
+    if {![dict exists $timing $corner reference]} {
+        lappend taken "$corner: none"
+        incr unreferenced
+        continue
+    }
+    dict for {clock pin} [dict get $timing $corner reference] {
+        lappend taken "$corner $clock $pin"
+    }
+}
+set run ""
+foreach candidate [expr {[info exists ::env(CHECK_SIGNOFF_RUNS)] ? $::env(CHECK_SIGNOFF_RUNS) : {}}] {
+    set signed $candidate/layout/final.def
+    if {[file exists $signed] && [file size $signed] == [file size $def] && ![catch {exec cmp -s $signed $def}]} {
+        set run $candidate
+        break
+    }
+}
+if {$run eq ""} {
+    verdict reference [expr {$unreferenced == 0}] "[join $taken {, }]; no sign-off run of this layout to compare"
+} else {
+    set differ {}
+    foreach {corner signoff_corner} {slow SS fast FF} {
+        set tsv $run/timing/func/$signoff_corner/sta.tsv
+        set nearest {}
+        if {[file exists $tsv] && ![catch {exec grep -P {^nearest\t} $tsv} lines]} {
+            foreach line [split $lines \n] {
+                lassign [split [lindex [split $line \t] 1] ,] clock pin
+                dict set nearest $clock $pin
+            }
+        }
+        dict for {clock pin} $nearest {
+            set own [expr {[dict exists $timing $corner reference $clock] ? [dict get $timing $corner reference $clock] : "none"}]
+            if {$own ne $pin} {
+                lappend differ "$corner $clock $own (sign-off $pin)"
+            }
+        }
+        if {![dict size $nearest]} {
+            lappend differ "$corner: no reference in $tsv"
+        }
+    }
+    if {[llength $differ]} {
+        verdict reference 0 "[llength $differ] differ from $run: [join $differ {, }]"
+    } else {
+        verdict reference 1 "[join $taken {, }]; as in $run"
+    }
+}

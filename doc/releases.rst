@@ -4,6 +4,10 @@ Releases
 Each release of Tamalpais-DDB, newest first: what changed, how it was judged,
 and on which layouts. The README gives the signed-off release's status and
 figures; ``runs/`` holds the record of each run that decided something.
+Every earlier release stays buildable, byte for byte, and is judged by its
+own configuration. The known weaknesses of each release are listed in its
+section, and those of an earlier layout still hold for every release that
+keeps it.
 
 Release 1.4: the 1.50 GHz grade
 -------------------------------
@@ -52,8 +56,23 @@ Figures: tile setup +26.8 ps (SS), hold +4.6 ps (FF), 11.642 mW, hold cells
 FF; flat setup +11.79 ps and hold +4.87 ps at FF; chip cell area 54,969 um2
 and SLVT 8.6% of 304,558 cells (release 1.3: 54,849 um2 and 5.6%). The
 first whole top run, h2, failed electrical on 60 tile window inputs, mended
-in the tile (``runs/speed_grade_1500.rst``). Release 1.3 stays the
-signed-off 1.40 GHz part, and its layouts rebuilt byte for byte.
+in the tile (``runs/speed_grade_1500.rst``). The tile's whole run s6 in the
+checkout passed on the same layouts. Release 1.3 stays the signed-off
+1.40 GHz part, and its layouts rebuilt byte for byte.
+
+Known weaknesses of the grade, which no sign-off check fails:
+
+* ``rec_ready`` keeps 52.6 ps of setup at SS against the grade's 52 ps. Its
+  last gate before ``rec_valid`` went to LVT (trial e9) so that the flow's
+  own check, which counts port paths from another reference register than
+  sign-off's, reads hold there at +0.6 ps. The top's hold at FF is
+  +2.067 ps, the goal's bound, as in release 1.3.
+* In every routing of the ECO the router routed 38 to 43 of the merge's
+  clock nets again, whether or not their cells changed. The cause was not
+  found (``runs/speed_grade_1500.rst``).
+* Tile 4 (VDD) and tile 14 (VSS) lie in gaps of the bump plan, which draws
+  bumps every 45 um onto the 43.2 um mesh. VSS over tile 14 and over the
+  leg's south-west corner has M8 straps of its own.
 
 Release 1.3
 -----------
@@ -145,6 +164,21 @@ run h1's extraction, and 102 records lost behind a held ``rec_ready``
 against release 1.1's 103. ``make eq-tile-r13 eq-top-r13``: EQUIVALENT for
 both.
 
+Known weaknesses of release 1.3, beside those of release 1.2's top, which it
+keeps:
+
+* The tile's edge inputs keep 1,121 delay cells (3.36% of its cell area) for
+  the ports' 12 ps hold share. Their registers sit only 3 to 5 ps after the
+  mean arrival and drive the next hop's outputs, so the clock tree was left
+  as it is (``runs/tile_hold_recovery.rst``).
+* Sign-off's frozen check judges the held top against release 1.2's start,
+  as above. ``make check-held_layout`` proves the held top byte for byte,
+  as ``make check-frozen_mesh`` proves release 1.1's M8/M9 mesh shape by
+  shape.
+* Three top mutants survive (29 of 30, 18 of 20 control), and two tile
+  mutants survive only for shifts outside the clamped range (Test cases,
+  section Mutants that no case can catch).
+
 
 Release 1.2
 -----------
@@ -207,6 +241,18 @@ hold +7.91 ps at SS and +3.77 ps at FF, hold cells 4.81% at the top). Records lo
 and r2), attempts A to D, run r3 and the trials of the drop are in
 ``runs/rec_ready_eco.rst``.
 
+Known weaknesses of release 1.2's top, which no sign-off check fails:
+
+* The VDD drop of 2.0861% leaves 0.014 points of the 2.1% limit. It is set
+  at the clock root buffer ``clkbuf_0__032091_`` by that buffer's output
+  load (``runs/rec_ready_eco.rst``, section The drop's cause).
+* The top's hold at FF is +2.067 ps, the goal's bound. The ``rec_ready``
+  registers keep 5.0 to 11.5 ps of hold at SS with delay cells and a clock
+  branch set from one extraction, so a re-layout of the merge must set them
+  again.
+* Sign-off's routing check holds the ECO's nets, which keep three times the
+  spacing on M6 and M7, to the LEF's spacing and not to their rule's.
+
 Release 1.1
 -----------
 
@@ -254,3 +300,10 @@ fb266bf (``SIGNOFF PASS ddb_tile: 29 passed``, ``SIGNOFF PASS ddb_top: 31 passed
 ``make signoff`` with ``build/`` empty. The views and their uses are listed
 in ``doc/integration.rst``.
 
+Known weaknesses of the first layouts, which every later release keeps:
+
+* SRAM timing rests on the macro's typical-only model. The SRAM clock pins
+  lead their registers by about 44 ps at SS and 35 ps at FF, and 993 delay
+  cells meet the rest of the SRAM's hold.
+* The window bus into tile 0 is not held to the channel rule that the
+  tile-to-tile nets meet. Its longest net is 51.3 um.

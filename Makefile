@@ -251,11 +251,12 @@ $(BUILD_DIR)/%/$(LEVEL).gds: $(BUILD_DIR)/%/$(LEVEL).odb flow/stream_gds.py
 
 # Picture of the final layout: the tile's metal, or the top's floor map with
 # the supply ECO's new wires (against the final layout before it) and a legend
-# (the 1.50 GHz grade's: its own pictures, the top's new metal against
-# release 1.3's layout)
-PICTURE = doc/images/$(LEVEL)$(if $(GRADE),_$(GRADE)).png
+# (the 1.50 GHz grade's and release 1.5's: their own pictures, the top's new
+# metal against release 1.3's layout)
+PICTURE_SUFFIX = $(if $(GRADE),_$(GRADE),$(if $(filter r15_final,$(RELEASE_STAGE_ddb_top)),_r15))
+PICTURE = doc/images/$(LEVEL)$(PICTURE_SUFFIX).png
 PICTURE_SCRIPT = $(if $(filter ddb_top,$(LEVEL)),flow/picture_top.py,flow/picture.py)
-PICTURE_START = $(BUILD_DIR)/$(if $(GRADE),r13_final,final)/$(LEVEL).def
+PICTURE_START = $(BUILD_DIR)/$(if $(PICTURE_SUFFIX),r13_final,final)/$(LEVEL).def
 PICTURE_INPUTS = $(if $(filter ddb_top,$(LEVEL)),$(PICTURE_START) $(RELEASE_DIR)/$(LEVEL).def $(SRAM))
 picture: $(PICTURE)
 $(PICTURE): $(GDS) $(PICTURE_INPUTS) $(PICTURE_SCRIPT)
@@ -343,7 +344,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 else
-# Both levels, tile first; without GRADE, release 1.3's views and then the
+# Both levels, tile first; without GRADE, release 1.5's views and then the
 # 1.50 GHz grade's beside them
 .PHONY: handoff pictures worst-paths-record hold-cells-record
 handoff:

@@ -35,8 +35,10 @@ ci-after-flow: ci-rec-function ci-equivalence ci-early ci-checks ci-grade
 
 # Both levels at full size through detailed routing and the released layout:
 # release 1.2's tile, which the top's layout was built on, the released
-# tile's own build where it is another, and the top's released layout; then
-# the bench copy that the release's benches and checks read
+# tile's own build where it is another (release 1.5's, with its patched RTL
+# and threshold recovery), and the top's released layout (release 1.5's ECO
+# on release 1.3's routed top, which the top's stages build on the way);
+# then the bench copy that the release's benches and checks read
 ci-flow:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-check
@@ -74,12 +76,14 @@ ci-rec-function:
 # The last netlist of the flow against the RTL, one proof after the other
 # (the top's share a folder)
 ci-equivalence:
-	$(MAKE) --no-print-directory eq-tile eq-top eq-top-rec $(if $(RELEASE_VARIANT_ddb_tile),eq-tile-r13 eq-top-r13)
+	$(MAKE) --no-print-directory eq-tile eq-top eq-top-rec eq-tile-r13 eq-top-r13 eq-tile-r15 eq-top-r15
 
 # Constraints and taps of the placed databases
 ci-early:
 	signoff run signoff/ddb_tile.toml --early build/ddb_tile/place/ddb_tile.def --out $(CI_OUT)/tile_early
 	signoff run signoff/ddb_top.toml --early build/ddb_top/place/ddb_top.def --out $(CI_OUT)/top_early
+	signoff run signoff/ddb_tile_r15.toml --early build/ddb_tile_r15/place/ddb_tile.def --out $(CI_OUT)/tile_r15_early
+	signoff run signoff/ddb_top_r15.toml --early build/ddb_top/r15_start/ddb_top.def --out $(CI_OUT)/top_r15_early
 
 # The project's own checks of what sign-off does not measure, side by side
 # where they share no output; a failing check passes CI only while
@@ -88,7 +92,8 @@ CHECK_LOGS = ddb_tile_utilization ddb_top_utilization slvt_share ddb_tile_hold_b
     ddb_top_hold_buffer_area array_clock_slow array_clock_fast array_timing_slow array_timing_fast \
     neighbour_nets reset_4state_tile_rtl reset_4state_tile_netlist reset_4state_top_rtl \
     reset_4state_top_netlist ddb_tile_scan_chains ddb_tile_scan_shift ddb_top_scan_chains ddb_top_scan_shift \
-    frozen_mesh $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),held_layout) $(if $(RELEASE_VARIANT_ddb_tile),chain_sets)
+    frozen_mesh $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),held_layout) $(if $(RELEASE_VARIANT_ddb_tile),chain_sets) \
+    $(if $(filter g15_final r15_final,$(RELEASE_STAGE_ddb_top)),macro_places)
 ci-checks:
 	rm -f $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
 	-$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) checks CHECK_TIMEOUT=3600

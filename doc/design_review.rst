@@ -6,7 +6,9 @@ the cases R2-1 to R2-6 were found later by reading the plan against the
 requirements. Every one of them held for the plan as written. The R3 findings
 came from layout and sign-off runs of this design, R12-01 and R12-02 from
 reading the plan of release 1.2 (``rec_ready`` registered at the port), and
-R14-01 to R14-04 from reading the plan of release 1.4 (the 1.50 GHz grade). The table gives the failing
+R14-01 to R14-04 from reading the plan of release 1.4 (the 1.50 GHz grade),
+and R15-01 to R15-04 from reading the plan of release 1.5 (power recovery at
+1.40 GHz). The table gives the failing
 case, its severity, the fix now in the specification or the flow, and the test
 or run that covers it. Test names are tile testbench runs (``ddb_tile_tb``),
 top testbench runs (``ddb_top_tb``), generated cases in ``tests/cases`` and
@@ -288,3 +290,50 @@ flow runs recorded in ``runs/``.
        (``flow/grade_supply.mk``).
      - sign-off's ir check on the grade's top, both rails, in its whole run;
        the drop before and after in ``runs/speed_grade_1500.rst``
+   * - R15-01
+     - The 272 mW target is met mostly through the SRAM model's clock charge
+       (1.345 pJ an edge, accessed or not). The requirements' 1.2 mW for an
+       SRAM accessed every cycle is about 0.86 pJ an access, a third of the
+       model's 2.69 pJ for two standby edges, so a real macro would give back
+       at most about 4.6 mW. Fill and flush sweeps read and write all 34
+       words, so only waits for input are idle.
+     - serious
+     - The target stays in sign-off's figures. The record splits the saving
+       into the SRAM clock pins, the tiles and the top's logic, and the tiles
+       alone must give about 5 mW that does not rest on the model.
+     - sign-off's power at both levels, with the breakdown before and after
+       and the split (``runs/power_recovery.rst``)
+   * - R15-02
+     - Resets are synchronous, so a gate whose enable is a load decode held
+       at 0 in reset stays shut through it: a register written to 0x5 and
+       then reset alone would read 0x5 in the first cycle after reset.
+     - serious
+     - Every gated flop with a reset value has its gate open while its reset
+       is low and loads its reset value then (the tile's row counters, lost
+       count, FIFO fill level and word sequence); the others have no reset
+       value in release 1.3 either.
+     - the locked testbenches' reset runs (each reset alone, in mid-traffic,
+       and an access in the first cycle after it) in both levels' whole
+       runs; the four-state reset check on both final netlists
+       (``make check-reset_4state``)
+   * - R15-03
+     - The drop is taken with each SRAM at its model's power and the limits'
+       1.2 mW, and the VDD hot spot is the clock root buffer on the ungated
+       trunk, so gating alone leaves VDD near 2.015%, over the 2.0% goal.
+     - minor (the locked 2.1% holds)
+     - Release 1.4's supply path at the clock buffers and its VSS straps
+       are carried over as a written frozen exception, and the release
+       holds the drop to 2.0% on each rail as a goal.
+     - sign-off's ir check and the goal on ``ir_drop_pct`` in release 1.5's
+       top runs; ``make check-frozen_mesh`` on the straps
+   * - R15-04
+     - The SRAM gate's enable is the same ``ram_ce`` that drives ``ce_in``,
+       so a mutant holding the enable at 1 behaves as release 1.3 at every
+       port. A tile gate in front of a register that keeps its hold path is
+       invisible in the same way.
+     - minor
+     - A gated register loses its hold path, so a gate held open corrupts
+       it. A surviving SRAM-gate mutant gets a written argument
+       (``runs/power_recovery.rst``).
+     - sign-off's mutant check on the patched RTL at both levels, in their
+       whole runs

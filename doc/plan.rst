@@ -715,6 +715,51 @@ has its own tree in the leg.
    * - insertion delay
      - 650 ps
 
+Clock gates (release 1.5). Every gate is the project's wrapper
+(``ddb_clock_gate``), open whenever ``scan_en`` is high, and its enable comes
+from registers, never from a data port. In release 1.5 each strip's SRAM
+clock passes through a gate of its own, enabled by the strip's registered
+``ram_ce``, the same bit that drives the SRAM's ``ce_in``, so the SRAM sees
+only the edges at which it is accessed (102 of every 134 cycles while lines
+stream). The gate takes the place of the SRAM branch's leaf buffer, so the
+tree keeps its depth, and it is the SLVT ``ICGx8DC`` because a smaller gate
+is slower than the leaf buffer and cut the SRAMs' lead. In the tile, six
+groups of registers that load seldom (69 flops: the shift banks' row
+counters, the record line and sums row, the lost-record count, the record
+FIFO's fill level and flags, the send buffer's word sequence) move from the
+free-running clock to gates enabled by their load condition. A group with a
+reset value has its gate open while ``rst_n`` is low and loads its reset
+value then. The gated registers have no hold path, so a gate held open
+corrupts them.
+
+.. list-table:: Clock gates added in release 1.5
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+   * - ``u_linebuf.g_strip[*].u_strip.u_ram_gate`` (16)
+     - ``ram_ce``
+     - the SRAM's clock pin
+   * - ``u_shift_banks.u_row_gate``
+     - ``!rst_n``, swath start or row start
+     - ``next_row``, ``row_after_next`` (22)
+   * - ``u_records.u_line_gate``
+     - line start
+     - ``line`` (16)
+   * - ``u_records.u_sums_gate``
+     - line end
+     - ``sums_row``, ``sums_parity`` (12)
+   * - ``u_record_fifo.u_lost_gate``
+     - ``!rst_n``, a record accepted or lost
+     - ``lost`` (8)
+   * - ``u_record_fifo.u_fifo.g_gated_level.u_gate``
+     - ``!rst_n``, a push without a pop or a pop without a push
+     - ``count``, ``not_empty``, ``full`` (6)
+   * - ``u_send_buffer.u_sequence_gate``
+     - ``!rst_n``, a copy or a word taken
+     - ``busy``, ``patch``, ``word_number`` (5)
+
 Neighbour flops on a tile crossing see only the difference between two equal
 branches, plus derating below their common point. The window bank and tile 0
 share only the trunk, so that crossing of about 1,000 bits carries the most
@@ -893,7 +938,10 @@ Threshold voltage
 
 Most cells are LVT. SLVT is used only on critical paths and is limited to 28%
 of the cells by the chip's leakage budget. Hold buffers must stay below 7% of
-the cell area.
+the cell area. From release 1.5, every flop whose setup slack allows it is the
+RVT twin of its LVT scan flop (same footprint and pins), which takes about 5%
+less energy per clock edge; the flops' own clock energy is most of the
+tile's power.
 
 Built figures
 -------------

@@ -28,6 +28,12 @@ export CORE_SIZE = 41.688 104.220
 # chain-sets-view-r15); the patch adds and removes no flop
 export SCAN_CHAIN_SETS = views/ddb_tile_chain_sets_r15.txt
 
+# Inputs whose net carries more than this many fF at the tree stage get a
+# port buffer, as in the 1.50 GHz grade's tile: in run p2 the top's sign-off
+# found 11 window inputs of the tiles at 0.3072 ns of slew at SS against
+# their views' 0.3069 ns (win_in[185] and its neighbours)
+export PORT_BUFFER_MAX_CAP = 9
+
 # Threshold recovery of the flops on the routed database (flow/vt_stage.tcl):
 # every flop whose setup slack on the router's extraction is at least
 # VT_FLOP_SLACK ps takes its regular-threshold twin, and flops on paths under
@@ -36,6 +42,11 @@ export VT_TWIN = R
 export VT_FLOP_SLACK = 10
 export VT_SETUP_MIN = 10
 export VT_HOLD_MIN = 2
+# Flops that drive an output port keep their threshold: in run p3 the top's
+# sign-off found win_in[195] of 15 tiles at 0.3012 ns of slew against their
+# views' 0.2996 ns, behind the neighbour's INVx1 fed by an RVT flop, where
+# release 1.3's tile (LVT flops, inputs up to 14.1 fF) passed
+export VT_KEEP_PORT_DRIVERS = 1
 VT_DB = build/ddb_tile_r15/vt/ddb_tile.odb
 $(VT_DB): build/ddb_tile_r15/route/ddb_tile.odb flow/vt_stage.tcl flow/vt_recovery.tcl flow/ddb_tile_r15.mk
 	$(call run_stage,vt,env VT_FROM=route VT_OUT=$(@D) $(PNR_RUN) flow/vt_stage.tcl)

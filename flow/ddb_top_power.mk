@@ -92,6 +92,17 @@ $(R15_TARGETS): private TYPICAL_MACRO_LIBS = $(R15_SRAM_LIB) $(R15_TILE_VIEWS)_t
 $(R15_TARGETS): private FAST_MACRO_LIBS = $(R15_SRAM_LIB) $(R15_TILE_VIEWS)_fast.lib
 $(R15_TARGETS): private MACRO_GDS = $(R15_TILE_BUILD)/final/ddb_tile.gds
 
+# The SRAMs' clock lead over their address registers on a stage's own
+# extraction (release 1.3's r13_final against this release's r15_final)
+.PHONY: sram-lead
+sram-lead:
+	@for stage in r13_final r15_final; do \
+	    tile=$$([ $$stage = r13_final ] && echo $(R13_TILE_VIEWS) || echo $(R15_TILE_VIEWS)); \
+	    env LEAD_STAGE=$$stage MACRO_LEFS="$(SRAM) $$tile.lef" MACRO_LIBS="$(R15_SRAM_LIB) $${tile}_slow.lib" \
+	        SLOW_MACRO_LIBS="$(R15_SRAM_LIB) $${tile}_slow.lib" FAST_MACRO_LIBS="$(R15_SRAM_LIB) $${tile}_fast.lib" \
+	        $(PNR_RUN) flow/sram_clock_lead.tcl 2>&1 | grep '^sram lead' || exit 1; \
+	done
+
 .PHONY: power-start power
 power-start: $(R15_START_DB)
 power: $(R15_DB) $(R15_DIR)/$(DESIGN).gds

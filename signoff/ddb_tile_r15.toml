@@ -61,3 +61,32 @@ min = 0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0
+
+# Power by group, recorded with the release's figures (no bound)
+[[goal]]
+figure = "power_clock_mw"
+value = "clock_power_mw"
+
+[[goal]]
+figure = "power_sequential_mw"
+value = "sequential_power_mw"
+
+[[goal]]
+figure = "power_combinational_mw"
+value = "combinational_power_mw"
+
+[[goal]]
+figure = "power_macro_mw"
+value = "macro_power_mw"
+
+[[goal]]
+figure = "power_leakage_mw"
+value = "leakage_power_mw"
+
+[[goal]]
+figure = "power_internal_mw"
+value = "internal_power_mw"
+
+[[goal]]
+figure = "power_switching_mw"
+value = "switching_power_mw"

@@ -71,39 +71,69 @@ committed = "signoff/ddb_top_bumps.toml"
 built = "build/ddb_top/$stage/ddb_top_bumps.toml"
 
 # Single faults of the output stage and its credit bound, each caught by the
-# bench (its first line says what the patch breaks)
+# bench (its first line says what the patch breaks); release 1.2's faults,
+# written against this release's patched copy of the RTL
 [[fault]]
-patch = "tests/faults/rec_stage_valid_reset.patch"
+patch = "tests/faults/r15/rec_stage_valid_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/rec_stage_select_reset.patch"
+patch = "tests/faults/r15/rec_stage_select_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/rec_stage_fill_reset.patch"
+patch = "tests/faults/r15/rec_stage_fill_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/rec_stage_select_turn.patch"
+patch = "tests/faults/r15/rec_stage_select_turn.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/rec_stage_fill_turn.patch"
+patch = "tests/faults/r15/rec_stage_fill_turn.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/rec_stage_send_mask.patch"
+patch = "tests/faults/r15/rec_stage_send_mask.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/rec_stage_port_valid.patch"
+patch = "tests/faults/r15/rec_stage_port_valid.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/rec_credit_bound_high.patch"
+patch = "tests/faults/r15/rec_credit_bound_high.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/rec_credit_bound_low.patch"
+patch = "tests/faults/r15/rec_credit_bound_low.patch"
 fails = "bench"
+
+# Power by group, recorded with the release's figures (no bound)
+[[goal]]
+figure = "power_clock_mw"
+value = "clock_power_mw"
+
+[[goal]]
+figure = "power_sequential_mw"
+value = "sequential_power_mw"
+
+[[goal]]
+figure = "power_combinational_mw"
+value = "combinational_power_mw"
+
+[[goal]]
+figure = "power_macro_mw"
+value = "macro_power_mw"
+
+[[goal]]
+figure = "power_leakage_mw"
+value = "leakage_power_mw"
+
+[[goal]]
+figure = "power_internal_mw"
+value = "internal_power_mw"
+
+[[goal]]
+figure = "power_switching_mw"
+value = "switching_power_mw"

@@ -29,10 +29,14 @@ export CORE_SIZE = 41.688 104.220
 export SCAN_CHAIN_SETS = views/ddb_tile_chain_sets_r15.txt
 
 # Inputs whose net carries more than this many fF at the tree stage get a
-# port buffer, as in the 1.50 GHz grade's tile: in run p2 the top's sign-off
-# found 11 window inputs of the tiles at 0.3072 ns of slew at SS against
-# their views' 0.3069 ns (win_in[185] and its neighbours)
-export PORT_BUFFER_MAX_CAP = 9
+# port buffer, as in the 1.50 GHz grade's tile. The top's sign-off found one
+# window input of 15 tiles over its view's slew limit at SS in run p2 (no
+# buffers: win_in[185], 0.3072 ns against 0.3069) and in run p3 (over 9 fF:
+# win_in[195], 0.3012 ns against 0.2996, at 11.8 fF after routing, whose hold
+# cells came after the tree stage). A bound of 6 fF (243 inputs) passed
+# there (run p5) but took the tile to 10.579 mW; 7.5 fF leaves room for the
+# 2.8 fF that win_in[195] gained after the tree stage.
+export PORT_BUFFER_MAX_CAP = 7.5
 
 # Threshold recovery of the flops on the routed database (flow/vt_stage.tcl):
 # every flop whose setup slack on the router's extraction is at least
@@ -42,11 +46,6 @@ export VT_TWIN = R
 export VT_FLOP_SLACK = 10
 export VT_SETUP_MIN = 10
 export VT_HOLD_MIN = 2
-# Flops that drive an output port keep their threshold: in run p3 the top's
-# sign-off found win_in[195] of 15 tiles at 0.3012 ns of slew against their
-# views' 0.2996 ns, behind the neighbour's INVx1 fed by an RVT flop, where
-# release 1.3's tile (LVT flops, inputs up to 14.1 fF) passed
-export VT_KEEP_PORT_DRIVERS = 1
 VT_DB = build/ddb_tile_r15/vt/ddb_tile.odb
 $(VT_DB): build/ddb_tile_r15/route/ddb_tile.odb flow/vt_stage.tcl flow/vt_recovery.tcl flow/ddb_tile_r15.mk
 	$(call run_stage,vt,env VT_FROM=route VT_OUT=$(@D) $(PNR_RUN) flow/vt_stage.tcl)

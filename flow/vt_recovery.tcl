@@ -92,33 +92,3 @@ proc path_end_insts {paths} {
     }
     return [lsort -unique $insts]
 }
-
-# Flops that drive an output port, directly or through one inverter or
-# buffer: a slower flop slows the port driver's input and so the slew that
-# the neighbour's input sees
-proc port_driver_flops {} {
-    set flops {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-        set net [$bterm getNet]
-        for {set depth 0} {$depth < 2} {incr depth} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq ""} break
-            set master [[$driver getMaster] getName]
-            if {[regexp {^(SDFH|DFFHQN)} $master]} {
-                lappend flops $driver
-                break
-            }
-            if {![regexp {^(INV|BUF)} $master]} break
-            set input [$driver findITerm A]
-            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-            set net [$input getNet]
-        }
-    }
-    return [lsort -unique $flops]
-}

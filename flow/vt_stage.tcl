@@ -12,12 +12,7 @@ proc vt_report {when} {
 
 extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 vt_report before
-set keep {}
-if {[info exists ::env(VT_KEEP_PORT_DRIVERS)] && $::env(VT_KEEP_PORT_DRIVERS)} {
-    set keep [port_driver_flops]
-    puts "threshold recovery: [llength $keep] flops that drive output ports keep their thresholds"
-}
-recover_flop_thresholds $::env(VT_TWIN) $::env(VT_FLOP_SLACK) $::env(VT_SETUP_MIN) $::env(VT_HOLD_MIN) $keep
+recover_flop_thresholds $::env(VT_TWIN) $::env(VT_FLOP_SLACK) $::env(VT_SETUP_MIN) $::env(VT_HOLD_MIN)
 vt_report after
 
 file mkdir $::env(VT_OUT)

@@ -133,13 +133,21 @@ Trials
    r15a, "tile from the unpatched RTL with the threshold stage", "10.571 mW; sign-off slack and electrical pass"
    p1, "top ECO on r15a's views, LVT ``ICGx4`` gates", "top's own cells 97.13 mW (114.5 before); slack passes, hold +0.73 ps; SRAM lead cut (above)"
    r15b, "tile from the patched RTL", "10.211 mW; ``SIGNOFF PASS ddb_tile_r15: 30 passed``"
-   p2, "top ECO on r15b's views, SLVT ``ICGx8DC`` gates, held clock nets FIXED", "260.76 mW; setup +14.5 ps, hold +2.65 ps; electrical failed on 11 tile window inputs at 0.3072 ns of slew against 0.3069"
+   p2, "top ECO on r15b's views, SLVT ``ICGx8DC`` gates, held clock nets FIXED", "260.76 mW; setup +14.5 ps, hold +2.65 ps; drop VDD 1.6967%, VSS 1.5457%; electrical failed: ``win_in[185]`` of 11 tiles at 0.3072 ns of slew against 0.3069"
+   p3, "tile with port buffers on inputs over 9 fF at the tree stage (94 buffers; 10.252 mW)", "electrical failed: ``win_in[195]`` of 15 tiles at 0.3012 ns against 0.2996 (11.8 fF after routing)"
+   p4, "as p3, the flops that drive output ports kept at LVT (971 flops; 10.397 mW)", "electrical failed as p3 (0.3010 ns): the port driver's threshold is not the cause; undone"
+   p5, "port buffers over 6 fF (243 inputs, 295 buffers)", "electrical, slack pass; the tile 10.579 mW, 2,921.1 um2"
 
-The trial p2 failed only electrical: 11 window inputs of the tiles
-(``win_in[185]`` and its neighbours) reached 0.3072 ns at SS against their
-views' 0.3069 ns, as the grade's tile did before it took port buffers on
-its heavy inputs. Release 1.5's tile now does the same
-(``PORT_BUFFER_MAX_CAP`` of 9 fF).
+Trials p2 to p4 failed only electrical, on one window input of every tile
+but tile 0, as the grade's tile did before it took port buffers on its
+heavy inputs. The input's net carries the tile's own hold cells, some of
+them added after the tree stage, and the neighbour drives it with the INVx1
+that the tile's 5 fF output load sizes. Release 1.3's tile passed with
+inputs up to 14.1 fF, against limits that its own cells set. Buffering the
+inputs over 6 fF at the tree stage (p5) passed, with every window input at
+6.8 fF or less, for 0.33 mW a tile. The release takes 7.5 fF (99 inputs,
+163 buffers; its widest window input 10.69 fF after routing, where the
+failing one had 11.78).
 
 Merge clock nets in the ECO's routing
 -------------------------------------

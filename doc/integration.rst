@@ -12,10 +12,12 @@ instances in a row and 16 ``fakeram7_64x256`` SRAMs.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels, the tile first. Only the pin
-order is committed (``views/``). Every other view is rebuilt from the
-repository into ``build/``. Release 1.3's tile is built in a folder of its
-own, ``build/ddb_tile_r13`` (``make tile-r13-X``), with the same RTL, pins,
+``make handoff`` builds the views of both levels, the tile first, for
+release 1.5 and then the 1.50 GHz grade (sections Release 1.5 and The 1.50
+GHz grade below say where each lies). Only the pin order is committed
+(``views/``). Every other view is rebuilt from the repository into
+``build/``. The table below is release 1.3's. Release 1.3's tile is built in
+a folder of its own, ``build/ddb_tile_r13`` (``make tile-r13-X``), with the same RTL, pins,
 pin order and outline as the tile of releases 1.0 to 1.2 (``build/ddb_tile``,
 ``make tile-X``), and its scan chains regrouped by clock leaf (Scan, below).
 Below, ``LEVEL`` stands for ``ddb_top`` or ``ddb_tile_r13``, and ``make
@@ -463,6 +465,48 @@ window bank to tile 0 +155.3 and +23.0 ps, tile 0 to the merge +272.0 and
 +17.6 ps; every path between registers keeps +25.07 ps of setup at SS and
 +4.61 ps of hold at FF (``make check-array_timing``, the run of Tamalpais-DDB,
 Status).
+
+Release 1.5
+-----------
+
+Release 1.5 is the 1.40 GHz part with its power recovered, and it takes
+release 1.3's place on the chip: the same function and port behaviour
+cycle by cycle, L outline, pins, pin order (``views/ddb_top_pins.csv``,
+``views/ddb_tile_pins.csv``), tile row, SRAM places, M8/M9 mesh and bump
+plan, with the VSS M8 straps of the 1.50 GHz grade (four over the leg's
+south-west corner, five over tile 14). Nothing seen at a port or register
+changes, so the interface and every requirement of the clocks, resets and
+ports above hold as they are.
+
+Hand-off views: ``make handoff`` builds release 1.5's views and then the
+grade's, the same kinds as the table above:
+
+* the tile: ``build/ddb_tile_r15/`` (``final/ddb_tile.gds``, ``.v``,
+  ``.spef``, ``_pins.csv``; ``abstract/ddb_tile.lef``, the same file as
+  release 1.2's and 1.3's, and the Liberty views ``ddb_tile_slow.lib``,
+  ``_typical.lib``, ``_fast.lib``; ``handoff/`` with ``ddb_tile_func.sdc``
+  and ``ddb_tile_shift.sdc``);
+* the top: ``build/ddb_top/r15_final/`` (``ddb_top.gds`` with the tile
+  merged, ``.v``, ``.spef``, ``_pins.csv``) and ``build/ddb_top/handoff/``
+  (``ddb_top.lef``, ``ddb_top_func.sdc``, ``ddb_top_shift.sdc``).
+
+Power in sign-off's figures on the locked testbench's workload: the chip
+263.22 mW (release 1.3: 289.03), each tile 10.371 mW in its own run
+(10.907). 16.78 mW of the saving is the SRAM model's clock charge on edges
+at which the SRAM is not accessed, which a real macro may not charge at all
+(design review R15-01); the tiles give 8.58 mW and the top's logic 0.46 mW
+that do not rest on the model. Drop on the bump model: VDD 1.7226% (12.1 mV
+at tile 4, in a gap of the VDD bump plan), VSS 1.5457% (10.8 mV).
+
+Clock: each SRAM's clock passes a gate enabled by its strip's registered
+``ram_ce``, so the SRAM sees an edge only when it is accessed; the gate sits
+where the SRAM's leaf buffer stood, and the SRAM clock pins lead their
+address registers by 67.7 ps at SS and 42.9 ps at FF on the mean (release
+1.3: 72.5 and 44.5). Insertion delay at SS is 625.4 ps (release 1.3: 626.8).
+
+Thresholds: the flops of both levels are RVT where their setup allowed it
+(the tile 4,677 of 4,833, the top 11,892 of 11,930); their Liberty views
+carry the slower clock-to-output.
 
 The 1.50 GHz grade
 ------------------

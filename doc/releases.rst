@@ -9,6 +9,49 @@ own configuration. The known weaknesses of each release are listed in its
 section, and those of an earlier layout still hold for every release that
 keeps it.
 
+Release 1.5: power recovery at 1.40 GHz
+---------------------------------------
+
+What changes: the 1.40 GHz part with its power recovered, as a drop-in for
+release 1.3: the same function and port behaviour, outline, pins, pin order,
+tile row, SRAM places and M8/M9 mesh, judged by the 1.40 GHz limits. Two
+patches in ``eco/``, each applied to a copy of the frozen RTL (the top's
+after release 1.2's): ``sram_clock_gate.patch`` puts a clock gate in front of
+each strip's SRAM, enabled by the registered ``ram_ce`` that drives its
+``ce_in``, and ``tile_power.patch`` moves six groups of seldom-loaded tile
+registers (69 flops) onto gates enabled by their load condition, open in
+reset where the group has a reset value. Every flop whose setup slack allows
+it takes the RVT twin of its scan flop, which spends about 5% less energy a
+clock edge (``flow/vt_recovery.tcl``).
+
+* The tile: a build of its own from the patched RTL (``make
+  tile-r15-final``, folder ``build/ddb_tile_r15``), inside release 1.3's
+  outline and pins, with the flops' threshold recovery as a stage on the
+  routed tile (4,677 of its 4,833 flops at RVT), port buffers on inputs over
+  7.5 fF, and its chains holding release 1.2's and 1.3's flops.
+* The top: a scripted ECO on release 1.3's routed top (``make LEVEL=ddb_top
+  power``, stages ``r15_start``, ``r15_eco``, ``r15_final``), since no
+  flop of the top moves to a new gate: the 16 SRAM gates (SLVT
+  ``ICGx8DC``) each in place of its SRAM's leaf buffer, release 1.4's drop
+  fixes, the flops' threshold recovery (11,892 of 11,930), the routed
+  database's repair and delay cells at input-port endpoints. The clock nets
+  that the ECO does not touch route as FIXED.
+
+The breakdown, the trials and the split of the saving are in
+``runs/power_recovery.rst``.
+
+Status: the tile is signed off on its final layout by ``signoff run
+signoff/ddb_tile_r15.toml --release`` (run s2)::
+
+    SIGNOFF PASS ddb_tile_r15: 30 passed; not applicable: macros, antenna, levels, faults
+
+Figures: tile 10.371 mW (release 1.3: 10.907), setup +13.8 ps (SS), hold
++5.8 ps (FF), 2,911.8 um2 of cells, hold cells 3.41%; top 263.22 mW
+(289.03), setup +14.5 ps (SS), hold +2.66 ps (FF), drop VDD 1.7226% (12.1
+mV at tile 4) and VSS 1.5457% (10.8 mV), 134 cycles a line. The saving,
+25.81 mW: 16.78 mW at the SRAMs' clock pins (a saving of the SRAM model's
+clock charge, R15-01), 8.58 mW in the tiles and 0.46 mW in the top's logic.
+
 Release 1.4: the 1.50 GHz grade
 -------------------------------
 

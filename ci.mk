@@ -38,7 +38,8 @@ ci-after-flow: ci-rec-function ci-equivalence ci-early ci-checks ci-grade
 # tile's own build where it is another (release 1.5's, with its patched RTL
 # and threshold recovery), and the top's released layout (release 1.5's ECO
 # on release 1.3's routed top, which the top's stages build on the way);
-# then the bench copy that the release's benches and checks read
+# then the bench copy and release 1.5's patched RTL copy that the release's
+# benches and checks read
 ci-flow:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-check
@@ -50,6 +51,7 @@ ci-flow:
 	$(MAKE) --no-print-directory top-check
 	$(MAKE) --no-print-directory top-final-check
 	$(MAKE) --no-print-directory rec-bench
+	$(MAKE) --no-print-directory LEVEL=ddb_top power-sources
 
 # The 1.50 GHz grade: its tile through detailed routing, and its top's ECO on
 # release 1.3's routed top, each with the flow's checks (no negative slack or
@@ -74,9 +76,9 @@ ci-rec-function:
 	    --out $(CI_OUT)/top_release_function
 
 # The last netlist of the flow against the RTL, one proof after the other
-# (the top's share a folder)
+# (the top's of releases 1.0 and 1.2 share a folder), even under make -j
 ci-equivalence:
-	$(MAKE) --no-print-directory eq-tile eq-top eq-top-rec eq-tile-r13 eq-top-r13 eq-tile-r15 eq-top-r15
+	$(MAKE) --no-print-directory -j 1 eq-tile eq-top eq-top-rec eq-tile-r13 eq-top-r13 eq-tile-r15 eq-top-r15
 
 # Constraints and taps of the placed databases
 ci-early:

@@ -52,6 +52,25 @@ mV at tile 4) and VSS 1.5457% (10.8 mV), 134 cycles a line. The saving,
 25.81 mW: 16.78 mW at the SRAMs' clock pins (a saving of the SRAM model's
 clock charge, R15-01), 8.58 mW in the tiles and 0.46 mW in the top's logic.
 
+Known weaknesses of release 1.5:
+
+* 16.78 mW of the saving is the SRAM model's charge for edges at which the
+  SRAM is not accessed; a real macro may give back as little as 4.6 mW
+  (design review R15-01), and the chip would then be near 280 mW.
+* ``rec_ready`` keeps 101.6 ps of setup at SS against its 100 ps bound and
+  20.6 ps of hold at FF; its registers kept their thresholds.
+* The strips' selects (``ref_sel`` and its kin, 480 flops that change in
+  0.1% of the cycles, 0.81 mW) stay on the free-running clock: gating them
+  needs a compare in every strip, a functional ECO of release 1.2's kind.
+* The SRAM gates are slower than the leaf buffers that they replace: the
+  SRAMs' mean lead over their address registers is 67.7 ps at SS and 42.9
+  ps at FF (least 50.9 and 35.3 ps), against release 1.3's 72.5 and 44.5
+  ps. The SRAM inputs keep release 1.3's 751 delay cells.
+* The top's hold at FF is +2.66 ps.
+* Holding the ECO's untouched clock nets as FIXED serves release 1.5's ECO
+  only; the grade's layout is built as before, so its merge clock nets are
+  routed again as recorded for release 1.4.
+
 Release 1.4: the 1.50 GHz grade
 -------------------------------
 

@@ -125,6 +125,9 @@ earlier estimate of 993 counted otherwise).
 Trials
 ------
 
+Each run is a row of ``runs/runs.csv``, named there with the prefix
+``r15`` (``r15 p1`` and so on), since earlier top runs took the same names.
+
 .. csv-table::
    :header: run, what, result
 
@@ -148,6 +151,137 @@ inputs over 6 fF at the tree stage (p5) passed, with every window input at
 6.8 fF or less, for 0.33 mW a tile. The release takes 7.5 fF (99 inputs,
 163 buffers; its widest window input 10.69 fF after routing, where the
 failing one had 11.78).
+
+The breakdown after
+-------------------
+
+The same reading of release 1.5's final layouts: the tile's whole run s2
+(``signoff run signoff/ddb_tile_r15.toml --release``) and the top's
+``--record`` run on its final layout (run p6, the same figures as its whole
+run).
+
+**Tile, 10.371 mW** (10.907 before). By group: clock 2.079 (2.406),
+sequential 5.547 (5.940), combinational 2.745 (2.561), leakage 0.018
+(0.034), internal 6.387 (6.958), switching 3.966 (3.915) mW.
+
+.. csv-table::
+   :header: row, unit, mW before, mW after, flops gated before, after, free before, after
+
+   T1, window bus, 2.635, 2.501, 0, 0, 896, 896
+   T2, clock tree buffers, 2.376, 2.040, -, -, -, -
+   T3, datapath, 2.364, 2.278, 1095, 1095, 686, 686
+   T4, logic outside named units, 2.016, 2.087, -, -, -, -
+   T5, hold delay cells, 0.373, 0.359, -, -, -, -
+   T6, link, 0.341, 0.319, 384, 384, 93, 93
+   -, port buffers, 0.092, 0.240, -, -, -, -
+   T7, configuration node, 0.191, 0.182, 256, 256, 45, 45
+   T8, records, 0.134, 0.083, 0, 28, 66, 38
+   T9, slice register, 0.118, 0.113, 0, 0, 56, 56
+   T10, record FIFO, 0.090, 0.059, 512, 526, 20, 6
+   T11, shift banks, 0.081, 0.040, 96, 118, 23, 1
+   T12, send buffer, 0.016, 0.006, 600, 605, 5, 0
+
+The flops' own energy fell by 0.39 mW (sequential), of which the gating of
+69 flops gave about 0.13 mW (rows T8 and T10 to T12) and the thresholds the
+rest; the free-running clock tree lost 0.34 mW with the flops' lighter clock
+pins and the 69 gated sinks. The port buffers cost 0.15 mW over release
+1.3's.
+
+**Top, 263.22 mW with the tiles** (289.03 before). By group: clock 11.339
+(11.391), sequential 11.172 (11.589), combinational 9.473 (9.463), macro
+231.232 (256.585), leakage 2.250 (2.280), internal 63.147 (80.242),
+switching 12.684 (12.798) mW.
+
+.. csv-table::
+   :header: row, unit, mW before, mW after
+
+   S1, SRAMs (besides the limits' 1.2 mW each), 62.878, 46.098
+   P1, clock tree buffers, 11.187, 10.778
+   P2, "line buffer strips (with the 16 SRAM gates)", 7.951, 8.044
+   P3, logic outside named units, 4.634, 4.623
+   P4, repair buffers, 4.469, 4.490
+   P5, window bank, 1.508, 1.445
+   P6, pixel ports, 1.138, 1.101
+   P7 to P12, "every other unit: hold cells, sequencer, status, merge, solver, register file and the rest", 1.550, 1.491
+
+The saving
+----------
+
+.. csv-table::
+   :header: part, mW, rests on the SRAM model
+   :widths: 50, 15, 35
+
+   "SRAM clock pins: 16 SRAMs from 3.930 to 2.881 mW each", 16.78, yes (R15-01)
+   "tiles: 16 x (10.907 - 10.371)", 8.58, no
+   "the top's logic: flops at RVT, 16 leaf buffers fewer, less the SLVT gates", 0.46, no
+   total (289.03 to 263.22 mW), 25.81, -
+
+Without the SRAM model's charge on idle edges the chip would be at about
+280 mW; the tile target alone gives 8.58 mW, against the 5 mW that the
+review asked of it.
+
+The drop
+--------
+
+On the bump model (the SRAMs at their model's power and the limits' 1.2 mW
+each), sign-off's ir check:
+
+.. csv-table::
+   :header: rail, release 1.3 (run h1), release 1.5 (run p6), goal, limit
+
+   VDD, "2.0861% (14.6 mV, clock root buffer of the leg)", "1.7226% (12.1 mV, tile 4)", 2.0%, 2.1%
+   VSS, "1.955% (13.7 mV, a leaf buffer of the leg)", "1.5457% (10.8 mV, ``rebuffer2275`` in the leg)", 2.0%, 2.1%
+
+The VDD hot spot moved from the clock root buffer, which release 1.4's
+supply fix centred over its via stack, to tile 4, in a gap of the VDD bump
+plan. The tile's own drop is 0.22% (0.27% in release 1.3).
+
+Other targets on the final layouts
+----------------------------------
+
+``make -k checks`` (all PASS, exit 0) and ``make LEVEL=ddb_top rec-checks``
+on the final layouts:
+
+* flat setup +10.23 ps (SS); hold +15.97 ps (SS), +5.19 ps (FF);
+* skew 57.1 and 51.8 ps, insertion 625.4 and 394.1 ps, tile ``clk`` spread
+  1.3 and 1.0 ps (SS and FF);
+* neighbour nets 1.02 times their channel at most;
+* SLVT 4.1% of 302,453 cells;
+* hold cells: tile 3.41% (at most 3.6%), top 4.83%;
+* utilization: tile 67.0%, top 31.6%;
+* scan shift through the tile's 4 chains (4,833 flops) and the top's 12
+  (89,263); chain sets pass, with 66 flops under another kind of name;
+* four-state reset on the RTL and both final netlists;
+* macro places and the M8/M9 mesh (nine VSS straps admitted) against release
+  1.3's top;
+* ``rec_ready``: a cone of 5 registers, setup 101.6 ps at SS (bound 100),
+  hold 20.6 ps at FF (bound 12);
+* the SRAM inputs keep 751 delay cells, as in release 1.3;
+* ``eq-tile-r15`` and ``eq-top-r15``: EQUIVALENT.
+
+Mutants
+-------
+
+The draw comes from the RTL's own text, so the patches change it. The
+tile's whole run s2 caught 28 of 30 drawn and 20 of 20 in control logic,
+with release 1.3's two survivors (10 and 13: a rounding and a whole-pixel
+select bit of the resampler that only shifts outside the clamped range of
+-16 to +16 sixteenths reach). The top's whole run caught 28 of 30 and 18 of
+20 (release 1.3: 29 and 18). Its survivors:
+
+* 11, ``u_tile_6.u_records.line[8]`` stuck at 0 (new, in the patched
+  records module): the line count restarts at every swath, and bit 8 is set
+  only from a swath's 256th line. No case has a swath that long (the
+  longest has 140 lines), so no port can show it.
+* 17, bit 4 of ``records_high`` in the status transfer, 93, the solver's
+  ``finish`` term inverted, and 96, ``u_link.sum_turn_own`` stuck at 1: the
+  same three survivors as release 1.3's (numbered 18, 93 and 95 in its run
+  h1), with their written arguments in the test cases' notes.
+
+No mutant of an SRAM gate's enable was drawn (R15-04). Such a mutant,
+holding the enable at 1, passes every edge as release 1.3 did, and the
+SRAM model ignores an edge while ``ce_in`` is low, so no port can show it;
+the patch's own enable is ``ram_ce`` itself.
 
 Merge clock nets in the ECO's routing
 -------------------------------------

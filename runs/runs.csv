@@ -78,3 +78,17 @@ ddb_top,g15 e10,g15_final,13.565,,2.067,0,0,,,,1.50 GHz grade's top on tile t15g
 ddb_tile,s6,final,26.8,0,4.6,0,0,2926.7,3.52,caf2c9a,1.50 GHz grade tile whole sign-off run with --release on the layout of t15g: SIGNOFF PASS ddb_tile_1500 (30 passed); 11.642 mW
 ddb_tile,c15,final,26.8,0,4.6,0,0,2926.7,3.52,caf2c9a,1.50 GHz grade clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed); DEF byte for byte the checkout's
 ddb_top,c15,g15_final,13.565,0,2.067,0,0,8142.2,4.86,caf2c9a,1.50 GHz grade clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_top_1500 (33 passed); VDD 1.9334% VSS 1.8946%; 308.88 mW; DEF byte for byte the checkout's
+ddb_tile,r15 v40,final,,,,0,0,,,,release 1.5 trial on release 1.3's tile: every cell with 40 ps of setup slack at its RVT twin (timing broken; flow setup -174 ps); 10.515 mW (sign-off --only parasitics/power); bound on the threshold saving
+ddb_tile,r15 vtf10,final,10.3,0,5.5,0,0,,,,release 1.5 trial on release 1.3's tile: flops only at RVT where setup allows (4693 of 4833); flow's figures; 10.585 mW (sign-off --only parasitics/power)
+ddb_tile,r15a,final,,,,0,0,,,,release 1.5 tile from the unpatched RTL with the threshold stage (4619 flops RVT); sign-off slack and electrical pass; 10.571 mW
+ddb_top,r15 p1,r15_final,14.55,,0.73,0,0,,,,release 1.5 top ECO on tile r15a with LVT ICGx4 SRAM gates (sign-off --only parasitics/electrical/slack/power/ir/clocks): all pass; top cells 97.13 mW (no tile power: no PASS run of r15a); SRAM lead cut from 72.5 to 47.8 ps at SS
+ddb_tile,r15b,final,14.25,0,5.48,0,0,2903.0,3.35,9536f54,release 1.5 tile from the patched RTL (69 flops gated; 4676 flops RVT): SIGNOFF PASS ddb_tile_r15 (30 passed); 10.211 mW
+ddb_top,r15 p2,r15_final,14.52,,2.646,0,0,8147.8,,9536f54,release 1.5 top on r15b with SLVT ICGx8DC gates and FIXED clock nets (--record --only): 260.76 mW; VDD 1.6967% VSS 1.5457%; electrical FAIL: win_in[185] of 11 tiles at 0.3072 ns against 0.3069
+ddb_tile,r15c,final,13.89,0,6.86,0,0,2904.7,,,release 1.5 tile with port buffers on inputs over 9 fF (94 buffers): SIGNOFF PASS ddb_tile_r15 (30 passed); 10.252 mW
+ddb_top,r15 p3,r15_final,,,,0,0,,,,release 1.5 top on r15c: electrical FAIL: win_in[195] of 15 tiles at 0.3012 ns against 0.2996 (11.8 fF after routing)
+ddb_tile,r15d,final,13.78,0,5.93,0,0,2904.7,,,release 1.5 tile trial: flops that drive output ports kept at LVT (971): 10.397 mW (sign-off --record); undone
+ddb_top,r15 p4,r15_final,14.52,,2.646,0,0,,,,release 1.5 top on r15d (sign-off --only parasitics/electrical/slack): electrical FAIL as p3 (0.3010 ns)
+ddb_tile,r15e,final,13.83,0,4.47,0,0,2921.1,,,release 1.5 tile trial: port buffers over 6 fF (243 inputs): 10.579 mW (sign-off --record)
+ddb_top,r15 p5,r15_final,14.52,,2.66,0,0,,,,release 1.5 top on r15e (sign-off --only parasitics/electrical/slack): all pass; widest window input 6.8 fF
+ddb_tile,r15 s2,final,13.82,0,5.79,0,0,2911.8,3.41,3ce695e,release 1.5 tile with port buffers over 7.5 fF (99 inputs): SIGNOFF PASS ddb_tile_r15 (30 passed) with --release; 10.371 mW
+ddb_top,r15 p6,r15_final,14.52,,2.66,0,0,8146.0,4.83,3ce695e,release 1.5 top on s2's tile (--record --only): 263.22 mW; VDD 1.7226% VSS 1.5457%; electrical and every run check pass

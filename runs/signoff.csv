@@ -35,6 +35,25 @@ ddb_tile_r13,setup_slack_ns,0.032747
 ddb_tile_r13,synth_cells,13953
 ddb_tile_r13,timed_endpoints,21390
 ddb_tile_r13,wire_length_um,119402
+ddb_tile_r15,cell_area_um2,2911.76
+ddb_tile_r15,core_area_um2,4344.72
+ddb_tile_r15,die_area_um2,4480.38
+ddb_tile_r15,excepted_endpoints,0
+ddb_tile_r15,exceptions,2
+ddb_tile_r15,hold_slack_ns,0.005793
+ddb_tile_r15,period_ns,0.714
+ddb_tile_r15,power_clock_mw,2.07871
+ddb_tile_r15,power_combinational_mw,2.74548
+ddb_tile_r15,power_internal_mw,6.38672
+ddb_tile_r15,power_leakage_mw,0.0176446
+ddb_tile_r15,power_macro_mw,0
+ddb_tile_r15,power_mw,10.3708
+ddb_tile_r15,power_sequential_mw,5.54664
+ddb_tile_r15,power_switching_mw,3.96647
+ddb_tile_r15,setup_slack_ns,0.013822
+ddb_tile_r15,synth_cells,13954
+ddb_tile_r15,timed_endpoints,21402
+ddb_tile_r15,wire_length_um,119758
 ddb_top,bench_line_cycles,134
 ddb_top,cell_area_um2,8096.93
 ddb_top,core_area_um2,253723
@@ -97,6 +116,30 @@ ddb_top_r13,setup_slack_ns,0.033779
 ddb_top_r13,synth_cells,35175
 ddb_top_r13,timed_endpoints,88610
 ddb_top_r13,wire_length_um,824494
+ddb_top_r15,bench_line_cycles,134
+ddb_top_r15,bench_record_run_cycles,128
+ddb_top_r15,bench_records_held,26
+ddb_top_r15,bench_records_lost,102
+ddb_top_r15,cell_area_um2,8146.01
+ddb_top_r15,core_area_um2,253723
+ddb_top_r15,die_area_um2,255325
+ddb_top_r15,excepted_endpoints,1420
+ddb_top_r15,exceptions,18
+ddb_top_r15,hold_slack_ns,0.00266
+ddb_top_r15,max_delays_ns,13.714
+ddb_top_r15,period_ns,0.714
+ddb_top_r15,power_clock_mw,11.3389
+ddb_top_r15,power_combinational_mw,9.47259
+ddb_top_r15,power_internal_mw,63.147
+ddb_top_r15,power_leakage_mw,2.25034
+ddb_top_r15,power_macro_mw,231.232
+ddb_top_r15,power_mw,263.215
+ddb_top_r15,power_sequential_mw,11.1717
+ddb_top_r15,power_switching_mw,12.6843
+ddb_top_r15,setup_slack_ns,0.014521
+ddb_top_r15,synth_cells,35284
+ddb_top_r15,timed_endpoints,88642
+ddb_top_r15,wire_length_um,825440
 ddb_top_rec,bench_line_cycles,134
 ddb_top_rec,bench_record_run_cycles,128
 ddb_top_rec,bench_records_held,26

@@ -40,10 +40,22 @@ clock edge (``flow/vt_recovery.tcl``).
 The breakdown, the trials and the split of the saving are in
 ``runs/power_recovery.rst``.
 
-Status: the tile is signed off on its final layout by ``signoff run
-signoff/ddb_tile_r15.toml --release`` (run s2)::
+Status: signed off on the layouts of commit 3ce695e. ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 755ef9f (run r15 c,
+47 min 6 s)::
 
     SIGNOFF PASS ddb_tile_r15: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       9 of 9 items passed
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS ddb_top_r15: 33 passed; not applicable: antenna
+
+Equivalence of both final netlists with their patched RTL, the project's
+checks and ``rec-checks`` passed in the same run, and every release's DEF
+equalled the checkout's (``runs/clean_signoff.rst``). The tile's whole run
+s2 in the checkout passed too.
 
 Figures: tile 10.371 mW (release 1.3: 10.907), setup +13.8 ps (SS), hold
 +5.8 ps (FF), 2,911.8 um2 of cells, hold cells 3.41%; top 263.22 mW

@@ -1,6 +1,55 @@
 Clean make signoff
 ==================
 
+Release 1.5
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+755ef9f (its layouts are those of commit 3ce695e, the last flow change)
+beside the project's checkout, so the lock check applies, with an empty
+build folder, at the pinned thread counts (run ``r15 c``). It took 47 min 6 s
+of wall time and ended with ``make signoff: every step passed`` (exit 0)::
+
+    SIGNOFF PASS ddb_tile_r15: 30 passed; not applicable: macros, antenna, levels, faults
+    SIGNOFF PASS ddb_top_r15: 33 passed; not applicable: antenna
+    ddb_tile: Verdict: EQUIVALENT (exit 0)
+    ddb_top: Verdict: EQUIVALENT (exit 0)      (against release 1.2's RTL with both power patches)
+    PASS  rec_ready setup at SS: worst 101.6 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 100 ps asked (5 endpoints)
+    PASS  rec_ready hold at FF: worst 20.6 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 12 ps asked (5 endpoints)
+    make signoff: every step passed
+
+The top's run took its record check from ``runs/signoff.csv`` (26 of 26
+items) and its tiles' power from the tile's run of the same GDS (levels).
+Its figures equal the README's release 1.5 column: 263.22 mW, setup
++14.5 ps (SS), hold +2.66 ps (FF), drop VDD 1.7226% and VSS 1.5457%,
+coverage 98.9% and 98.6%, mutants 28 of 30 and 18 of 20, 134 cycles a
+line. The project's checks printed 179 PASS lines and no FAIL. ``make
+handoff`` in the same clone then built release 1.5's views and the grade's
+(exit 0), and ``make LEVEL=ddb_top grade`` rebuilt the grade's top.
+
+Every layout is byte for byte the checkout's (DEF MD5): release 1.5's tile
+(f0cdecb9..., GDS 5da1a5aa...) and top (4c963a6c..., GDS 3ac69df3...), the
+tile of releases 1.0 to 1.2 (7a63e1fe...), release 1.3's tile
+(bd26e8a3...), the grade's tile (052c9fc2...), the top's final layout
+(57475066...), release 1.1's (da865f5d...), release 1.2's and 1.3's
+(1c4a0918...) and the grade's top (0c4271b5...).
+
+A first clean run, from commit a399644, was stopped after its tile run
+failed the record check alone: the rows of ``runs/signoff.csv`` for
+release 1.5 were not yet committed. A whole ``--release`` run of the top in
+the checkout, beside that clean run and CI, was ended by the kernel's
+out-of-memory killer at its faults check (eight of the nine faults caught,
+every check before it passed); the clean run above is the release's.
+
+CI (``.ci/run``) passed on commit 755ef9f in a fresh clone with an empty
+``HOME`` in 26 min 19 s, beside the clean run. Its first run, on a399644,
+failed: release 1.5's patched RTL copy was not built before its benches,
+and two equivalence proofs of the top shared a folder under ``make -j``
+(fixed in commit 1879a18).
+
+``make -n signoff`` in the checkout, with every layout up to date, exited 0,
+printed the two ``signoff run`` lines and wrote no file.
+
 The 1.50 GHz grade (release 1.4)
 --------------------------------
 

@@ -361,3 +361,30 @@ router's extraction instead (``CHECK_PARASITICS``), the check took four
 other registers, its reference verdict failed and the target exited 1. The
 check does not run sign-off's recovery, removal and clock-gating checks,
 and does not time the typical corner.
+
+Sign-off
+--------
+
+Release 1.5 is signed off by the clean run r15 c (``runs/clean_signoff.rst``):
+``SIGNOFF PASS ddb_tile_r15: 30 passed`` and ``SIGNOFF PASS ddb_top_r15:
+33 passed`` with ``--release``, on the layouts of commit 3ce695e, with the
+top's figures equal to run p6's above.
+
+What failed or was not run
+--------------------------
+
+* Trials p2 to p4 failed the top's electrical check (one window input of 15
+  tiles, 1.6 ps of slew); p4's remedy (LVT port drivers) did not help.
+* Trial p1's power counted no tile power: the tile build it used had no
+  passing run of its own, which sign-off needs to take a block's power.
+* A whole ``--release`` run of the top in the checkout was ended by the
+  kernel's out-of-memory killer at its faults check, with two other
+  sign-off runs beside it; the clean run's whole run stands for it.
+* The SRAM gate's sizes were compared only on trial p1's layout, by the
+  flow's timer; the SRAM-lead figures come from the flow's timer on each
+  stage's own extraction, not from sign-off.
+* The strips' selects were not gated (above), and logic cells were not
+  moved to RVT beyond trial v40.
+* The SRAM saving rests on the model (R15-01); no other SRAM model was
+  tried.
+

@@ -92,3 +92,5 @@ ddb_tile,r15e,final,13.83,0,4.47,0,0,2921.1,,,release 1.5 tile trial: port buffe
 ddb_top,r15 p5,r15_final,14.52,,2.66,0,0,,,,release 1.5 top on r15e (sign-off --only parasitics/electrical/slack): all pass; widest window input 6.8 fF
 ddb_tile,r15 s2,final,13.82,0,5.79,0,0,2911.8,3.41,3ce695e,release 1.5 tile with port buffers over 7.5 fF (99 inputs): SIGNOFF PASS ddb_tile_r15 (30 passed) with --release; 10.371 mW
 ddb_top,r15 p6,r15_final,14.52,,2.66,0,0,8146.0,4.83,3ce695e,release 1.5 top on s2's tile (--record --only): 263.22 mW; VDD 1.7226% VSS 1.5457%; electrical and every run check pass
+ddb_tile,r15 c,final,13.82,0,5.79,0,0,2911.8,3.41,755ef9f,release 1.5 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_tile_r15 (30 passed); 10.371 mW; DEF byte for byte the checkout's
+ddb_top,r15 c,r15_final,14.52,0,2.66,0,0,8146.0,4.83,755ef9f,release 1.5 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_top_r15 (33 passed); 263.22 mW; VDD 1.7226% VSS 1.5457%; every release's DEF byte for byte the checkout's

@@ -257,7 +257,9 @@ on the final layouts:
 * ``rec_ready``: a cone of 5 registers, setup 101.6 ps at SS (bound 100),
   hold 20.6 ps at FF (bound 12);
 * the SRAM inputs keep 751 delay cells, as in release 1.3;
-* ``eq-tile-r15`` and ``eq-top-r15``: EQUIVALENT.
+* ``eq-tile-r15`` and ``eq-top-r15``: EQUIVALENT;
+* coverage at least release 1.3's: tile lines 98.675% and branches 98.225%
+  (98.621% and 98.214%), top 98.853% and 98.574% (98.836% and 98.571%).
 
 Mutants
 -------
@@ -358,7 +360,14 @@ Every figure equals sign-off's (release 1.3: run h1's layout; the grade: its
 ``u_merge.g_record[10].record[11]`` at both corners and read the record
 outputs at 16.2 ps of setup at SS where sign-off reads 63.1 ps. Given the
 router's extraction instead (``CHECK_PARASITICS``), the check took four
-other registers, its reference verdict failed and the target exited 1. The
+other registers, its reference verdict failed and the target exited 1.
+
+On release 1.5's final top (``make LEVEL=ddb_top final-check``) the check
+took sign-off's registers at both corners (``g_strip[3].u_strip.read_word[176]``
+at SS and ``g_strip[5].u_strip.read_word[129]`` at FF, for ``core_clk``) and
+read setup +14.5 ps at SS and hold +2.7 ps at FF, against sign-off's +14.52
+and +2.66 ps; ``rec_ready``'s setup at SS reads 101.68 ps there and 101.6 ps
+in ``rec-checks`` on sign-off's extraction. The
 check does not run sign-off's recovery, removal and clock-gating checks,
 and does not time the typical corner.
 

@@ -305,9 +305,13 @@ core takes no new set while it is sending one to the tiles (about 19 cycles). Th
 core applies a set at the next swath start: the tiles' thresholds and control,
 and the solver's DET_MIN and AXIS_MIN, change together between the last line of
 one swath and the first of the next, and APPLIED then shows the set's
-generation. A commit that reaches the core before the settings are sent for a
-swath start applies to that swath, otherwise to the next. Which one a commit
-within about 150 core cycles of a swath start reaches is free.
+generation. A swath runs with the last set that the core has received by
+three core cycles after both ports have taken beat 107 of the swath's line 1
+(about 110 cycles after that line's first beat when its beats come every
+cycle). A commit written while BUSY is clear reaches the core about one
+fabric and three core cycles after its write ends, or once the core has
+finished sending a set. Which swath a commit within about 150 core cycles of
+that moment reaches is free.
 
 Resets
 ------

@@ -598,7 +598,8 @@ The solver takes each patch's three sum words and computes
 with one pipelined 27 x 27 signed multiplier, 26 cycles a patch when the sum
 words arrive back to back.
 
-The quotient is taken with a truncating divider that saturates at one pixel:
+The quotient is taken with a truncating divider that saturates at two pixels
+(32 sixteenths):
 
   Q(n, d) = sign(n) * min(32, floor(32 * abs(n) / d)) for d > 0, and 0 for d = 0
 

@@ -52,7 +52,8 @@ sweep writes an input line if that line's first beat is waiting when the sweep
 starts, so when the next swath follows directly its first three lines drive
 these sweeps and the line rate is kept across swaths. When no input is waiting,
 the sweep runs without input (a flush sweep). The last swath of a job therefore
-drains without any further input.
+drains without any further input. Within a swath, a sweep takes the next line
+even when its first beat is late, and waits for its beats.
 
 Window bus
 ~~~~~~~~~~

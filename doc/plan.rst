@@ -580,7 +580,9 @@ row plus one (modulo 2,048). The current row is the patch row of the last window
 line whose first column has entered the tile, so a result that arrives with the
 first column of its target row or later is late. A result that arrives after its target row has
 begun, or that belongs to another swath, is dropped, and the bank keeps its
-value (S(r) for a late result).
+value (S(r) for a late result). A sweep sends the first columns of its window
+line before it waits for a late input line, so row r + 1 has begun before the
+sums of row r are sent, and no result arrives early.
 
 Both banks of every patch are cleared at the first line of each swath, so the
 first two patch rows of a swath run with zero shift, and no result from the

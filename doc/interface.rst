@@ -290,7 +290,7 @@ COMMITTED with BUSY set. Byte addresses that are not word aligned and
 addresses not in the table (0x018, 0x01C, 0x090 and above) get ERROR. The counters are 32 bits and wrap. A read returns the latest snapshot
 taken in the core; the snapshot of all counters, READY and APPLIED crosses as
 one set, so the values of one read belong together, and a snapshot is at most
-about 40 core and 10 fabric cycles old.
+about 40 core and 10 fabric cycles old while the core is out of reset.
 
 Commit and apply
 ~~~~~~~~~~~~~~~~
@@ -366,4 +366,7 @@ OKAY.
 The counters live in the core, so a core reset clears them and the fabric
 copies read 0 from the next snapshot on. A fabric reset clears only the
 copies, which are refilled by the next snapshot. LOST counts a record's lost
-count when that record leaves on ``rec_*``.
+count when that record leaves on ``rec_*``. During a core reset READY reads 0
+within about 6 core and 3 fabric cycles of ``core_rst_n`` falling, and the
+other fields keep their last snapshot until the first one after the reset.
+APPLIED then reads 0 until the first swath after the reset starts.

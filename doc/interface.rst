@@ -282,7 +282,8 @@ are written into a staging copy and take effect only through ``COMMIT``.
      - 0
      - swaths whose last window line has been sent
 
-Reads of RW registers return the staging copy. Writes to RO registers are
+Reads of RW registers return the staging copy. Bits outside a register's
+fields read as 0, and writes to them have no effect. Writes to RO registers are
 ignored, and reads of ``COMMIT`` return 0. A read in the data phase of a write
 to the same register returns the value being written, and a read of
 ``STATUS`` in the data phase of a write to ``COMMIT`` already shows the new

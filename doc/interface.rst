@@ -288,7 +288,7 @@ ignored, and reads of ``COMMIT`` return 0. A read in the data phase of a write
 to the same register returns the value being written, and a read of
 ``STATUS`` in the data phase of a write to ``COMMIT`` already shows the new
 COMMITTED with BUSY set. Byte addresses that are not word aligned and
-addresses not in the table (0x018, 0x01C, 0x090 and above) get ERROR. The counters are 32 bits and wrap. A read returns the latest snapshot
+addresses not in the table (0x018 to 0x03C, and 0x090 and above) get ERROR. The counters are 32 bits and wrap. A read returns the latest snapshot
 taken in the core; the snapshot of all counters, READY and APPLIED crosses as
 one set, so the values of one read belong together, and a snapshot is at most
 about 40 core and 10 fabric cycles old while the core is out of reset.

@@ -28,7 +28,9 @@ Clocks
      - AHB-Lite registers
 
 The two clocks are asynchronous. Modes are ``func`` and ``shift`` (scan shift,
-``scan_en`` high).
+``scan_en`` high). ``fabric_clk`` may stop while neither reset is held. The
+core goes on, and a commit or snapshot under way completes when the clock runs
+again.
 
 Ports of the top
 ----------------

@@ -27,7 +27,7 @@ check_command = (mkdir -p $(CHECK_DIR); log=$(CHECK_DIR)/$(1).log; \
 	fi)
 run_check = @$(call check_command,$(1),$(2))
 
-.PHONY: checks check-utilization check-slvt_share check-hold_buffer_area check-array_clock \
+.PHONY: reset-sources checks check-utilization check-slvt_share check-hold_buffer_area check-array_clock \
     check-array_timing check-neighbour_nets check-reset_4state check-scan_shift check-frozen_mesh \
     check-frozen_mesh_bad_input
 
@@ -104,14 +104,30 @@ RESET_TOP_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(RELEASE_STAGE_ddb_
 TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv)) $(SRAM_MODEL)
 CLOCK_GATE_MODEL = $(wildcard $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
-check-reset_4state: $(CELL_MODELS)/asap7_cells_L.v
+# The RTL half runs on the released part's own RTL: the tile's patched copy
+# where its variant has one, and the top's patched copy of its release
+# (release 1.2's for the grade's g15_final)
+RESET_TILE_COPY = $(if $(filter r15,$(RELEASE_VARIANT_ddb_tile)),build/ddb_tile_r15/rtl)
+RESET_TOP_COPY_r15_final = r15_rtl
+RESET_TOP_COPY_r16_final = r16_rtl
+RESET_TOP_COPY_g15_final = rec_rtl
+RESET_TOP_COPY_g16_final = g16_rtl
+RESET_TOP_COPY = $(addprefix build/ddb_top/,$(RESET_TOP_COPY_$(RELEASE_STAGE_ddb_top)))
+RESET_TILE_RTL ?= $(if $(RESET_TILE_COPY),$(patsubst rtl/%,$(RESET_TILE_COPY)/%,$(TILE_RTL)),$(TILE_RTL))
+RESET_TOP_RTL ?= $(if $(RESET_TOP_COPY),$(patsubst rtl/%,$(RESET_TOP_COPY)/%,$(TOP_RTL)),$(TOP_RTL))
+RESET_SOURCES = $(if $(RESET_TILE_COPY),$(RESET_TILE_COPY)/.patched) $(if $(RESET_TOP_COPY),$(RESET_TOP_COPY)/.patched)
+reset-sources:
+	$(if $(RESET_TILE_COPY),@$(MAKE) --no-print-directory LEVEL=ddb_tile VARIANT=$(RELEASE_VARIANT_ddb_tile) sources)
+	$(if $(RESET_TOP_COPY),@$(MAKE) --no-print-directory LEVEL=ddb_top $(RESET_TOP_COPY)/.patched)
+check-reset_4state: $(CELL_MODELS)/asap7_cells_L.v reset-sources
+	@echo "four-state reset RTL: $(if $(RESET_TILE_COPY),$(RESET_TILE_COPY),rtl) and $(if $(RESET_TOP_COPY),$(RESET_TOP_COPY),rtl)"
 	@status=0; \
 	$(call check_command,reset_4state_tile_rtl,$(call sim_four_state,reset_4state_tile_tb,,$(CLOCK_GATE_MODEL) \
-	    $(TILE_RTL) checks/reset_4state_tile_tb.sv)) || status=1; \
+	    $(RESET_TILE_RTL) checks/reset_4state_tile_tb.sv)) || status=1; \
 	$(call check_command,reset_4state_tile_netlist,$(call sim_four_state,reset_4state_tile_tb,,$(GATE_MODELS) \
 	    $(RESET_TILE_NETLIST) checks/reset_4state_tile_tb.sv +source=$(RESET_TILE_NETLIST))) || status=1; \
 	$(call check_command,reset_4state_top_rtl,$(call sim_four_state,reset_4state_top_tb,,$(CLOCK_GATE_MODEL) \
-	    $(TOP_RTL) checks/reset_4state_top_tb.sv)) || status=1; \
+	    $(RESET_TOP_RTL) checks/reset_4state_top_tb.sv)) || status=1; \
 	$(call check_command,reset_4state_top_netlist,$(call sim_four_state,reset_4state_top_tb,,$(GATE_MODELS) \
 	    $(RESET_TILE_NETLIST) $(RESET_TOP_NETLIST) $(SRAM_MODEL) checks/reset_4state_top_tb.sv \
 	    +source=$(RESET_TOP_NETLIST))) || status=1; \
@@ -332,4 +348,4 @@ rec-checks: check-rec_ready check-record_loss
 	@$(MAKE) --no-print-directory LEVEL=ddb_top CHECK_DIR=$(CHECK_DIR)/rec CHECK_STAGES="$(RELEASE_STAGE_ddb_top) final" \
 	    CHECK_SCAN_ADDED=build/ddb_top/rec_netlist/scan_added.txt check-scan_shift
 	@$(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/rec RESET_TOP_NETLIST=build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.v \
-	    TOP_RTL="$(REC_RTL_FILES_CHECK)" check-reset_4state
+	    RESET_TILE_RTL="$(TILE_RTL)" RESET_TOP_RTL="$(REC_RTL_FILES_CHECK)" check-reset_4state

@@ -5,7 +5,8 @@ EQCHECK_MK = 1
 
 EQ_TIMEOUT ?= 3600
 
-.PHONY: eq-tile eq-tile-r13 eq-tile-1500 eq-tile-r15 eq-top eq-top-rec eq-top-r13 eq-top-1500 eq-top-r15
+.PHONY: eq-tile eq-tile-r13 eq-tile-1500 eq-tile-r15 eq-top eq-top-rec eq-top-r13 eq-top-1500 eq-top-r15 \
+    eq-top-r16 eq-top-g16
 eq-tile:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile eq
 
@@ -51,6 +52,17 @@ eq-top-r15:
 	@$(MAKE) --no-print-directory LEVEL=ddb_top power-sources
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_r15 \
 	    EQ_DEF=build/ddb_top/r15_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top power-rtl-files)"
+
+# Release 1.6's tops (the register file ECO on release 1.5's top and on the
+# grade's) against their patched RTL, the tile compared at its pins
+eq-top-r16:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top ahb-sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_r16 \
+	    EQ_DEF=build/ddb_top/r16_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top ahb-rtl-files)"
+eq-top-g16:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top ahb-sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_g16 \
+	    EQ_DEF=build/ddb_top/g16_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top ahb-grade-rtl-files)"
 
 ifdef LEVEL
 

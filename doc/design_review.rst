@@ -7,8 +7,9 @@ requirements. Every one of them held for the plan as written. The R3 findings
 came from layout and sign-off runs of this design, R12-01 and R12-02 from
 reading the plan of release 1.2 (``rec_ready`` registered at the port), and
 R14-01 to R14-04 from reading the plan of release 1.4 (the 1.50 GHz grade),
-and R15-01 to R15-04 from reading the plan of release 1.5 (power recovery at
-1.40 GHz). The table gives the failing
+R15-01 to R15-04 from reading the plan of release 1.5 (power recovery at
+1.40 GHz), and R16-01 to R16-03 from reading the register file against the
+AHB-Lite rules for release 1.6. The table gives the failing
 case, its severity, the fix now in the specification or the flow, and the test
 or run that covers it. Test names are tile testbench runs (``ddb_tile_tb``),
 top testbench runs (``ddb_top_tb``), generated cases in ``tests/cases`` and
@@ -337,3 +338,44 @@ flow runs recorded in ``runs/``.
        (``runs/power_recovery.rst``).
      - sign-off's mutant check on the patched RTL at both levels, in their
        whole runs
+   * - R16-01
+     - A fabric reset alone, with the bus master running, reaches the
+       register file at an edge where ``hreadyout`` still shows 1. The
+       address phase accepted there has its decode cleared by the same
+       edge, and its data phase, stretched by the reset, ends with OKAY
+       after it: a write is lost, a read returns the register that the
+       master's next address names, and a bad access gets no ERROR.
+     - serious
+     - The decode and word address of a transfer accepted while the reset
+       holds ``hreadyout`` low are held over the reset, and the transfer
+       ends as one made after it, at the first edge out of reset
+       (``eco/ahb_reset.patch``, both parts).
+     - top testbench run ``ahb_reset`` (the reset's synchronized edge on a
+       write, reads and bad accesses, with the master going on); faults
+       ``ahb_hold_fabric_reset``, ``ahb_read_bus_address`` and
+       ``ahb_error_dropped`` in release 1.6's top runs
+   * - R16-02
+     - At power-up nothing tells a held transfer from the random state of
+       the flops that hold it, so a held transfer cannot survive every
+       reset. Kept over both resets, it would write a random register
+       with whatever ``hwdata`` shows at the first edge out of reset.
+     - serious
+     - The held transfer is cleared while both resets are held, as at
+       power-up, and the interface asks that the master not address the
+       block then. A fabric reset alone keeps it.
+     - the four-state reset check on release 1.6's RTL and final netlists
+       (``make check-reset_4state``); ``ahb_reset`` for the fabric reset
+       alone
+   * - R16-03
+     - The ECO's netlist difference matches nets by their values under
+       2,048 random vectors. A good access is about one vector in 10,000,
+       so the bad-access decode matched the bare access term, and the first
+       layout answered every access with ERROR.
+     - serious
+     - Every match and every endpoint in the register file is checked
+       again under 2^18 vectors of other seeds (``flow/rec_diff.py
+       --verify-width``), and a match that fails is built from the patched
+       netlist.
+     - ``make eq-top-r16 eq-top-g16`` (the first layout was not
+       equivalent); the top testbench on both final netlists
+       (``runs/ahb_reset_eco.rst``)

@@ -147,9 +147,18 @@ AHB-Lite
 
 The slave takes 32-bit word accesses only. A transfer with ``hsize`` other than
 word, or to an address outside the register map, gets a two-cycle ERROR
-response and has no effect. OKAY responses have no wait state. Reads return
-the register in the data phase. ``hreadyout`` is low while the fabric domain is
-in reset, so no transfer is accepted then.
+response and has no effect. OKAY responses have no wait state unless a fabric
+reset stretches the transfer. Reads return the register in the data phase.
+``hreadyout`` is low while the fabric domain is in reset, so no transfer is
+accepted then.
+
+The master need not be reset with ``fabric_rst_n``. A transfer accepted at the
+edge where a fabric reset reaches the register file waits with ``hreadyout``
+low until the reset ends, and then ends as a transfer made after it: a write
+takes effect, a read returns its register's value after the reset, and a bad
+access gets ERROR. While ``core_rst_n`` is held as well (as at power-up) the
+slave keeps no such transfer, so the master must not address the block
+while both resets are held.
 
 Ports of the tile
 -----------------

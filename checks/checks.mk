@@ -33,7 +33,7 @@ run_check = @$(call check_command,$(1),$(2))
 
 checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state check-frozen_mesh \
     $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),check-held_layout) \
-    $(if $(filter g15_final r15_final,$(RELEASE_STAGE_ddb_top)),check-macro_places)
+    $(if $(filter g15_final r15_final g16_final r16_final,$(RELEASE_STAGE_ddb_top)),check-macro_places)
 	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)check-utilization $(TILE_RELEASE_TARGET)check-hold_buffer_area \
 	    $(TILE_RELEASE_TARGET)check-scan_shift
 	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift
@@ -85,13 +85,14 @@ $(CELL_MODELS)/asap7_cells_L.v $(CELL_MODELS)/asap7_cells_SL.v &: checks/cell_mo
 # listing and netlist first
 SCAN_DIR = $(CHECK_DIR)/$(CHECK_LEVEL)/scan
 SCAN_BLOCK = $(if $(filter ddb_top,$(CHECK_LEVEL)),$(CHECK_DIR)/ddb_tile/scan)
-# Release 1.2's scan flops, stitched into the chains by the ECO, with the
-# chains' new lengths
-CHECK_SCAN_ADDED ?= $(if $(filter ddb_top,$(CHECK_LEVEL)),$(wildcard build/ddb_top/rec_netlist/scan_added.txt))
+# Release 1.2's scan flops, stitched into the chains by its ECO, and release
+# 1.6's where the release stage is its ECO, with the chains' new lengths
+CHECK_SCAN_ADDED ?= $(if $(filter ddb_top,$(CHECK_LEVEL)),$(wildcard build/ddb_top/rec_netlist/scan_added.txt) \
+    $(if $(filter r16_final g16_final,$(RELEASE_STAGE_ddb_top)),build/ddb_top/$(RELEASE_STAGE_ddb_top:_final=_netlist)/scan_added.txt))
 check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
 	$(if $(SCAN_BLOCK),@test -f $(SCAN_BLOCK)/chains.txt || $(MAKE) --no-print-directory LEVEL=ddb_tile \
 	    $(if $(RELEASE_VARIANT_ddb_tile),VARIANT=$(RELEASE_VARIANT_ddb_tile)) CHECK_SCAN_ADDED= check-scan_shift)
-	$(call run_check,$(CHECK_LEVEL)_scan_chains,env $(LEVEL_ENV) CHECK_OUT=$(SCAN_DIR) CHECK_SCAN_ADDED=$(CHECK_SCAN_ADDED) \
+	$(call run_check,$(CHECK_LEVEL)_scan_chains,env $(LEVEL_ENV) CHECK_OUT=$(SCAN_DIR) CHECK_SCAN_ADDED="$(strip $(CHECK_SCAN_ADDED))" \
 	    CHECK_CLOCKS="clk core_clk fabric_clk" CHECK_RESETS="rst_n core_rst_n fabric_rst_n" CHECK_SCAN_ENABLE=scan_en \
 	    BLOCK_CHAINS=$(if $(SCAN_BLOCK),$(SCAN_BLOCK)/chains.txt) \
 	    $(PNR_RUN) checks/scan_chains.tcl)
@@ -280,6 +281,17 @@ $(REC_BENCH): $(wildcard tb/*.sv tb/models/*) eco/rec_ready_tb.patch
 	@rm -rf $(@D) && mkdir -p $(@D) && cp -r tb/. $(@D)
 	@cd $(@D) && patch -p2 -s --no-backup-if-mismatch < $(CURDIR)/eco/rec_ready_tb.patch
 
+# Release 1.6's bench copy: release 1.2's with the test of a transfer held
+# over a fabric reset
+AHB_BENCH = build/ddb_top/ahb_tb/ddb_top_tb.sv
+.PHONY: ahb-bench
+ahb-bench: $(AHB_BENCH)
+$(AHB_BENCH): $(wildcard tb/*.sv tb/models/*) eco/rec_ready_tb.patch eco/ahb_reset_tb.patch
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r tb/. $(@D)
+	@cd $(@D) && for patch in eco/rec_ready_tb.patch eco/ahb_reset_tb.patch; do \
+	    patch -p2 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
+	done
+
 $(REC_CHECK_RTL)/.patched: $(TOP_RTL) eco/rec_ready.patch
 	@rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl/. $(@D)
 	@cd $(@D) && patch -p2 -s --no-backup-if-mismatch < $(CURDIR)/eco/rec_ready.patch
@@ -346,6 +358,6 @@ check-rec_ready_bad_input:
 REC_RTL_FILES_CHECK = $(patsubst rtl/%,build/ddb_top/rec_rtl/%,$(TOP_RTL))
 rec-checks: check-rec_ready check-record_loss
 	@$(MAKE) --no-print-directory LEVEL=ddb_top CHECK_DIR=$(CHECK_DIR)/rec CHECK_STAGES="$(RELEASE_STAGE_ddb_top) final" \
-	    CHECK_SCAN_ADDED=build/ddb_top/rec_netlist/scan_added.txt check-scan_shift
+	    CHECK_SCAN_ADDED="build/ddb_top/rec_netlist/scan_added.txt $(if $(filter r16_final g16_final,$(RELEASE_STAGE_ddb_top)),build/ddb_top/$(RELEASE_STAGE_ddb_top:_final=_netlist)/scan_added.txt)" check-scan_shift
 	@$(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/rec RESET_TOP_NETLIST=build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.v \
 	    RESET_TILE_RTL="$(TILE_RTL)" RESET_TOP_RTL="$(REC_RTL_FILES_CHECK)" check-reset_4state

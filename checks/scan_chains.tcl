@@ -146,10 +146,11 @@ if {[file exists $stitch_log]} {
     }
     close $log
 }
-# Flops that a later ECO put into the chains, after a start flop each
-# (lines: start flop, count), where CHECK_SCAN_ADDED names its list
-if {[info exists ::env(CHECK_SCAN_ADDED)] && $::env(CHECK_SCAN_ADDED) ne ""} {
-    set added_list [open $::env(CHECK_SCAN_ADDED)]
+# Flops that later ECOs put into the chains, after a start flop each
+# (lines: start flop, count), where CHECK_SCAN_ADDED names their lists
+if {[info exists ::env(CHECK_SCAN_ADDED)]} {
+  foreach added_file $::env(CHECK_SCAN_ADDED) {
+    set added_list [open $added_file]
     foreach line [split [string trim [read $added_list]] \n] {
         lassign $line after count
         if {![dict exists $chain_of $after] || ![dict exists $reported [dict get $chain_of $after]]} {
@@ -161,6 +162,7 @@ if {[info exists ::env(CHECK_SCAN_ADDED)] && $::env(CHECK_SCAN_ADDED) ne ""} {
         puts "note: chain $chain takes $count flops of the ECO after $after"
     }
     close $added_list
+  }
 }
 set differ {}
 dict for {chain length} $reported {

@@ -2,6 +2,12 @@
 """Netlist difference of a functional ECO, as a plan for the layout stage.
 
 usage: rec_diff.py START.v PATCHED.v MAP PLAN.json LIB... [--scope PREFIX]
+       [--verify-width N]
+
+Nets are matched by their values under 2,048 random vectors. A function
+that differs from another only in a rare corner (an address decode, say)
+can match it there, so --verify-width checks every match, and every
+endpoint in scope, again under N vectors of other seeds.
 """
 
 import gzip
@@ -200,13 +206,14 @@ class Design:
         return ends
 
 
-def simulate(design, seeds):
+def simulate(design, seeds, width=WIDTH, salt=""):
     values = {}
     compiled = {}
+    mask = (1 << width) - 1
 
     def source(label):
         if label not in seeds:
-            seeds[label] = random.Random(label).getrandbits(WIDTH)
+            seeds[label] = random.Random(salt + label).getrandbits(width)
         return seeds[label]
 
     def value(net):
@@ -221,7 +228,7 @@ def simulate(design, seeds):
                 stack.pop()
                 continue
             if current in ("1'b1", "1'h1"):
-                values[current] = MASK
+                values[current] = mask
                 stack.pop()
                 continue
             drive = design.driver.get(current)
@@ -253,7 +260,7 @@ def simulate(design, seeds):
             if function not in compiled:
                 compiled[function] = compile_function(function)
             env = {p: values[pins[p]] if p in pins else 0 for p in inputs}
-            values[current] = eval(compiled[function], {"MASK": MASK}, {"v": env}) & MASK
+            values[current] = eval(compiled[function], {"MASK": mask}, {"v": env}) & mask
             stack.pop()
         return values[net]
 
@@ -297,6 +304,11 @@ def main():
     while "--rebuild" in args:
         index = args.index("--rebuild")
         rebuilt.append(args[index + 1])
+        del args[index:index + 2]
+    verify_width = 0
+    if "--verify-width" in args:
+        index = args.index("--verify-width")
+        verify_width = int(args[index + 1])
         del args[index:index + 2]
     ignored_ports = []
     while "--ignore-port" in args:
@@ -348,11 +360,21 @@ def main():
             if key.startswith("port:") and any(re.fullmatch(p.replace("*", ".*"), key[5:]) for p in ignored_ports):
                 del ends[key]
 
+    # The second, wider look, where asked for
+    if verify_width:
+        wide_seeds = {}
+        start_wide = simulate(start, wide_seeds, verify_width, "verify:")[0]
+        patched_wide = simulate(patched, wide_seeds, verify_width, "verify:")[0]
+
+    def same_wide(start_net, patched_net):
+        return not verify_width or start_wide(start_net) == patched_wide(patched_net)
+
     # Changed endpoints, and those whose logic is rebuilt from the patched
     # netlist though it computes the same
     changed = []
     for key, net in sorted(patched_ends.items()):
         if key not in start_ends or start_value(start_ends[key]) != patched_value(net) or \
+                (scope and key.startswith(scope) and not same_wide(start_ends[key], net)) or \
                 any(re.fullmatch(p.replace(".", r"\.").replace("*", ".*"), key) for p in rebuilt):
             changed.append(key)
     removed_ends = sorted(k for k in start_ends if k not in patched_ends)
@@ -406,8 +428,12 @@ def main():
             continue
         by_value[value].append(net)
 
-    def equivalents(value):
+    def equivalents(value, patched_net=None):
         nets = [n for n in by_value.get(value, []) if buffer_depth(n) is not None]
+        if verify_width and patched_net is not None:
+            nets = [n for n in nets if same_wide(n, patched_net)]
+            if not nets:
+                return ()
         outside_cone = [n for n in nets if start.driver[n][0] not in doomed]
         chosen = outside_cone or nets
         least = min(buffer_depth(n) for n in chosen)
@@ -433,13 +459,14 @@ def main():
             continue
         seen.add(net)
         value = patched_value(net)
+        matches = equivalents(value, net) if value in by_value else ()
         if net in patched.ports and (patched.ports[net] == "input" or net not in patched.driver):
-            net_map[net] = ("reuse", equivalents(value)) if value in by_value else net
-            reused.update(equivalents(value) if value in by_value else [net])
+            net_map[net] = ("reuse", matches) if matches else net
+            reused.update(matches if matches else [net])
             continue
-        if value in by_value:
-            net_map[net] = ("reuse", equivalents(value))
-            reused.update(equivalents(value))
+        if matches:
+            net_map[net] = ("reuse", matches)
+            reused.update(matches)
             continue
         if net in patched.ports:
             net_map[net] = net

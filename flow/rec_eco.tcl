@@ -9,6 +9,11 @@ set step $::env(REC_STEP)
 set block_dir $::env(BUILD_DIR)
 set name $::env(DESIGN)
 
+# The layout that the ECO starts from and the name of its stages; release
+# 1.2's ECO, on release 1.1's layout, leaves both unset
+set start_stage [expr {[info exists ::env(REC_START_STAGE)] ? $::env(REC_START_STAGE) : "grid_final"}]
+set stage_prefix [expr {[info exists ::env(REC_STAGE_PREFIX)] ? $::env(REC_STAGE_PREFIX) : "rec"}]
+
 # Nets whose wires the routing steps replace
 proc write_touched {file nets} {
     set handle [open $file w]
@@ -183,7 +188,7 @@ proc legalize_new {new_insts margin} {
 }
 
 if {$step eq "netlist"} {
-    read_stage grid_final
+    read_stage $start_stage
     set block [ord::get_db_block]
     set plan [read_list $::env(REC_PLAN)]
     set start_places [dict create]
@@ -312,6 +317,40 @@ if {$step eq "netlist"} {
         }
     }
 
+    # New logic that an input port reaches takes it through a port buffer of
+    # its own, as the flow gives each port: the start may load such a port
+    # with an inverter and delay cells only
+    set new_names [dict create]
+    foreach inst $new_insts {
+        dict set new_names [$inst getName] 1
+    }
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+        set port_net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $port_net eq "NULL" || [$port_net getSigType] in {POWER GROUND}} continue
+        set new_loads {}
+        foreach iterm [$port_net getITerms] {
+            if {[dict exists $new_names [[$iterm getInst] getName]]} {
+                lappend new_loads $iterm
+            }
+        }
+        if {![llength $new_loads]} continue
+        regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ tag
+        set inner [odb::dbNet_create $block $::env(REC_PREFIX)port_net_$tag]
+        foreach iterm $new_loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] \
+                        $::env(REC_PREFIX)port_buffer_$tag]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $inner
+        lappend new_insts $buffer
+        lappend touched [$inner getName] [$port_net getName]
+        incr buffered
+    }
+    puts "rec eco: $buffered input port buffers"
+
     # Every output port that new logic now drives gets a port buffer of its
     # own, as the flow gives each port; the port's other loads stay on the
     # logic's side
@@ -424,16 +463,25 @@ if {$step eq "netlist"} {
     # of the leaf that clocks the nearest register of the start branch.
     # Other new clock pins join the net that clocks the nearest start
     # register of the same block on the ungated tree.
-    lassign $::env(REC_CLOCK_TWIN) new_gate_cell start_gate_name
-    set start_gate [$block findInst $start_gate_name]
-    set new_gate [dict get $cell_of $new_gate_cell]
-    set gate_net [[$start_gate findITerm GCLK] getNet]
+    # An ECO without a new gate leaves REC_CLOCK_TWIN empty
+    set new_gate {}
     set copy_of [dict create]
     set copies 0
-    set level [list $gate_net]
-    dict set copy_of [$gate_net getName] [odb::dbNet_create $block $::env(REC_PREFIX)[$gate_net getName]]
-    [$new_gate findITerm GCLK] connect [dict get $copy_of [$gate_net getName]]
+    set level {}
     set branch_sinks {}
+    if {![info exists gated_root]} {
+        set gated_root {}
+    }
+    if {$::env(REC_CLOCK_TWIN) ne ""} {
+        lassign $::env(REC_CLOCK_TWIN) new_gate_cell start_gate_name
+        set start_gate [$block findInst $start_gate_name]
+        set new_gate [dict get $cell_of $new_gate_cell]
+        set gate_net [[$start_gate findITerm GCLK] getNet]
+        set level [list $gate_net]
+        dict set copy_of [$gate_net getName] [odb::dbNet_create $block $::env(REC_PREFIX)[$gate_net getName]]
+        [$new_gate findITerm GCLK] connect [dict get $copy_of [$gate_net getName]]
+        [dict get $copy_of [$gate_net getName]] setSigType CLOCK
+    }
     while {[llength $level]} {
         set next {}
         foreach net $level {
@@ -462,7 +510,6 @@ if {$step eq "netlist"} {
         }
         set level $next
     }
-    [dict get $copy_of [$gate_net getName]] setSigType CLOCK
     puts "rec eco: the start gate's branch copied with $copies buffers for [llength $branch_sinks] start sinks"
 
     proc ungated {net} {
@@ -562,8 +609,8 @@ if {$step eq "netlist"} {
     }
     set ready_flops [lsort -unique $ready_flops]
     puts "rec eco: rec_ready reaches [llength $ready_flops] registers: [lmap f $ready_flops {$f getName}]"
-    file mkdir $block_dir/rec_netlist
-    write_touched $block_dir/rec_netlist/ready_flops.txt [lmap f $ready_flops {$f getName}]
+    file mkdir $block_dir/${stage_prefix}_netlist
+    write_touched $block_dir/${stage_prefix}_netlist/ready_flops.txt [lmap f $ready_flops {$f getName}]
 
     # Registers that REC_READY_FORMS names take rec_ready in one last gate:
     # their synthesized cone from the port buffer is copied twice, with the
@@ -1121,6 +1168,45 @@ if {$step eq "netlist"} {
             }
         }
     }
+    # Start cells whose loads all went go too. The plan keeps every start net
+    # equal to a new input, and where the nearest one was taken the others'
+    # drivers may be left without a load.
+    set new_set [dict create]
+    foreach inst $new_insts {
+        dict set new_set [$inst getName] 1
+    }
+    set unloaded 0
+    set pending [lsort -unique $touched]
+    while {[llength $pending]} {
+        set next {}
+        foreach net_name $pending {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+            set only [lindex [$net getITerms] 0]
+            set inst [$only getInst]
+            if {![$only isOutputSignal] || [dict exists $new_set [$inst getName]] ||
+                [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set loaded 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                    set loaded 1
+                }
+            }
+            if {$loaded} continue
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+                    lappend next [$other getName]
+                    lappend touched [$other getName]
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr unloaded
+        }
+        set pending [lsort -unique $next]
+    }
+    puts "rec eco: $unloaded start cells left without loads removed"
+
     # Nets that the edits emptied go; any other touched net must still join
     # a driver and a load
     set emptied 0
@@ -1236,7 +1322,7 @@ if {$step eq "netlist"} {
         exit 1
     }
 
-    set out $block_dir/rec_netlist
+    set out $block_dir/${stage_prefix}_netlist
     file mkdir $out
     set existing {}
     foreach net_name $touched {
@@ -1259,7 +1345,7 @@ if {$step eq "netlist"} {
     set handle [open $out/scan_added.txt w]
     puts $handle [join $scan_added \n]
     close $handle
-    write_stage rec_netlist
+    write_stage ${stage_prefix}_netlist
     exit
 }
 
@@ -1319,14 +1405,14 @@ proc freed_nets {new_names touched margin} {
 }
 
 if {$step eq "route"} {
-    read_stage rec_hold_shift
-    set out $block_dir/rec_route
+    read_stage ${stage_prefix}_hold_shift
+    set out $block_dir/${stage_prefix}_route
     file mkdir $out
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
     set touched {}
     set new_names {}
-    foreach stage {rec_netlist rec_hold_func rec_hold_shift} {
+    foreach stage [lmap part {netlist hold_func hold_shift} {string cat ${stage_prefix}_ $part}] {
         set touched [concat $touched [read_list $block_dir/$stage/touched.txt]]
         set new_names [concat $new_names [read_list $block_dir/$stage/new_cells.txt]]
     }
@@ -1380,7 +1466,7 @@ if {$step eq "route"} {
     }
     write_touched $out/freed.txt $freed
     check_antennas -report_file $out/antenna.rpt
-    write_stage rec_route
+    write_stage ${stage_prefix}_route
     exit
 }
 
@@ -1388,8 +1474,8 @@ if {$step eq "route"} {
 # margin, one mode a session, as in the flow's hold ECO
 if {$step in {hold_func hold_shift}} {
     set mode [string range $step 5 end]
-    set from [expr {$mode eq "func" ? "rec_netlist" : "rec_hold_func"}]
-    set out $block_dir/rec_$step
+    set from ${stage_prefix}_[expr {$mode eq "func" ? "netlist" : "hold_func"}]
+    set out $block_dir/${stage_prefix}_$step
     file mkdir $out
     # FF, and SS where REC_HOLD_CORNERS names it: the registers on their own
     # clock branch arrive later at SS than the leaves that feed their scan
@@ -1421,13 +1507,13 @@ if {$step in {hold_func hold_shift}} {
     set block [ord::get_db_block]
 
     set ends [dict create]
-    foreach pin_name [read_list $block_dir/rec_netlist/endpoints.txt] {
+    foreach pin_name [read_list $block_dir/${stage_prefix}_netlist/endpoints.txt] {
         dict set ends [string map {\\ {}} $pin_name] 1
     }
 
     # The rec_ready paths keep a margin of their own
     set ready_inputs [dict create]
-    foreach flop [read_list $block_dir/rec_netlist/ready_flops.txt] {
+    foreach flop [read_list $block_dir/${stage_prefix}_netlist/ready_flops.txt] {
         dict unset ends [string map {\\ {}} $flop]/D
         dict set ready_inputs [string map {\\ {}} $flop]/SI 1
     }
@@ -1443,7 +1529,7 @@ if {$step in {hold_func hold_shift}} {
             foreach master $masters {
                 lappend touched [get_full_name [get_nets -of_objects $pin]]
                 set buffer [insert_buffer -buffer_cell $master -load_pins $pin \
-                                -buffer_name rec_hold -net_name rec_hold_net]
+                                -buffer_name ${stage_prefix}_hold -net_name ${stage_prefix}_hold_net]
                 lappend inserted $buffer
                 foreach iterm [$buffer getITerms] {
                     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -1459,7 +1545,7 @@ if {$step in {hold_func hold_shift}} {
             set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
             lappend touched [get_full_name [get_nets -of_objects $pin]]
             set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
-                            -buffer_name rec_hold -net_name rec_hold_net]
+                            -buffer_name ${stage_prefix}_hold -net_name ${stage_prefix}_hold_net]
             lappend inserted $buffer
             foreach iterm [$buffer getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -1505,7 +1591,7 @@ if {$step in {hold_func hold_shift}} {
             }
             lappend touched [get_full_name [get_nets -of_objects $pin]]
             set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
-                            -buffer_name rec_hold -net_name rec_hold_net]
+                            -buffer_name ${stage_prefix}_hold -net_name ${stage_prefix}_hold_net]
             lappend inserted $buffer
             foreach iterm [$buffer getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -1532,7 +1618,7 @@ if {$step in {hold_func hold_shift}} {
     }
     write_touched $out/touched.txt $existing
     write_touched $out/new_cells.txt $names
-    write_stage rec_$step
+    write_stage ${stage_prefix}_$step
     estimate_parasitics -placement
     report_checks -path_delay min -from [get_ports rec_ready] -group_path_count 8 -format end
     exit

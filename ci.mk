@@ -36,10 +36,10 @@ ci-after-flow: ci-rec-function ci-equivalence ci-early ci-checks ci-grade
 # Both levels at full size through detailed routing and the released layout:
 # release 1.2's tile, which the top's layout was built on, the released
 # tile's own build where it is another (release 1.5's, with its patched RTL
-# and threshold recovery), and the top's released layout (release 1.5's ECO
-# on release 1.3's routed top, which the top's stages build on the way);
-# then the bench copy and release 1.5's patched RTL copy that the release's
-# benches and checks read
+# and threshold recovery), and the top's released layout (release 1.6's
+# register file ECO on release 1.5's top, itself an ECO on release 1.3's
+# routed top, which the top's stages build on the way); then the bench copies
+# and the patched RTL copies that the releases' benches and checks read
 ci-flow:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-check
@@ -51,10 +51,13 @@ ci-flow:
 	$(MAKE) --no-print-directory top-check
 	$(MAKE) --no-print-directory top-final-check
 	$(MAKE) --no-print-directory rec-bench
+	$(MAKE) --no-print-directory ahb-bench
 	$(MAKE) --no-print-directory LEVEL=ddb_top power-sources
+	$(MAKE) --no-print-directory LEVEL=ddb_top ahb-sources
 
 # The 1.50 GHz grade: its tile through detailed routing, and its top's ECO on
-# release 1.3's routed top, each with the flow's checks (no negative slack or
+# release 1.3's routed top with release 1.6's register file ECO on that, each
+# with the flow's checks (no negative slack or
 # router violation that signoff/pending does not list); then its early
 # checks and both levels' equivalence
 ci-grade:
@@ -62,9 +65,10 @@ ci-grade:
 	$(MAKE) --no-print-directory tile-1500-check
 	$(MAKE) --no-print-directory tile-1500-final-check
 	$(MAKE) --no-print-directory LEVEL=ddb_top grade
+	$(MAKE) --no-print-directory LEVEL=ddb_top ahb-grade
 	$(MAKE) --no-print-directory GRADE=1500 top-final-check
 	$(MAKE) --no-print-directory ci-grade-early
-	$(MAKE) --no-print-directory eq-tile-1500 eq-top-1500
+	$(MAKE) --no-print-directory eq-tile-1500 eq-top-1500 eq-top-g16
 ci-grade-early:
 	signoff run signoff/ddb_tile_1500.toml --early build/ddb_tile_1500/place/ddb_tile.def --out $(CI_OUT)/tile_1500_early
 	signoff run signoff/ddb_top_1500.toml --early build/ddb_top/g15_start/ddb_top.def --out $(CI_OUT)/top_1500_early
@@ -78,7 +82,7 @@ ci-rec-function:
 # The last netlist of the flow against the RTL, one proof after the other
 # (the top's of releases 1.0 and 1.2 share a folder), even under make -j
 ci-equivalence:
-	$(MAKE) --no-print-directory -j 1 eq-tile eq-top eq-top-rec eq-tile-r13 eq-top-r13 eq-tile-r15 eq-top-r15
+	$(MAKE) --no-print-directory -j 1 eq-tile eq-top eq-top-rec eq-tile-r13 eq-top-r13 eq-tile-r15 eq-top-r15 eq-top-r16
 
 # Constraints and taps of the placed databases
 ci-early:
@@ -95,7 +99,7 @@ CHECK_LOGS = ddb_tile_utilization ddb_top_utilization slvt_share ddb_tile_hold_b
     neighbour_nets reset_4state_tile_rtl reset_4state_tile_netlist reset_4state_top_rtl \
     reset_4state_top_netlist ddb_tile_scan_chains ddb_tile_scan_shift ddb_top_scan_chains ddb_top_scan_shift \
     frozen_mesh $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),held_layout) $(if $(RELEASE_VARIANT_ddb_tile),chain_sets) \
-    $(if $(filter g15_final r15_final,$(RELEASE_STAGE_ddb_top)),macro_places)
+    $(if $(filter g15_final r15_final g16_final r16_final,$(RELEASE_STAGE_ddb_top)),macro_places)
 ci-checks:
 	rm -f $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
 	-$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) checks CHECK_TIMEOUT=3600
@@ -116,7 +120,7 @@ ci-checks:
 # a sub-make or a command, never both, so that make -n signoff runs nothing.
 SIGNOFF_FLAGS ?=
 RELEASE_TILE_CONFIG = ddb_tile$(if $(RELEASE_VARIANT_ddb_tile),_$(RELEASE_VARIANT_ddb_tile))
-RELEASE_EQ = $(if $(RELEASE_VARIANT_ddb_tile),eq-tile-$(RELEASE_VARIANT_ddb_tile) eq-top-$(RELEASE_VARIANT_ddb_tile),eq-tile eq-top-rec)
+RELEASE_EQ = $(if $(RELEASE_VARIANT_ddb_tile),eq-tile-$(RELEASE_VARIANT_ddb_tile) $(or $(RELEASE_EQ_TOP),eq-top-$(RELEASE_VARIANT_ddb_tile)),eq-tile eq-top-rec)
 SIGNOFF_STEPS = signoff-tile signoff-top signoff-equivalence signoff-checks signoff-rec-checks
 .PHONY: signoff signoff-layouts $(SIGNOFF_STEPS)
 signoff:
@@ -129,7 +133,9 @@ signoff-layouts:
 	    $(TILE_RELEASE_TARGET)gds $(TILE_RELEASE_TARGET)pins $(TILE_RELEASE_TARGET)abstract)
 	$(MAKE) --no-print-directory top-release top-gds top-pins top-bumps
 	$(MAKE) --no-print-directory rec-bench
+	$(MAKE) --no-print-directory ahb-bench
 	$(if $(filter r15_final,$(RELEASE_STAGE_ddb_top)),$(MAKE) --no-print-directory LEVEL=ddb_top power-synth)
+	$(if $(filter r16_final g16_final,$(RELEASE_STAGE_ddb_top)),$(MAKE) --no-print-directory LEVEL=ddb_top ahb-synth)
 signoff-tile:
 	signoff run signoff/$(RELEASE_TILE_CONFIG).toml $(SIGNOFF_FLAGS)
 signoff-top:

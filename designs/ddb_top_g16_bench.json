@@ -50,11 +50,10 @@
       "+test=swaths +seed=6",
       "+test=settings +seed=7 +record=random +ready_percent=50",
       "+test=core_reset +seed=8 +record=port_reset",
-      "+test=fabric_reset +seed=9 +record=random +ready_percent=10",
+      "+test=fabric_reset +seed=9 +record=random +ready_percent=10 +then=ahb_reset",
       "+test=min_resets +seed=10 +record=random +ready_percent=90",
       "+test=commit_sweep +seed=11",
-      "+test=limits +seed=12",
-      "+test=ahb_reset +seed=13"
+      "+test=limits +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,5 +1,6 @@
-Test ahb_reset of the top testbench, applied after eco/rec_ready_tb.patch. It only
-adds lines, so the other runs drive and judge as before.
+Test ahb_reset of the top testbench, alone (+test=ahb_reset) or after another
+test in the same run (+then=ahb_reset), applied after eco/rec_ready_tb.patch.
+It only adds lines, so a run without either plusarg drives and judges as before.
 
 --- a/tb/ddb_top_tb.sv
 +++ b/tb/ddb_top_tb.sv
@@ -284,7 +285,16 @@ adds lines, so the other runs drive and judge as before.
    // Watchdog
    initial begin
      real limit_ns;
-@@ -1828,6 +2102,8 @@
+@@ -1779,6 +2053,8 @@
+     finish_run();
+   end
+ 
++  string then_test;
++
+   initial begin : script
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
+@@ -1828,10 +2104,22 @@
        end
        "high", "toggle", "random", "backlog", "port_reset", "reset_transfer":
          run_record(test_name);
@@ -293,3 +303,17 @@ adds lines, so the other runs drive and judge as before.
        default:
          fail($sformatf("unknown test %s", test_name));
      endcase
+     $display("%s: %0d core cycles, %0d records delivered", test_name, core_cycle, delivered);
++
++    // A second test in the same run, since the bench runs are bounded
++    if ($value$plusargs("then=%s", then_test)) begin
++      if (then_test == "ahb_reset")
++        run_ahb_reset();
++      else
++        fail($sformatf("unknown test %s after %s", then_test, test_name));
++      $display("%s: %0d core cycles, %0d records delivered", then_test, core_cycle, delivered);
++    end
++
+     if ($value$plusargs("record=%s", record_test))
+       run_record(record_test);
+     finish_run();

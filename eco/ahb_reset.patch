@@ -186,12 +186,22 @@
    always_ff @(posedge clk) begin
      hrdata <= read_value;
    end
-@@ -318,4 +390,14 @@
+@@ -309,7 +381,7 @@
+ 
+   property error_second_cycle;
+     @(posedge clk) disable iff (rst_n !== 1'b1)
+-      hresp && !hreadyout |=> hresp && hreadyout;
++      hresp && !hreadyout && rst_n |=> hresp && hreadyout;
+   endproperty
+ 
+   assert property (error_first_cycle)
+@@ -318,4 +390,15 @@
    assert property (error_second_cycle)
      else $error("ERROR response without its second cycle");
  
-+  // The antecedent takes rst_n as sampled, since the attempt at the edge
-+  // where the reset ends is not disabled and would start a cycle early
++  // The antecedents of the held ERROR take rst_n as sampled, since the
++  // attempt at the edge where the reset ends is not disabled and would
++  // start a cycle early
 +  property held_error_first_cycle;
 +    @(posedge clk) disable iff (rst_n !== 1'b1)
 +      pending_bad && rst_n |=> hresp && !hreadyout;

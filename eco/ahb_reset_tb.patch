@@ -4,7 +4,7 @@ It only adds lines, so a run without either plusarg drives and judges as before.
 
 --- a/tb/ddb_top_tb.sv
 +++ b/tb/ddb_top_tb.sv
-@@ -1769,6 +1769,280 @@
+@@ -1769,6 +1769,448 @@
      $display("record run %s: %0d core cycles, %0d records delivered", name, core_cycle, delivered);
    endtask
  
@@ -270,6 +270,170 @@ It only adds lines, so a run without either plusarg drives and judges as before.
 +             landed_count, HITS_PER_CASE + 2, HITS_PER_CASE, error_count - errors);
 +  endtask
 +
++  // Fabric reset in the first cycle of an ERROR response
++
++  localparam int TRACE_LENGTH = BURST_LIMIT + 4;
++
++  logic        trace_ready [0:TRACE_LENGTH-1];
++  logic        trace_error [0:TRACE_LENGTH-1];
++  logic [31:0] trace_data [0:TRACE_LENGTH-1];
++  int          trace_start;
++  bit          trace_done;
++
++  function automatic logic [31:0] reset_value(logic [11:0] address);
++    return address >= REG_THRESH && address < REG_THRESH + 12'h040 ? 32'd255 : 32'd0;
++  endfunction
++
++  // Slave response in every cycle of a burst, sampled where the master samples it
++  task automatic trace_burst();
++    int index;
++    for (int i = 0; i < TRACE_LENGTH; i++) begin
++      trace_ready[i] = 1'bx;
++      trace_error[i] = 1'bx;
++      trace_data[i] = 'x;
++    end
++    trace_start = int'(fabric_cycle) + 1;
++    while (!trace_done) begin
++      @(negedge fabric_clk);
++      #0.01;
++      index = int'(fabric_cycle) - trace_start;
++      if (index < TRACE_LENGTH) begin
++        trace_ready[index] = hreadyout;
++        trace_error[index] = hresp;
++        trace_data[index] = hrdata;
++      end
++    end
++  endtask
++
++  // An illegal access whose first ERROR cycle meets the synchronized reset's first edge, with the master's next
++  // transfer waiting behind it in its address phase
++  task automatic ahb_error_reset_burst(bit write, logic [11:0] address, logic [2:0] size, bit next_write,
++                                       logic [11:0] next_address, output bit landed);
++    int first;
++    int cycle;
++    int low_cycles;
++    int first_low;
++    logic [31:0] data;
++    string target;
++    string what;
++    string next_what;
++
++    // Reads and ignored writes of ID around the target
++    for (int i = 0; i < BURST_LENGTH; i++) begin
++      burst_write[i] = i % 2 == 1;
++      burst_address[i] = REG_ID;
++      burst_size[i] = 3'd2;
++      burst_data[i] = random32();
++      burst_accepted[i] = 0;
++      burst_first_ready[i] = 1'bx;
++    end
++    burst_write[BURST_TARGET] = write;
++    burst_address[BURST_TARGET] = address;
++    burst_size[BURST_TARGET] = size;
++    burst_write[BURST_TARGET + 1] = next_write;
++    burst_address[BURST_TARGET + 1] = next_address;
++    burst_write[BURST_TARGET + 2] = 1'b0;
++    burst_held = -1;
++    burst_reset_seen = 1'b0;
++    burst_reset_rose = 1'b0;
++    target = access_name(BURST_TARGET);
++    what = {"ERROR to the ", target};
++    next_what = {access_name(BURST_TARGET + 1), " behind the ", what};
++
++    // Values that differ from the reset values
++    write_register(REG_CONTROL, 32'(1 + random_below(3)));
++    write_register(REG_THRESH + 12'h00C, 32'(random_below(255)));
++    write_register(REG_THRESH + 12'h03C, 32'(random_below(255)));
++
++    // A write behind it must change its register from both the old and the reset value
++    if (next_write) begin
++      data = random32() & register_mask(next_address);
++      while (data == staging[register_slot(next_address)] || data == reset_value(next_address))
++        data = random32() & register_mask(next_address);
++      burst_data[BURST_TARGET + 1] = data;
++    end
++
++    // Aimed one cycle later than an address phase, at the edge that ends the first ERROR cycle
++    @(negedge fabric_clk);
++    #0.01;
++    trace_done = 1'b0;
++    fork
++      begin
++        run_burst();
++        trace_done = 1'b1;
++      end
++      aim_fabric_reset(burst_schedule(BURST_TARGET) - FABRIC_SYNC_STAGES + 2);
++      trace_burst();
++    join
++
++    first = int'(burst_accepted[BURST_TARGET]) + 1 - trace_start;
++    landed = burst_reset_seen && burst_reset_edge == burst_accepted[BURST_TARGET] + 1 && first >= 0 &&
++             first < TRACE_LENGTH - 2 && trace_ready[first] === 1'b0 && trace_error[first] === 1'b1;
++    if (!landed) begin
++      fail($sformatf("fabric reset missed the first cycle of the %s: accepted in cycle %0d, reset edge in cycle %0d",
++                     what, burst_accepted[BURST_TARGET], burst_reset_edge));
++      return;
++    end
++    if (burst_held != BURST_TARGET)
++      fail($sformatf("the %s was not the transfer held over the fabric reset", target));
++
++    // First cycle held through the reset
++    low_cycles = 0;
++    first_low = 0;
++    cycle = first + 1;
++    while (cycle < TRACE_LENGTH - 1 && trace_ready[cycle] === 1'b0) begin
++      if (trace_error[cycle] !== 1'b1) begin
++        if (low_cycles == 0)
++          first_low = cycle - first;
++        low_cycles++;
++      end
++      cycle++;
++    end
++    if (low_cycles > 0)
++      fail($sformatf("%s: hreadyout low without hresp in %0d cycles between its two cycles, from response cycle %0d",
++                     what, low_cycles, first_low + 1));
++
++    // Second cycle, only after fabric_rst_n has risen
++    if (trace_ready[cycle] !== 1'b1 || trace_error[cycle] !== 1'b1) begin
++      fail($sformatf("%s ended with hreadyout %b and hresp %b instead of its second cycle", what, trace_ready[cycle],
++                     trace_error[cycle]));
++      return;
++    end
++    if (!burst_reset_rose || trace_start + cycle <= int'(burst_rise_cycle))
++      fail($sformatf("%s ended while fabric_rst_n was low", what));
++
++    // Next transfer, answered as one after the reset
++    cycle++;
++    if (trace_ready[cycle] !== 1'b1 || trace_error[cycle] !== 1'b0)
++      fail($sformatf("%s ended with hreadyout %b and hresp %b", next_what, trace_ready[cycle], trace_error[cycle]));
++    else if (!next_write && trace_data[cycle] !== model_value(next_address))
++      fail($sformatf("%s returned %08h, expected %08h", next_what, trace_data[cycle], model_value(next_address)));
++    if (next_write) begin
++      read_register(next_address, data);
++      if (data !== burst_data[BURST_TARGET + 1])
++        fail($sformatf("%s lost: register reads %08h, expected %08h", next_what, data, burst_data[BURST_TARGET + 1]));
++    end
++  endtask
++
++  task automatic ahb_error_reset_case(bit write, logic [11:0] address, logic [2:0] size, bit next_write,
++                                      logic [11:0] next_address);
++    int errors;
++    int landed_count;
++    bit landed;
++    string what;
++    errors = error_count;
++    landed_count = 0;
++    for (int run = 0; run < HITS_PER_CASE; run++) begin
++      ahb_error_reset_burst(write, address, size, next_write, next_address, landed);
++      if (landed)
++        landed_count++;
++    end
++    what = $sformatf("ERROR to the %s, %s behind it", access_name(BURST_TARGET), access_name(BURST_TARGET + 1));
++    read_back({"registers after the fabric resets in the ", what});
++    $display("ahb_reset %s: %0d of %0d resets landed in its first cycle, %0d errors", what, landed_count,
++             HITS_PER_CASE, error_count - errors);
++  endtask
++
 +  // Fabric resets alone while the master keeps issuing transfers
 +  task automatic run_ahb_reset();
 +    power_up(40.0);
@@ -280,12 +444,16 @@ It only adds lines, so a run without either plusarg drives and judges as before.
 +    ahb_reset_case(1'b1, REG_THRESH + 12'h014, 3'd0, REG_ID);
 +    ahb_reset_case(1'b0, 12'h01C, 3'd2, REG_ID);
 +    ahb_reset_case(1'b1, 12'h034, 3'd2, REG_ID);
++    ahb_error_reset_case(1'b0, 12'h01C, 3'd2, 1'b0, REG_THRESH + 12'h00C);
++    ahb_error_reset_case(1'b0, 12'h01C, 3'd2, 1'b1, REG_THRESH + 12'h03C);
++    ahb_error_reset_case(1'b1, REG_THRESH + 12'h014, 3'd0, 1'b0, REG_CONTROL);
++    ahb_error_reset_case(1'b1, 12'h034, 3'd2, 1'b1, REG_CONTROL);
 +  endtask
 +
    // Watchdog
    initial begin
      real limit_ns;
-@@ -1779,6 +2053,8 @@
+@@ -1779,6 +2221,8 @@
      finish_run();
    end
  
@@ -294,7 +462,7 @@ It only adds lines, so a run without either plusarg drives and judges as before.
    initial begin : script
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1828,10 +2104,22 @@
+@@ -1828,10 +2272,22 @@
        end
        "high", "toggle", "random", "backlog", "port_reset", "reset_transfer":
          run_record(test_name);

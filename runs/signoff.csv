@@ -140,6 +140,30 @@ ddb_top_r15,setup_slack_ns,0.014521
 ddb_top_r15,synth_cells,35284
 ddb_top_r15,timed_endpoints,88642
 ddb_top_r15,wire_length_um,825440
+ddb_top_r16,bench_line_cycles,134
+ddb_top_r16,bench_record_run_cycles,128
+ddb_top_r16,bench_records_held,26
+ddb_top_r16,bench_records_lost,102
+ddb_top_r16,cell_area_um2,8155.73
+ddb_top_r16,core_area_um2,253723
+ddb_top_r16,die_area_um2,255325
+ddb_top_r16,excepted_endpoints,1420
+ddb_top_r16,exceptions,18
+ddb_top_r16,hold_slack_ns,0.00266
+ddb_top_r16,max_delays_ns,13.714
+ddb_top_r16,period_ns,0.714
+ddb_top_r16,power_clock_mw,11.3448
+ddb_top_r16,power_combinational_mw,9.47259
+ddb_top_r16,power_internal_mw,63.1526
+ddb_top_r16,power_leakage_mw,2.25031
+ddb_top_r16,power_macro_mw,231.232
+ddb_top_r16,power_mw,263.227
+ddb_top_r16,power_sequential_mw,11.1773
+ddb_top_r16,power_switching_mw,12.6902
+ddb_top_r16,setup_slack_ns,0.014521
+ddb_top_r16,synth_cells,35355
+ddb_top_r16,timed_endpoints,88678
+ddb_top_r16,wire_length_um,828256
 ddb_top_rec,bench_line_cycles,134
 ddb_top_rec,bench_record_run_cycles,128
 ddb_top_rec,bench_records_held,26

@@ -99,6 +99,23 @@ ddb_top_eco,setup_slack_ns,0.014557
 ddb_top_eco,synth_cells,35183
 ddb_top_eco,timed_endpoints,88336
 ddb_top_eco,wire_length_um,820035
+ddb_top_g16,bench_line_cycles,134
+ddb_top_g16,bench_record_run_cycles,128
+ddb_top_g16,bench_records_held,26
+ddb_top_g16,bench_records_lost,102
+ddb_top_g16,cell_area_um2,8151.87
+ddb_top_g16,core_area_um2,253723
+ddb_top_g16,die_area_um2,255325
+ddb_top_g16,excepted_endpoints,1420
+ddb_top_g16,exceptions,18
+ddb_top_g16,hold_slack_ns,0.002067
+ddb_top_g16,max_delays_ns,13.666
+ddb_top_g16,period_ns,0.666
+ddb_top_g16,power_mw,308.892
+ddb_top_g16,setup_slack_ns,0.01265
+ddb_top_g16,synth_cells,35156
+ddb_top_g16,timed_endpoints,88646
+ddb_top_g16,wire_length_um,827548
 ddb_top_r13,bench_line_cycles,134
 ddb_top_r13,bench_record_run_cycles,128
 ddb_top_r13,bench_records_held,26

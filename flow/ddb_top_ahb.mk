@@ -63,14 +63,20 @@ AHB_ECO_ENV = REC_SCOPE=u_regs. REC_CLOCK_TWIN= REC_CLOCK_PEER= REC_READY_FORMS=
 AHB_HOLD_MARGIN = 6
 AHB_SETUP_MARGIN = 110
 ahb_eco_env = $(AHB_ECO_ENV) REC_START_STAGE=$(1)15_final REC_STAGE_PREFIX=$(1)16 REC_PREFIX=$(1)16_eco_ \
-    REC_PLAN=$(BUILD_DIR)/$(1)16_plan/plan.tcl
+    REC_PLAN=$(BUILD_DIR)/$(1)16_plan/plan.tcl REC_ROUTE_SWAPS="$(AHB_ROUTE_SWAPS_$(1))"
+# The grade's rec_ready setup at SS read 51.4 ps after the ECO against its
+# 52 ps bound (release 1.4: 52.6), with 19.7 ps of hold at FF against 12:
+# the last gate of rec_valid's path goes back to the SLVT XOR that the
+# grade's ECO had swapped for LVT
+AHB_ROUTE_SWAPS_r =
+AHB_ROUTE_SWAPS_g = rec_eco_ready_rec_valid__DFFE_PP__last XOR2xp5_ASAP7_75t_SL
 $(BUILD_DIR)/%16_netlist/$(DESIGN).odb: $(BUILD_DIR)/%16_plan/plan.tcl $(BUILD_DIR)/%15_final/$(DESIGN).odb flow/rec_eco.tcl
 	$(call run_stage,$*16_netlist,env $(call ahb_eco_env,$*) REC_STEP=netlist $(PNR_RUN) flow/rec_eco.tcl)
 $(BUILD_DIR)/%16_hold_func/$(DESIGN).odb: $(BUILD_DIR)/%16_netlist/$(DESIGN).odb
 	$(call run_stage,$*16_hold_func,env $(call ahb_eco_env,$*) REC_STEP=hold_func $(PNR_RUN) flow/rec_eco.tcl)
 $(BUILD_DIR)/%16_hold_shift/$(DESIGN).odb: $(BUILD_DIR)/%16_hold_func/$(DESIGN).odb
 	$(call run_stage,$*16_hold_shift,env $(call ahb_eco_env,$*) REC_STEP=hold_shift $(PNR_RUN) flow/rec_eco.tcl)
-$(BUILD_DIR)/%16_route/$(DESIGN).odb: $(BUILD_DIR)/%16_hold_shift/$(DESIGN).odb
+$(BUILD_DIR)/%16_route/$(DESIGN).odb: $(BUILD_DIR)/%16_hold_shift/$(DESIGN).odb $(AHB_SETTINGS)
 	$(call run_stage,$*16_route,env $(call ahb_eco_env,$*) REC_STEP=route $(PNR_RUN) flow/rec_eco.tcl)
 $(BUILD_DIR)/%16_final/$(DESIGN).odb: $(BUILD_DIR)/%16_route/$(DESIGN).odb flow/final.tcl
 	$(call run_stage,$*16_final,env FINAL_FROM=$*16_route FINAL_TO=$*16_final $(PNR_RUN) flow/final.tcl)

@@ -1408,6 +1408,20 @@ if {$step eq "route"} {
     read_stage ${stage_prefix}_hold_shift
     set out $block_dir/${stage_prefix}_route
     file mkdir $out
+    # Start cells that REC_ROUTE_SWAPS gives another threshold flavour of
+    # the same footprint and pins, so their wires stay
+    if {[info exists ::env(REC_ROUTE_SWAPS)]} {
+        foreach {cell_name master_name} $::env(REC_ROUTE_SWAPS) {
+            set inst [[ord::get_db_block] findInst $cell_name]
+            set master [[ord::get_db] findMaster $master_name]
+            if {$inst eq "NULL" || $master eq "NULL"} {
+                puts "rec eco: cannot give $cell_name the cell $master_name"
+                exit 1
+            }
+            $inst swapMaster $master
+            puts "rec eco: $cell_name takes $master_name"
+        }
+    }
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
     set touched {}

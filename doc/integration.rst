@@ -266,8 +266,12 @@ sends it to the tiles, and only then opens the input ports and sets
 After a fabric reset alone the registers return to their reset values and the
 core goes on with the settings in force. ``hreadyout`` is low during the reset
 and for the two or three fabric cycles after it, so an access in the first
-cycle after ``fabric_rst_n`` rises gets wait states and then OKAY. The full
-behaviour is given in the Tamalpais-DDB interface, Resets.
+cycle after ``fabric_rst_n`` rises gets wait states and then OKAY. The bus
+master need not be reset with ``fabric_rst_n``. From release 1.6 on, a
+transfer that the reset meets waits with the rest and then ends as one made
+after the reset, and the master must not address the block while both resets
+are held. The full behaviour is given in the Tamalpais-DDB interface, AHB-Lite
+and Resets.
 
 Scan
 ----
@@ -507,6 +511,22 @@ address registers by 67.7 ps at SS and 42.9 ps at FF on the mean (release
 Thresholds: the flops of both levels are RVT where their setup allowed it
 (the tile 4,677 of 4,833, the top 11,892 of 11,930); their Liberty views
 carry the slower clock-to-output.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the AHB-Lite register file of both parts, the 1.40 GHz
+part and the 1.50 GHz grade, as a functional ECO on each part's routed top,
+and takes its part's place on the chip: the same outline, pins, pin order,
+tile row, SRAM places, M8/M9 mesh and bump plan, and the same tiles. The only
+change seen at a port is the one in the Resets section above: a transfer
+that a fabric reset meets ends after it as one made then.
+
+Hand-off views: ``make handoff`` builds the 1.40 GHz part's and then the
+grade's. The tiles are release 1.5's (``build/ddb_tile_r15/``) and the
+grade's (``build/ddb_tile_1500/``) as before; the tops are
+``build/ddb_top/r16_final/`` with ``build/ddb_top/handoff/``, and
+``build/ddb_top/g16_final/`` with ``build/ddb_top/handoff_1500/``.
 
 The 1.50 GHz grade
 ------------------

@@ -9,6 +9,79 @@ own configuration. The known weaknesses of each release are listed in its
 section, and those of an earlier layout still hold for every release that
 keeps it.
 
+Release 1.6: the register file holds a transfer over a fabric reset
+-------------------------------------------------------------------
+
+What changes: the AHB-Lite register file of both parts, the 1.40 GHz part
+(release 1.5) and the 1.50 GHz grade (release 1.4), as a functional ECO on
+each part's routed top. A transfer accepted at the edge where a fabric reset
+reaches the register file used to end with OKAY after the reset with its
+write lost, its read data taken from the master's next address, or its
+ERROR missing. ``eco/ahb_reset.patch`` holds the decode and word address of
+such a transfer over the reset, and the transfer then ends as one made
+after it (Tamalpais-DDB interface, AHB-Lite). Only the reset of both domains
+clears it, as at power-up (design review R16-02). The tiles, outline, pins,
+pin order, tile row, SRAM places and M8/M9 mesh stay as in each part's
+release.
+
+* The 1.40 GHz part: ``make LEVEL=ddb_top ahb`` (stages ``r16_synth`` to
+  ``r16_final`` on release 1.5's ``r15_final``), judged by
+  ``signoff/ddb_top_r16.toml`` with the 1.40 GHz limits, on release 1.5's
+  tile (``signoff/ddb_tile_r15.toml``).
+* The grade: ``make LEVEL=ddb_top ahb-grade`` (``g16_synth`` to
+  ``g16_final`` on ``g15_final``), judged by ``signoff/ddb_top_g16.toml``
+  with the grade's limits, on the grade's tile
+  (``signoff/ddb_tile_1500.toml``).
+* The test ``ahb_reset`` (``eco/ahb_reset_tb.patch``) runs after the
+  ``fabric_reset`` test in each release bench: 47 fabric resets aimed at a
+  write, reads and bad accesses, at their neighbours and into an ERROR's
+  first cycle, with the master going on. It fails on release 1.5's RTL (59
+  errors) and passes on both parts' RTL and final netlists.
+
+The ECO, its two faults found before the whole runs and the figures are in
+``runs/ahb_reset_eco.rst``.
+
+Status: the 1.40 GHz part is signed off on the layouts of commit 43d72be by
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+2079e42 (run r16 c, 79 min 56 s)::
+
+    SIGNOFF PASS ddb_tile_r15: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  faults       12 of 12 items passed, 500 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS ddb_top_r16: 33 passed; not applicable: antenna
+
+Both equivalence proofs, the project's checks (179 PASS, no FAIL) and
+``rec-checks`` passed in the same run, and every release's DEF equalled the
+checkout's. The grade is not yet signed off by
+one whole run: ``make signoff GRADE=1500 SIGNOFF_FLAGS=--release`` from a
+fresh clone of d96e2a4 (run g16 c2) passed every step but the top's faults
+check, which could not copy the project because the disk was full (32 of
+33 checks passed, ``SIGNOFF PASS ddb_tile_1500: 30 passed``); the faults
+check alone on the same clone then gave ``PASS  faults       12 of 12 items passed``. Run g16 c of the
+layout before d96e2a4 gave ``SIGNOFF PASS ddb_top_g16: 33 passed`` and
+failed only ``rec_ready``'s 52 ps bound (51.4 ps), which d96e2a4 mends.
+
+Figures: the 1.40 GHz top 263.23 mW, setup +14.5 ps (SS), hold +2.66 ps
+(FF), drop VDD 1.7226% and VSS 1.5457%, 8,155.7 um2 of cells (release 1.5:
+8,146.0), hold cells 4.82%, ``rec_ready`` 101.5 ps of setup and 20.9 ps of
+hold; the grade's top 308.89 mW, +12.65 ps, +2.067 ps, drop VDD 1.9334% and
+VSS 1.8947%, 8,151.9 um2, hold cells 4.85%, ``rec_ready`` 54.3 and 18.8 ps.
+
+Known weaknesses of release 1.6:
+
+* A master that addresses the block while both resets are held loses that
+  transfer (it ends with OKAY after the resets, with no effect); the
+  interface forbids it (R16-02).
+* The ECO's netlist difference matches nets by simulation. The second look
+  under 2^18 vectors found the first layout's fault, and equivalence is the
+  proof; a rarer false match than the one found would again show only
+  there.
+* The ECO cost the grade's ``rec_ready`` 1.2 ps of setup at SS (52.6 to
+  51.4 ps against 52), and the cause was not split further. A swap of its
+  last gate back to SLVT in the ECO's route step gives 54.3 ps, with 18.8
+  ps of hold at FF.
+* Every weakness of releases 1.4 and 1.5 stands for its part.
+
 Release 1.5: power recovery at 1.40 GHz
 ---------------------------------------
 

@@ -1,6 +1,69 @@
 Clean make signoff
 ==================
 
+Release 1.6
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+2079e42 beside the project's checkout, so the lock check applies, with an
+empty build folder, at the pinned thread counts (run ``r16 c``). It took
+79 min 56 s of wall time, beside the grade's record runs, and ended with
+``make signoff: every step passed`` (exit 0)::
+
+    SIGNOFF PASS ddb_tile_r15: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  faults       12 of 12 items passed, 500 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS ddb_top_r16: 33 passed; not applicable: antenna
+    ddb_tile: Verdict: EQUIVALENT (exit 0)
+    ddb_top: Verdict: EQUIVALENT (exit 0)      (against release 1.5's RTL with the register file's patch)
+    four-state reset RTL: build/ddb_tile_r15/rtl and build/ddb_top/r16_rtl
+    PASS  rec_ready setup at SS: worst 101.5 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 100 ps asked (5 endpoints)
+    PASS  rec_ready hold at FF: worst 20.9 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 12 ps asked (5 endpoints)
+    make signoff: every step passed
+
+The project's checks printed 179 PASS lines and no FAIL. Every layout is
+byte for byte the checkout's (DEF MD5): release 1.6's top (c26fbe55..., GDS
+31a33dd4...), release 1.5's tile (f0cdecb9...) and top (4c963a6c...), the
+tile of releases 1.0 to 1.2 (7a63e1fe...), release 1.3's tile
+(bd26e8a3...), the top's final layout (57475066...), release 1.1's
+(da865f5d...) and release 1.2's and 1.3's (1c4a0918...), which the
+changed ECO script of release 1.2 rebuilt.
+
+``make signoff GRADE=1500 SIGNOFF_FLAGS=--release`` from a fresh clone of
+commit 1441f80 (the tree of 95d4714, run ``g16 c``) took 57 min 34 s and
+ended with ``make signoff: a step failed`` (exit 2): SIGNOFF PASS
+ddb_tile_1500 (30 passed) and ddb_top_g16 (33 passed), both equivalence
+proofs and the project's checks (138 PASS, no FAIL) passed, and
+``rec-checks`` failed::
+
+    FAIL  rec_ready setup at SS: 51.4 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 52 ps asked (5 endpoints)
+
+Commit d96e2a4 puts the last gate of that path back on SLVT
+(``runs/ahb_reset_eco.rst``), and ``make signoff GRADE=1500
+SIGNOFF_FLAGS=--release`` from a fresh clone of d96e2a4 (run ``g16 c2``)
+took 62 min 42 s and ended with ``make signoff: a step failed`` (exit
+2): ``SIGNOFF PASS ddb_tile_1500: 30 passed``, and the top's run passed
+32 checks but failed faults, whose copies of the project hit a full disk
+(the clones of the earlier clean runs and of CI stood on it)::
+
+    ERROR faults       0 of 12 items passed, 9 s
+            error rec_stage_fill_reset: the project could not be copied: [Errno 28] No space left on device: ...
+    SIGNOFF FAIL ddb_top_g16 (not signed off): 32 passed; failed: faults; not applicable: antenna
+
+Both equivalence proofs, the project's checks (178 PASS, no FAIL) and
+``rec-checks`` passed (``rec_ready`` setup 54.3 ps at SS, hold 18.8 ps at
+FF). The grade's top is 762e2734... (DEF), and the other layouts equal the
+checkout's. With the old clones removed, ``signoff run
+signoff/ddb_top_g16.toml --only faults`` on the same clone gave
+``PASS  faults       12 of 12 items passed``.
+
+CI (``.ci/run``) passed on commit d96e2a4 in a fresh clone with an empty
+``HOME`` in 45 min 4 s (exit 0), beside run g16 c2. Two earlier CI runs, on
+95d4714, did not finish: the kernel's out-of-memory killer ended the first
+one's top extraction (its processes were marked to go first) while it ran
+beside the clean run g16 c, and the second was stopped by hand to give the
+machine to the next clean run.
+
 Release 1.5
 -----------
 

@@ -94,3 +94,15 @@ ddb_tile,r15 s2,final,13.82,0,5.79,0,0,2911.8,3.41,3ce695e,release 1.5 tile with
 ddb_top,r15 p6,r15_final,14.52,,2.66,0,0,8146.0,4.83,3ce695e,release 1.5 top on s2's tile (--record --only): 263.22 mW; VDD 1.7226% VSS 1.5457%; electrical and every run check pass
 ddb_tile,r15 c,final,13.82,0,5.79,0,0,2911.8,3.41,755ef9f,release 1.5 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_tile_r15 (30 passed); 10.371 mW; DEF byte for byte the checkout's
 ddb_top,r15 c,r15_final,14.52,0,2.66,0,0,8146.0,4.83,755ef9f,release 1.5 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_top_r15 (33 passed); 263.22 mW; VDD 1.7226% VSS 1.5457%; every release's DEF byte for byte the checkout's
+ddb_top,r16 a1,r16_final,14.52,,2.66,0,0,,,,release 1.6 top first layout (plan matched on 2048 vectors): equivalence NOT-EQUIVALENT at hreadyout; top bench on the netlist answered every access with ERROR; sign-off electrical failed port_buffers (10 hwdata inputs); slack passed
+ddb_top,g16 a1,g16_final,12.77,,2.067,0,0,,,,grade release 1.6 top first layout: the same faults as r16 a1
+ddb_top,r16 a2,r16_final,14.52,,2.66,0,0,8155.7,4.82,43d72be,plan checked under 2^18 vectors and input-port buffers: EQUIVALENT; sign-off slack and electrical pass; bench on the netlist passes; 17 delay cells; router 0 violations
+ddb_top,g16 a2,g16_final,12.65,,2.067,0,0,8151.9,4.85,43d72be,the same for the grade: EQUIVALENT; slack and electrical pass; 21 delay cells
+ddb_top,r16 r1,r16_final,14.52,0,2.66,0,0,8155.7,4.82,2079e42,--record whole run: 31 passed; levels failed (no tile run yet) and power renewed after the tile's run by --record --only power levels goals: 263.227 mW; a first attempt failed design (13 bench runs of at most 12) and was stopped
+ddb_top,g16 r1,g16_final,12.65,0,2.067,0,0,8151.9,4.85,95d4714,--record whole run killed by the out-of-memory killer in faults beside the clean run r16 c; figures from two partial --record runs (14 and 2 checks passed): 308.892 mW
+ddb_tile,r16 c,final,13.82,0,5.79,0,0,2911.8,3.41,2079e42,release 1.6 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_tile_r15 (30 passed); release 1.5's tile byte for byte
+ddb_top,r16 c,r16_final,14.52,0,2.66,0,0,8155.7,4.82,2079e42,release 1.6 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_top_r16 (33 passed); 263.23 mW; VDD 1.7226% VSS 1.5457%; every step passed in 79 min 56 s; every release's DEF byte for byte the checkout's
+ddb_tile,g16 c,final,26.76,0,4.59,0,0,2926.7,3.52,95d4714,grade release 1.6 clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed)
+ddb_top,g16 c,g16_final,12.65,0,2.067,0,0,8151.9,4.85,95d4714,grade release 1.6 clean run: SIGNOFF PASS ddb_top_g16 (33 passed); equivalence and checks pass; rec-checks FAIL: rec_ready setup 51.4 ps at SS against 52 (release 1.4: 52.6); make signoff: a step failed
+ddb_top,g16 s1,g16_final,12.65,,2.067,0,0,8151.9,4.85,d96e2a4,rec_valid's last XOR back to SLVT in the route step: rec_ready setup 54.3 ps (SS) and hold 18.8 ps (FF); sign-off parasitics/slack/electrical pass; EQUIVALENT
+ddb_top,g16 c2,g16_final,12.65,0,2.067,0,0,8151.9,4.85,d96e2a4,grade release 1.6 clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed); top 32 passed and faults could not run (disk full: No space left on device); equivalence checks and rec-checks pass (rec_ready 54.3 / 18.8 ps); 308.89 mW; VDD 1.9334% VSS 1.8947%

@@ -101,7 +101,7 @@ takes no swap.
 Figures
 -------
 
-Sign-off's figures come from the clean runs r16 c and g16 c2
+Sign-off's figures come from the clean runs r16 c and g16 c3
 (``runs/clean_signoff.rst``), the project's checks from ``make -k checks``
 and ``make GRADE=1500 -k checks`` on the same layouts, and the starts' from
 ``runs/signoff.csv`` (rows ``ddb_top_r15`` and ``ddb_top_1500``).

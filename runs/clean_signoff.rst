@@ -21,8 +21,8 @@ empty build folder, at the pinned thread counts (run ``r16 c``). It took
     PASS  rec_ready hold at FF: worst 20.9 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 12 ps asked (5 endpoints)
     make signoff: every step passed
 
-The project's checks printed 179 PASS lines and no FAIL. Every layout is
-byte for byte the checkout's (DEF MD5): release 1.6's top (c26fbe55..., GDS
+The run's log holds 179 PASS lines (sign-off's checks among them) and no
+FAIL. Every layout is byte for byte the checkout's (DEF MD5): release 1.6's top (c26fbe55..., GDS
 31a33dd4...), release 1.5's tile (f0cdecb9...) and top (4c963a6c...), the
 tile of releases 1.0 to 1.2 (7a63e1fe...), release 1.3's tile
 (bd26e8a3...), the top's final layout (57475066...), release 1.1's
@@ -33,7 +33,8 @@ changed ECO script of release 1.2 rebuilt.
 commit 1441f80 (the tree of 95d4714, run ``g16 c``) took 57 min 34 s and
 ended with ``make signoff: a step failed`` (exit 2): SIGNOFF PASS
 ddb_tile_1500 (30 passed) and ddb_top_g16 (33 passed), both equivalence
-proofs and the project's checks (138 PASS, no FAIL) passed, and
+proofs and the project's checks passed (the log's PASS lines, sign-off's
+among them, were 138, and no FAIL), and
 ``rec-checks`` failed::
 
     FAIL  rec_ready setup at SS: 51.4 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 52 ps asked (5 endpoints)
@@ -50,12 +51,42 @@ took 62 min 42 s and ended with ``make signoff: a step failed`` (exit
             error rec_stage_fill_reset: the project could not be copied: [Errno 28] No space left on device: ...
     SIGNOFF FAIL ddb_top_g16 (not signed off): 32 passed; failed: faults; not applicable: antenna
 
-Both equivalence proofs, the project's checks (178 PASS, no FAIL) and
-``rec-checks`` passed (``rec_ready`` setup 54.3 ps at SS, hold 18.8 ps at
+Both equivalence proofs, the project's checks and ``rec-checks`` passed
+(the log holds 178 PASS lines, sign-off's among them, and no FAIL) (``rec_ready`` setup 54.3 ps at SS, hold 18.8 ps at
 FF). The grade's top is 762e2734... (DEF), and the other layouts equal the
 checkout's. With the old clones removed, ``signoff run
 signoff/ddb_top_g16.toml --only faults`` on the same clone gave
 ``PASS  faults       12 of 12 items passed``.
+
+``make signoff GRADE=1500 SIGNOFF_FLAGS=--release`` then ran from a fresh
+clone of commit 6cccb9e (layouts of d96e2a4; the later commits change
+records and documents only) beside the checkout, with an empty build
+folder and nothing else running on the machine (run ``g16 c3``). It took
+62 min 36 s and ended with ``make signoff: every step passed`` (exit 0)::
+
+    SIGNOFF PASS ddb_tile_1500: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  faults       12 of 12 items passed, 499 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ddb_top_g16: 33 passed; not applicable: antenna
+    ddb_tile: Verdict: EQUIVALENT (exit 0)
+    ddb_top: Verdict: EQUIVALENT (exit 0)      (against the grade's RTL with the register file's patch)
+    PASS  rec_ready setup at SS: worst 54.3 ps at u_merge.record_taken$_SDFF_PP0_/D, at least 52 ps asked (5 endpoints)
+    PASS  rec_ready hold at FF: worst 18.8 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 12 ps asked (5 endpoints)
+    four-state reset RTL: rtl and build/ddb_top/g16_rtl
+    PASS  scan shift: 12 chains, 89272 flops, 19408 cycles
+    make signoff: every step passed
+
+``make -k checks`` printed 72 PASS lines and no FAIL; ``rec-checks``, the
+scan flush of both levels and the four-state reset check 44 more (the log's
+179 PASS lines count sign-off's 63 too). The top's report gives 308.89 mW,
+setup +12.65 ps (SS), hold +2.067 ps (FF, ``u_reset_tree.tile_leaf_n[8]`` to
+``[9]``'s scan input), drop VDD 1.9334%, mutants 29 of 30 and 18 of 20, and
+coverage 98.85% of lines and 98.59% of branches, as recorded. Every layout
+that the run built is byte for byte the checkout's (DEF MD5): the grade's
+top (762e2734...) and tile (052c9fc2...), the grade's release 1.4 top
+(0c4271b5...), the tile of releases 1.0 to 1.2 (7a63e1fe...), release 1.3's
+tile (bd26e8a3...), the top's final layout (57475066...), release 1.1's
+(da865f5d...) and release 1.2's and 1.3's (1c4a0918...).
 
 CI (``.ci/run``) passed on commit d96e2a4 in a fresh clone with an empty
 ``HOME`` in 45 min 4 s (exit 0), beside run g16 c2. Two earlier CI runs, on
@@ -86,7 +117,8 @@ items) and its tiles' power from the tile's run of the same GDS (levels).
 Its figures equal the README's release 1.5 column: 263.22 mW, setup
 +14.5 ps (SS), hold +2.66 ps (FF), drop VDD 1.7226% and VSS 1.5457%,
 coverage 98.9% and 98.6%, mutants 28 of 30 and 18 of 20, 134 cycles a
-line. The project's checks printed 179 PASS lines and no FAIL. ``make
+line. The run's log holds 179 PASS lines (sign-off's checks among them)
+and no FAIL. ``make
 handoff`` in the same clone then built release 1.5's views and the grade's
 (exit 0), and ``make LEVEL=ddb_top grade`` rebuilt the grade's top.
 

@@ -106,3 +106,4 @@ ddb_tile,g16 c,final,26.76,0,4.59,0,0,2926.7,3.52,95d4714,grade release 1.6 clea
 ddb_top,g16 c,g16_final,12.65,0,2.067,0,0,8151.9,4.85,95d4714,grade release 1.6 clean run: SIGNOFF PASS ddb_top_g16 (33 passed); equivalence and checks pass; rec-checks FAIL: rec_ready setup 51.4 ps at SS against 52 (release 1.4: 52.6); make signoff: a step failed
 ddb_top,g16 s1,g16_final,12.65,,2.067,0,0,8151.9,4.85,d96e2a4,rec_valid's last XOR back to SLVT in the route step: rec_ready setup 54.3 ps (SS) and hold 18.8 ps (FF); sign-off parasitics/slack/electrical pass; EQUIVALENT
 ddb_top,g16 c2,g16_final,12.65,0,2.067,0,0,8151.9,4.85,d96e2a4,grade release 1.6 clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed); top 32 passed and faults could not run (disk full: No space left on device); equivalence checks and rec-checks pass (rec_ready 54.3 / 18.8 ps); 308.89 mW; VDD 1.9334% VSS 1.8947%
+ddb_top,g16 c3,g16_final,12.65,0,2.067,0,0,8151.9,4.85,6cccb9e,grade release 1.6 clean make signoff GRADE=1500 --release from a fresh clone (layouts of d96e2a4): SIGNOFF PASS ddb_tile_1500 (30 passed) and ddb_top_g16 (33 passed; faults 12 of 12); equivalence checks and rec-checks pass (rec_ready 54.3 / 18.8 ps); 308.89 mW; VDD 1.9334% VSS 1.8947%; every step passed in 62 min 36 s; every layout built byte for byte the checkout's

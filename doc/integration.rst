@@ -528,6 +528,12 @@ grade's (``build/ddb_tile_1500/``) as before; the tops are
 ``build/ddb_top/r16_final/`` with ``build/ddb_top/handoff/``, and
 ``build/ddb_top/g16_final/`` with ``build/ddb_top/handoff_1500/``.
 
+Release 1.6's grade reads 54.3 ps of ``rec_ready`` setup at SS and 18.8 ps
+of hold at FF (clean run g16 c3), in place of release 1.4's 52.6 and 20.1 ps
+in the grade's weaknesses below; the chip must still hold ``rec_ready`` to
+its 360 ps input budget. Its power (308.89 mW) and drop (VDD 1.9334%, VSS
+1.8947%) are release 1.4's to within 0.02 mW and 0.0001 points.
+
 The 1.50 GHz grade
 ------------------
 

@@ -50,16 +50,27 @@ Status: the 1.40 GHz part is signed off on the layouts of commit 43d72be by
     PASS  record       26 of 26 items passed, 0 s
     SIGNOFF PASS ddb_top_r16: 33 passed; not applicable: antenna
 
-Both equivalence proofs, the project's checks (179 PASS, no FAIL) and
-``rec-checks`` passed in the same run, and every release's DEF equalled the
-checkout's. The grade is not yet signed off by
-one whole run: ``make signoff GRADE=1500 SIGNOFF_FLAGS=--release`` from a
-fresh clone of d96e2a4 (run g16 c2) passed every step but the top's faults
-check, which could not copy the project because the disk was full (32 of
-33 checks passed, ``SIGNOFF PASS ddb_tile_1500: 30 passed``); the faults
-check alone on the same clone then gave ``PASS  faults       12 of 12 items passed``. Run g16 c of the
-layout before d96e2a4 gave ``SIGNOFF PASS ddb_top_g16: 33 passed`` and
-failed only ``rec_ready``'s 52 ps bound (51.4 ps), which d96e2a4 mends.
+Both equivalence proofs, the project's checks and ``rec-checks`` passed in
+the same run (the run's log holds 179 PASS lines, sign-off's among them, and
+no FAIL), and every release's DEF equalled the checkout's.
+
+The grade is signed off on the layouts of commit d96e2a4 by ``make signoff
+GRADE=1500 SIGNOFF_FLAGS=--release`` from a fresh clone of commit 6cccb9e
+(run g16 c3, 62 min 36 s)::
+
+    SIGNOFF PASS ddb_tile_1500: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  faults       12 of 12 items passed, 499 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ddb_top_g16: 33 passed; not applicable: antenna
+
+Both equivalence proofs, the project's checks and ``rec-checks`` passed in
+the same run (``make -k checks`` 72 PASS lines, ``rec-checks``, scan and
+four-state reset 44 more, no FAIL), and every layout that it built equalled
+the checkout's (g16_final 762e2734...). Two earlier clean runs of the grade
+did not pass every step: g16 c, on the layout before d96e2a4, gave
+``SIGNOFF PASS ddb_top_g16: 33 passed`` and failed only ``rec_ready``'s 52
+ps bound (51.4 ps), which d96e2a4 mends; g16 c2, on d96e2a4, lost the
+top's faults check to a full disk (``runs/clean_signoff.rst``).
 
 Figures: the 1.40 GHz top 263.23 mW, setup +14.5 ps (SS), hold +2.66 ps
 (FF), drop VDD 1.7226% and VSS 1.5457%, 8,155.7 um2 of cells (release 1.5:

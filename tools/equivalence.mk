@@ -6,7 +6,7 @@ EQCHECK_MK = 1
 EQ_TIMEOUT ?= 3600
 
 .PHONY: eq-tile eq-tile-r13 eq-tile-1500 eq-tile-r15 eq-top eq-top-rec eq-top-r13 eq-top-1500 eq-top-r15 \
-    eq-top-r16 eq-top-g16
+    eq-top-r16 eq-top-g16 eq-top-r17 eq-top-g17
 eq-tile:
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_tile eq
 
@@ -63,6 +63,17 @@ eq-top-g16:
 	@$(MAKE) --no-print-directory LEVEL=ddb_top ahb-sources
 	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_g16 \
 	    EQ_DEF=build/ddb_top/g16_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top ahb-grade-rtl-files)"
+
+# Release 1.7's tops (the ERROR response ECO on both parts' release 1.6 tops)
+# against their patched RTL, the tile compared at its pins
+eq-top-r17:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top error-sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_r17 \
+	    EQ_DEF=build/ddb_top/r17_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top error-rtl-files)"
+eq-top-g17:
+	@$(MAKE) --no-print-directory LEVEL=ddb_top error-sources
+	@$(MAKE) --no-print-directory -f Makefile -f tools/equivalence.mk LEVEL=ddb_top eq EQ_DIR_NAME=eq_g17 \
+	    EQ_DEF=build/ddb_top/g17_final/ddb_top.def RTL_FILES="$$($(MAKE) -s --no-print-directory LEVEL=ddb_top error-grade-rtl-files)"
 
 ifdef LEVEL
 

@@ -22,21 +22,22 @@ export TAP_CELL = TAPCELL_ASAP7_75t_L
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # The stage whose layout each level hands off and signs off: the tile's final
-# layout, and for the top (release 1.6) the register file ECO on release
-# 1.5's routed top (r16_final). Release 1.5's top was the power ECO on
+# layout, and for the top (release 1.7) the ERROR response ECO on release
+# 1.6's routed top (r17_final). Release 1.6's top was the register file ECO
+# on release 1.5's (r16_final), release 1.5's was the power ECO on
 # release 1.3's (r15_final), release 1.3's was release 1.2's final top held
 # on its own tile's views (r13_final), and release 1.2's the rec_ready ECO on
 # release 1.1's layout, itself the supply ECO on the top's final layout.
 RELEASE_STAGE_ddb_tile = final
-RELEASE_STAGE_ddb_top = r16_final
+RELEASE_STAGE_ddb_top = r17_final
 # The tile's build variant that the release takes (empty: build/ddb_tile, the
 # tile of releases 1.0 to 1.2; r13: release 1.3's tile in build/ddb_tile_r13;
-# r15: release 1.5's in build/ddb_tile_r15, which release 1.6 keeps), the
+# r15: release 1.5's in build/ddb_tile_r15, which releases 1.6 and 1.7 keep), the
 # top's sign-off configuration and its equivalence proof
 RELEASE_VARIANT_ddb_tile = r15
-RELEASE_CONFIG_ddb_top = ddb_top_r16
-RELEASE_EQ_TOP = eq-top-r16
-# The mesh check holds release 1.6's top to release 1.3's, with the VSS
+RELEASE_CONFIG_ddb_top = ddb_top_r17
+RELEASE_EQ_TOP = eq-top-r17
+# The mesh check holds release 1.7's top to release 1.3's, with the VSS
 # straps that release 1.5 carried over from the grade
 MESH_START = build/ddb_top/r13_final/ddb_top.def
 MESH_FINAL = build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.def
@@ -45,20 +46,20 @@ MESH_ALLOW = 'via7_8_*' 'via8_9_*'
 MESH_ADDED = $(G15_M8_STRAPS)
 
 # The 1.50 GHz grade: GRADE=1500 on make's command line points the same
-# variables at the grade's builds (its tile variant, its top stage g16_final,
-# release 1.6's register file ECO on the grade's g15_final, and their
+# variables at the grade's builds (its tile variant, its top stage g17_final,
+# release 1.7's ERROR response ECO on the grade's g16_final, and their
 # configurations), so that make signoff, checks, handoff and the rest judge
 # the grade. The grade's period and bounds come from its own files.
 GRADE ?=
 ifeq ($(GRADE),1500)
-RELEASE_STAGE_ddb_top = g16_final
+RELEASE_STAGE_ddb_top = g17_final
 RELEASE_VARIANT_ddb_tile = 1500
-RELEASE_CONFIG_ddb_top = ddb_top_g16
-RELEASE_EQ_TOP = eq-top-g16
+RELEASE_CONFIG_ddb_top = ddb_top_g17
+RELEASE_EQ_TOP = eq-top-g17
 # The grade's settings for the project's checks: flat timing at its period,
 # its record-port bound (every rec_ready path keeps the same arrival inside
 # the shorter period: 52 ps of setup at SS); its mesh is held to release
-# 1.3's top as release 1.6's is
+# 1.3's top as release 1.7's is
 CHECK_DIR = build/checks_1500
 FLAT_SDC = constraints/ddb_top_func_1500.sdc
 REC_READY_SETUP_PS = 52
@@ -239,6 +240,12 @@ ifneq ($(AHB_SETTINGS),)
 include $(AHB_SETTINGS)
 endif
 
+# Release 1.7's ERROR response ECO on release 1.6's tops, for the levels that have one
+ERROR_SETTINGS = $(wildcard flow/$(LEVEL)_error.mk)
+ifneq ($(ERROR_SETTINGS),)
+include $(ERROR_SETTINGS)
+endif
+
 # The layout that the level hands off
 RELEASE_STAGE ?= $(RELEASE_STAGE_$(LEVEL))
 export RELEASE_DIR = $(BUILD_DIR)/$(RELEASE_STAGE)
@@ -261,10 +268,10 @@ $(BUILD_DIR)/%/$(LEVEL).gds: $(BUILD_DIR)/%/$(LEVEL).odb flow/stream_gds.py
 
 # Picture of the final layout: the tile's metal, or the top's floor map with
 # the supply ECO's new wires (against the final layout before it) and a legend
-# (the 1.50 GHz grade's and releases 1.5 and 1.6's: their own pictures, the
+# (the 1.50 GHz grade's and releases 1.5 to 1.7's: their own pictures, the
 # top's new metal against release 1.3's layout)
 PICTURE_SUFFIX = $(if $(GRADE),_$(GRADE),$(if $(filter ddb_tile,$(LEVEL)),$(if $(RELEASE_VARIANT_ddb_tile),_$(RELEASE_VARIANT_ddb_tile)),$(if \
-    $(filter r15_final r16_final,$(RELEASE_STAGE_ddb_top)),_$(RELEASE_STAGE_ddb_top:_final=))))
+    $(filter r15_final r16_final r17_final,$(RELEASE_STAGE_ddb_top)),_$(RELEASE_STAGE_ddb_top:_final=))))
 PICTURE = doc/images/$(LEVEL)$(PICTURE_SUFFIX).png
 PICTURE_SCRIPT = $(if $(filter ddb_top,$(LEVEL)),flow/picture_top.py,flow/picture.py)
 PICTURE_START = $(BUILD_DIR)/$(if $(PICTURE_SUFFIX),r13_final,final)/$(LEVEL).def
@@ -355,7 +362,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 else
-# Both levels, tile first; without GRADE, release 1.6's views and then the
+# Both levels, tile first; without GRADE, release 1.7's views and then the
 # 1.50 GHz grade's beside them
 .PHONY: handoff pictures worst-paths-record hold-cells-record
 handoff:

@@ -36,9 +36,9 @@ ci-after-flow: ci-rec-function ci-equivalence ci-early ci-checks ci-grade
 # Both levels at full size through detailed routing and the released layout:
 # release 1.2's tile, which the top's layout was built on, the released
 # tile's own build where it is another (release 1.5's, with its patched RTL
-# and threshold recovery), and the top's released layout (release 1.6's
-# register file ECO on release 1.5's top, itself an ECO on release 1.3's
-# routed top, which the top's stages build on the way); then the bench copies
+# and threshold recovery), and the top's released layout (release 1.7's
+# ERROR response ECO on release 1.6's top, which stands on the ECOs of
+# releases 1.5 and 1.3 before it, all built on the way); then the bench copies
 # and the patched RTL copies that the releases' benches and checks read
 ci-flow:
 	$(MAKE) --no-print-directory tile-final
@@ -52,11 +52,14 @@ ci-flow:
 	$(MAKE) --no-print-directory top-final-check
 	$(MAKE) --no-print-directory rec-bench
 	$(MAKE) --no-print-directory ahb-bench
+	$(MAKE) --no-print-directory error-bench
 	$(MAKE) --no-print-directory LEVEL=ddb_top power-sources
 	$(MAKE) --no-print-directory LEVEL=ddb_top ahb-sources
+	$(MAKE) --no-print-directory LEVEL=ddb_top error-sources
 
 # The 1.50 GHz grade: its tile through detailed routing, and its top's ECO on
-# release 1.3's routed top with release 1.6's register file ECO on that, each
+# release 1.3's routed top with the register file ECO of release 1.6 and the
+# ERROR response ECO of release 1.7 on that, each
 # with the flow's checks (no negative slack or
 # router violation that signoff/pending does not list); then its early
 # checks and both levels' equivalence
@@ -66,9 +69,10 @@ ci-grade:
 	$(MAKE) --no-print-directory tile-1500-final-check
 	$(MAKE) --no-print-directory LEVEL=ddb_top grade
 	$(MAKE) --no-print-directory LEVEL=ddb_top ahb-grade
+	$(MAKE) --no-print-directory LEVEL=ddb_top error-grade
 	$(MAKE) --no-print-directory GRADE=1500 top-final-check
 	$(MAKE) --no-print-directory ci-grade-early
-	$(MAKE) --no-print-directory eq-tile-1500 eq-top-1500 eq-top-g16
+	$(MAKE) --no-print-directory eq-tile-1500 eq-top-1500 eq-top-g16 eq-top-g17
 ci-grade-early:
 	signoff run signoff/ddb_tile_1500.toml --early build/ddb_tile_1500/place/ddb_tile.def --out $(CI_OUT)/tile_1500_early
 	signoff run signoff/ddb_top_1500.toml --early build/ddb_top/g15_start/ddb_top.def --out $(CI_OUT)/top_1500_early
@@ -82,7 +86,7 @@ ci-rec-function:
 # The last netlist of the flow against the RTL, one proof after the other
 # (the top's of releases 1.0 and 1.2 share a folder), even under make -j
 ci-equivalence:
-	$(MAKE) --no-print-directory -j 1 eq-tile eq-top eq-top-rec eq-tile-r13 eq-top-r13 eq-tile-r15 eq-top-r15 eq-top-r16
+	$(MAKE) --no-print-directory -j 1 eq-tile eq-top eq-top-rec eq-tile-r13 eq-top-r13 eq-tile-r15 eq-top-r15 eq-top-r16 eq-top-r17
 
 # Constraints and taps of the placed databases
 ci-early:
@@ -99,7 +103,7 @@ CHECK_LOGS = ddb_tile_utilization ddb_top_utilization slvt_share ddb_tile_hold_b
     neighbour_nets reset_4state_tile_rtl reset_4state_tile_netlist reset_4state_top_rtl \
     reset_4state_top_netlist ddb_tile_scan_chains ddb_tile_scan_shift ddb_top_scan_chains ddb_top_scan_shift \
     frozen_mesh $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),held_layout) $(if $(RELEASE_VARIANT_ddb_tile),chain_sets) \
-    $(if $(filter g15_final r15_final g16_final r16_final,$(RELEASE_STAGE_ddb_top)),macro_places)
+    $(if $(filter g15_final r15_final g16_final r16_final g17_final r17_final,$(RELEASE_STAGE_ddb_top)),macro_places)
 ci-checks:
 	rm -f $(addprefix build/checks/,$(addsuffix .log,$(CHECK_LOGS)))
 	-$(MAKE) --no-print-directory -k -j $(CI_PARALLEL) checks CHECK_TIMEOUT=3600
@@ -134,8 +138,10 @@ signoff-layouts:
 	$(MAKE) --no-print-directory top-release top-gds top-pins top-bumps
 	$(MAKE) --no-print-directory rec-bench
 	$(MAKE) --no-print-directory ahb-bench
+	$(MAKE) --no-print-directory error-bench
 	$(if $(filter r15_final,$(RELEASE_STAGE_ddb_top)),$(MAKE) --no-print-directory LEVEL=ddb_top power-synth)
 	$(if $(filter r16_final g16_final,$(RELEASE_STAGE_ddb_top)),$(MAKE) --no-print-directory LEVEL=ddb_top ahb-synth)
+	$(if $(filter r17_final g17_final,$(RELEASE_STAGE_ddb_top)),$(MAKE) --no-print-directory LEVEL=ddb_top error-synth)
 signoff-tile:
 	signoff run signoff/$(RELEASE_TILE_CONFIG).toml $(SIGNOFF_FLAGS)
 signoff-top:

@@ -33,7 +33,7 @@ run_check = @$(call check_command,$(1),$(2))
 
 checks: check-slvt_share check-array_clock check-array_timing check-neighbour_nets check-reset_4state check-frozen_mesh \
     $(if $(filter r13_final,$(RELEASE_STAGE_ddb_top)),check-held_layout) \
-    $(if $(filter g15_final r15_final g16_final r16_final,$(RELEASE_STAGE_ddb_top)),check-macro_places)
+    $(if $(filter g15_final r15_final g16_final r16_final g17_final r17_final,$(RELEASE_STAGE_ddb_top)),check-macro_places)
 	@$(MAKE) --no-print-directory $(TILE_RELEASE_TARGET)check-utilization $(TILE_RELEASE_TARGET)check-hold_buffer_area \
 	    $(TILE_RELEASE_TARGET)check-scan_shift
 	@$(MAKE) --no-print-directory top-check-utilization top-check-hold_buffer_area top-check-scan_shift
@@ -85,10 +85,16 @@ $(CELL_MODELS)/asap7_cells_L.v $(CELL_MODELS)/asap7_cells_SL.v &: checks/cell_mo
 # listing and netlist first
 SCAN_DIR = $(CHECK_DIR)/$(CHECK_LEVEL)/scan
 SCAN_BLOCK = $(if $(filter ddb_top,$(CHECK_LEVEL)),$(CHECK_DIR)/ddb_tile/scan)
-# Release 1.2's scan flops, stitched into the chains by its ECO, and release
-# 1.6's where the release stage is its ECO, with the chains' new lengths
+# Release 1.2's scan flops, stitched into the chains by its ECO, and those of
+# releases 1.6 and 1.7 where the release stage stands on their ECOs, with the
+# chains' new lengths
+RELEASE_SCAN_ADDED_r16_final = build/ddb_top/r16_netlist/scan_added.txt
+RELEASE_SCAN_ADDED_g16_final = build/ddb_top/g16_netlist/scan_added.txt
+RELEASE_SCAN_ADDED_r17_final = $(RELEASE_SCAN_ADDED_r16_final) build/ddb_top/r17_netlist/scan_added.txt
+RELEASE_SCAN_ADDED_g17_final = $(RELEASE_SCAN_ADDED_g16_final) build/ddb_top/g17_netlist/scan_added.txt
+RELEASE_SCAN_ADDED = $(RELEASE_SCAN_ADDED_$(RELEASE_STAGE_ddb_top))
 CHECK_SCAN_ADDED ?= $(if $(filter ddb_top,$(CHECK_LEVEL)),$(wildcard build/ddb_top/rec_netlist/scan_added.txt) \
-    $(if $(filter r16_final g16_final,$(RELEASE_STAGE_ddb_top)),build/ddb_top/$(RELEASE_STAGE_ddb_top:_final=_netlist)/scan_added.txt))
+    $(RELEASE_SCAN_ADDED))
 check-scan_shift: $(CELL_MODELS)/asap7_cells_L.v
 	$(if $(SCAN_BLOCK),@test -f $(SCAN_BLOCK)/chains.txt || $(MAKE) --no-print-directory LEVEL=ddb_tile \
 	    $(if $(RELEASE_VARIANT_ddb_tile),VARIANT=$(RELEASE_VARIANT_ddb_tile)) CHECK_SCAN_ADDED= check-scan_shift)
@@ -113,6 +119,8 @@ RESET_TOP_COPY_r15_final = r15_rtl
 RESET_TOP_COPY_r16_final = r16_rtl
 RESET_TOP_COPY_g15_final = rec_rtl
 RESET_TOP_COPY_g16_final = g16_rtl
+RESET_TOP_COPY_r17_final = r17_rtl
+RESET_TOP_COPY_g17_final = g17_rtl
 RESET_TOP_COPY = $(addprefix build/ddb_top/,$(RESET_TOP_COPY_$(RELEASE_STAGE_ddb_top)))
 RESET_TILE_RTL ?= $(if $(RESET_TILE_COPY),$(patsubst rtl/%,$(RESET_TILE_COPY)/%,$(TILE_RTL)),$(TILE_RTL))
 RESET_TOP_RTL ?= $(if $(RESET_TOP_COPY),$(patsubst rtl/%,$(RESET_TOP_COPY)/%,$(TOP_RTL)),$(TOP_RTL))
@@ -292,6 +300,18 @@ $(AHB_BENCH): $(wildcard tb/*.sv tb/models/*) eco/rec_ready_tb.patch eco/ahb_res
 	    patch -p2 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
 
+# Release 1.7's bench copy: release 1.6's with the test of an ERROR response
+# that a fabric reset meets
+ERROR_BENCH = build/ddb_top/error_tb/ddb_top_tb.sv
+ERROR_TB_PATCHES = eco/rec_ready_tb.patch eco/ahb_reset_tb.patch eco/ahb_error_tb.patch
+.PHONY: error-bench
+error-bench: $(ERROR_BENCH)
+$(ERROR_BENCH): $(wildcard tb/*.sv tb/models/*) $(ERROR_TB_PATCHES)
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r tb/. $(@D)
+	@cd $(@D) && for patch in $(ERROR_TB_PATCHES); do \
+	    patch -p2 -s --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
+	done
+
 $(REC_CHECK_RTL)/.patched: $(TOP_RTL) eco/rec_ready.patch
 	@rm -rf $(@D) && mkdir -p $(@D) && cp -r rtl/. $(@D)
 	@cd $(@D) && patch -p2 -s --no-backup-if-mismatch < $(CURDIR)/eco/rec_ready.patch
@@ -358,6 +378,6 @@ check-rec_ready_bad_input:
 REC_RTL_FILES_CHECK = $(patsubst rtl/%,build/ddb_top/rec_rtl/%,$(TOP_RTL))
 rec-checks: check-rec_ready check-record_loss
 	@$(MAKE) --no-print-directory LEVEL=ddb_top CHECK_DIR=$(CHECK_DIR)/rec CHECK_STAGES="$(RELEASE_STAGE_ddb_top) final" \
-	    CHECK_SCAN_ADDED="build/ddb_top/rec_netlist/scan_added.txt $(if $(filter r16_final g16_final,$(RELEASE_STAGE_ddb_top)),build/ddb_top/$(RELEASE_STAGE_ddb_top:_final=_netlist)/scan_added.txt)" check-scan_shift
+	    CHECK_SCAN_ADDED="build/ddb_top/rec_netlist/scan_added.txt $(RELEASE_SCAN_ADDED)" check-scan_shift
 	@$(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)/rec RESET_TOP_NETLIST=build/ddb_top/$(RELEASE_STAGE_ddb_top)/ddb_top.v \
 	    RESET_TILE_RTL="$(TILE_RTL)" RESET_TOP_RTL="$(REC_RTL_FILES_CHECK)" check-reset_4state

@@ -8,8 +8,9 @@ came from layout and sign-off runs of this design, R12-01 and R12-02 from
 reading the plan of release 1.2 (``rec_ready`` registered at the port), and
 R14-01 to R14-04 from reading the plan of release 1.4 (the 1.50 GHz grade),
 R15-01 to R15-04 from reading the plan of release 1.5 (power recovery at
-1.40 GHz), and R16-01 to R16-03 from reading the register file against the
-AHB-Lite rules for release 1.6. The table gives the failing
+1.40 GHz), R16-01 to R16-03 from reading the register file against the
+AHB-Lite rules for release 1.6, and R17-01 and R17-02 from reading release
+1.6's ERROR response against the same rules. The table gives the failing
 case, its severity, the fix now in the specification or the flow, and the test
 or run that covers it. Test names are tile testbench runs (``ddb_tile_tb``),
 top testbench runs (``ddb_top_tb``), generated cases in ``tests/cases`` and
@@ -379,3 +380,32 @@ flow runs recorded in ``runs/``.
      - ``make eq-top-r16 eq-top-g16`` (the first layout was not
        equivalent); the top testbench on both final netlists
        (``runs/ahb_reset_eco.rst``)
+   * - R17-01
+     - A fabric reset alone, with the bus master going on, reaches the
+       register file one edge after the address phase of a bad access. The
+       ERROR's first cycle (``hresp`` high, ``hreadyout`` low) is then held
+       at every edge of the reset, nine edges or more, and its second cycle
+       comes only after ``fabric_rst_n`` rises. A master or monitor that
+       follows the two-cycle rule meets a first cycle that never ends.
+     - serious
+     - At the first edge of the register file's reset a first ERROR cycle
+       takes its second, and the transfer accepted at the next edge is held
+       over the reset as any other (``eco/ahb_error.patch``, both parts).
+       The assertion ``error_second_cycle`` checks every first cycle, the
+       reset's included.
+     - top testbench run ``ahb_error_reset`` after ``ahb_reset`` in the
+       ``fabric_reset`` run; faults ``ahb_error_kept_in_reset``,
+       ``ahb_error_second_dropped`` and ``ahb_error_behind_lost`` in
+       release 1.7's top runs
+   * - R17-02
+     - Taken from ``hresp`` and ``hreadyout`` alone, the second cycle in
+       reset keeps them unknown from an unknown start: a netlist so built
+       leaves both outputs unknown after a 16 ns reset.
+     - serious
+     - The second cycle is given only at the reset's first edge, told by
+       ``rst_n`` as sampled at the edge before (``rst_n_before``, one new
+       flop on chain 11), so both outputs are low from the reset's second
+       edge on.
+     - the four-state reset check on release 1.7's RTL and netlists (a
+       synthesized netlist without ``rst_n_before`` fails it,
+       ``runs/ahb_error_eco.rst``)

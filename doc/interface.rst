@@ -147,18 +147,24 @@ AHB-Lite
 
 The slave takes 32-bit word accesses only. A transfer with ``hsize`` other than
 word, or to an address outside the register map, gets a two-cycle ERROR
-response and has no effect. OKAY responses have no wait state unless a fabric
-reset stretches the transfer. Reads return the register in the data phase.
-``hreadyout`` is low while the fabric domain is in reset, so no transfer is
-accepted then.
+response and has no effect. The ERROR takes exactly its two cycles, whatever
+a reset does. OKAY responses have no wait state unless a fabric reset
+stretches the transfer. Reads return the register in the data phase.
 
-The master need not be reset with ``fabric_rst_n``. A transfer accepted at the
-edge where a fabric reset reaches the register file waits with ``hreadyout``
-low until the reset ends, and then ends as a transfer made after it: a write
-takes effect, a read returns its register's value after the reset, and a bad
-access gets ERROR. While ``core_rst_n`` is held as well (as at power-up) the
-slave keeps no such transfer, so the master must not address the block
-while both resets are held.
+The master need not be reset with ``fabric_rst_n``. While the fabric domain is
+in reset, ``hreadyout`` is low except in one case: an ERROR whose first cycle
+the reset meets gets its second cycle (``hreadyout`` and ``hresp`` high) at
+the first edge of the register file's reset, two or three fabric cycles after
+``fabric_rst_n`` falls. A transfer accepted at any edge of a fabric reset
+alone is held over it. That is the transfer at the edge where the reset
+reaches the register file, the one behind such an ERROR, or, on a bus with
+other slaves, one whose address phase completes as another slave ends a data
+phase. It waits with ``hreadyout`` low until the reset ends, and then ends as
+a transfer made after it: a write takes effect, a read returns its register's
+value after the reset, and a bad access gets its two-cycle ERROR. While
+``core_rst_n`` is held as well (as at power-up) the slave keeps no such
+transfer, so the master must not address the block while both resets are
+held.
 
 Ports of the tile
 -----------------

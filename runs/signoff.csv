@@ -116,6 +116,23 @@ ddb_top_g16,setup_slack_ns,0.01265
 ddb_top_g16,synth_cells,35156
 ddb_top_g16,timed_endpoints,88646
 ddb_top_g16,wire_length_um,827548
+ddb_top_g17,bench_line_cycles,134
+ddb_top_g17,bench_record_run_cycles,128
+ddb_top_g17,bench_records_held,26
+ddb_top_g17,bench_records_lost,102
+ddb_top_g17,cell_area_um2,8152.52
+ddb_top_g17,core_area_um2,253723
+ddb_top_g17,die_area_um2,255325
+ddb_top_g17,excepted_endpoints,1420
+ddb_top_g17,exceptions,18
+ddb_top_g17,hold_slack_ns,0.002067
+ddb_top_g17,max_delays_ns,13.666
+ddb_top_g17,period_ns,0.666
+ddb_top_g17,power_mw,308.893
+ddb_top_g17,setup_slack_ns,0.012648
+ddb_top_g17,synth_cells,35142
+ddb_top_g17,timed_endpoints,88650
+ddb_top_g17,wire_length_um,827583
 ddb_top_r13,bench_line_cycles,134
 ddb_top_r13,bench_record_run_cycles,128
 ddb_top_r13,bench_records_held,26
@@ -181,6 +198,30 @@ ddb_top_r16,setup_slack_ns,0.014521
 ddb_top_r16,synth_cells,35355
 ddb_top_r16,timed_endpoints,88678
 ddb_top_r16,wire_length_um,828256
+ddb_top_r17,bench_line_cycles,134
+ddb_top_r17,bench_record_run_cycles,128
+ddb_top_r17,bench_records_held,26
+ddb_top_r17,bench_records_lost,102
+ddb_top_r17,cell_area_um2,8156.4
+ddb_top_r17,core_area_um2,253723
+ddb_top_r17,die_area_um2,255325
+ddb_top_r17,excepted_endpoints,1420
+ddb_top_r17,exceptions,18
+ddb_top_r17,hold_slack_ns,0.00266
+ddb_top_r17,max_delays_ns,13.714
+ddb_top_r17,period_ns,0.714
+ddb_top_r17,power_clock_mw,11.3449
+ddb_top_r17,power_combinational_mw,9.47259
+ddb_top_r17,power_internal_mw,63.1532
+ddb_top_r17,power_leakage_mw,2.25032
+ddb_top_r17,power_macro_mw,231.232
+ddb_top_r17,power_mw,263.227
+ddb_top_r17,power_sequential_mw,11.1779
+ddb_top_r17,power_switching_mw,12.6903
+ddb_top_r17,setup_slack_ns,0.014521
+ddb_top_r17,synth_cells,35263
+ddb_top_r17,timed_endpoints,88682
+ddb_top_r17,wire_length_um,828290
 ddb_top_rec,bench_line_cycles,134
 ddb_top_rec,bench_record_run_cycles,128
 ddb_top_rec,bench_records_held,26

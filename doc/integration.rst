@@ -13,7 +13,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels, the tile first, for
-release 1.5 and then the 1.50 GHz grade (sections Release 1.5 and The 1.50
+release 1.7 and then the 1.50 GHz grade (sections Release 1.7 and The 1.50
 GHz grade below say where each lies). Only the pin order is committed
 (``views/``). Every other view is rebuilt from the repository into
 ``build/``. The table below is release 1.3's. Release 1.3's tile is built in
@@ -266,12 +266,14 @@ sends it to the tiles, and only then opens the input ports and sets
 After a fabric reset alone the registers return to their reset values and the
 core goes on with the settings in force. ``hreadyout`` is low during the reset
 and for the two or three fabric cycles after it, so an access in the first
-cycle after ``fabric_rst_n`` rises gets wait states and then OKAY. The bus
-master need not be reset with ``fabric_rst_n``. From release 1.6 on, a
-transfer that the reset meets waits with the rest and then ends as one made
-after the reset, and the master must not address the block while both resets
-are held. The full behaviour is given in the Tamalpais-DDB interface, AHB-Lite
-and Resets.
+cycle after ``fabric_rst_n`` rises gets wait states and then OKAY. From
+release 1.7 on, an ERROR whose first cycle the reset meets still takes its
+second cycle, with ``hreadyout`` high at the first edge of the register
+file's reset. The bus master need not be reset with ``fabric_rst_n``. From
+release 1.6 on, a transfer that the reset meets waits with the rest and then
+ends as one made after the reset, and the master must not address the block
+while both resets are held. The full behaviour is given in the Tamalpais-DDB
+interface, AHB-Lite and Resets.
 
 Scan
 ----
@@ -533,6 +535,23 @@ of hold at FF (clean run g16 c3), in place of release 1.4's 52.6 and 20.1 ps
 in the grade's weaknesses below; the chip must still hold ``rec_ready`` to
 its 360 ps input budget. Its power (308.89 mW) and drop (VDD 1.9334%, VSS
 1.8947%) are release 1.4's to within 0.02 mW and 0.0001 points.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the ERROR response of both parts' register files, as a
+functional ECO on each part's release 1.6 top, and takes its part's place on
+the chip as release 1.6 did: the same outline, pins, pin order, tile row, SRAM
+places, M8/M9 mesh, bump plan and tiles. The only change seen at a port is
+the one in the Resets section above: an ERROR whose first cycle a fabric
+reset meets takes its second cycle at the reset's first edge, and the
+master's next transfer is held over the reset.
+
+Hand-off views: ``make handoff`` builds the 1.40 GHz part's and then the
+grade's, as for release 1.6, with the tops in ``build/ddb_top/r17_final/``
+and ``build/ddb_top/g17_final/``. Timing, power, drop and ``rec_ready``'s
+margins are release 1.6's to within 0.4 ps, 0.01 mW and 0.0001 points
+(``runs/ahb_error_eco.rst``).
 
 The 1.50 GHz grade
 ------------------

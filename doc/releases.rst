@@ -9,6 +9,90 @@ own configuration. The known weaknesses of each release are listed in its
 section, and those of an earlier layout still hold for every release that
 keeps it.
 
+Release 1.7: an ERROR response keeps its two cycles through a fabric reset
+----------------------------------------------------------------------------
+
+What changes: the ERROR response of both parts' register files, as a
+functional ECO on each part's release 1.6 top. An ERROR whose first cycle a
+fabric reset met kept that first cycle through the whole reset, nine edges
+or more, and gave its second only after ``fabric_rst_n`` rose.
+``eco/ahb_error.patch`` gives the second cycle at the first edge of the
+register file's reset, and the master's next transfer, accepted at that
+edge, is held over the reset as release 1.6 holds any transfer accepted
+during one (Tamalpais-DDB interface, AHB-Lite; design review R17-01). A new
+flop, ``rst_n_before``, limits the second cycle to the reset's first edge,
+so the outputs are known after reset from an unknown start (R17-02). The
+assertion ``error_second_cycle`` checks every first ERROR cycle again. The
+tiles, outline, pins, pin order, tile row, SRAM places and M8/M9 mesh stay
+as in release 1.6.
+
+* The 1.40 GHz part: ``make LEVEL=ddb_top error`` (stages ``r17_synth`` to
+  ``r17_final`` on release 1.6's ``r16_final``), judged by
+  ``signoff/ddb_top_r17.toml`` with the 1.40 GHz limits, on release 1.5's
+  tile.
+* The grade: ``make LEVEL=ddb_top error-grade`` (``g17_synth`` to
+  ``g17_final`` on ``g16_final``), judged by ``signoff/ddb_top_g17.toml``
+  with the grade's limits, on the grade's tile.
+* The test ``ahb_error_reset`` (``eco/ahb_error_tb.patch``) runs after
+  ``ahb_reset`` in the ``fabric_reset`` run of each release bench: 30 fabric
+  resets aimed one edge after the address phase of five bad accesses, each
+  with a write, a read or a bad access behind it. The patch also changes
+  ``ahb_reset``'s expectation for its four ERROR cases. The bench fails on
+  release 1.6's RTL of both parts (136 errors) and passes on release 1.7's.
+
+The ECO, the test and the figures are in ``runs/ahb_error_eco.rst``.
+Release 1.6's patches and stages stay in the build, since release 1.7 is
+built on its tops.
+
+Status: the 1.40 GHz part is signed off on the layouts of commit 8aae9c7
+by ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of that
+commit (run r17 c, 71 min 7 s)::
+
+    SIGNOFF PASS ddb_tile_r15: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  faults       15 of 15 items passed, 663 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS ddb_top_r17: 33 passed; not applicable: antenna
+
+Both equivalence proofs, the project's checks (72 PASS lines) and
+``rec-checks`` (44 more, with the scan flush and the four-state reset check)
+passed in the same run with no FAIL, and every release's DEF equalled the
+checkout's (r17_final ddb38ef5...).
+
+The grade's release 1.7 is not yet signed off by one whole run. Its first
+clean run (g17 c, default parallelism) gave ``SIGNOFF PASS ddb_tile_1500:
+30 passed``, 31 passing checks of the top, both equivalence proofs, the
+project's checks and ``rec-checks``, and every layout it built equalled the
+checkout's (g17_final 30dfd3a7...), but the out-of-memory killer ended the
+top's sign-off in its faults check, so faults and record were not judged.
+A second run with ``-j 8`` (g17 c2) was under way when these records were
+written. CI passed on commit 8aae9c7 in a fresh clone with an empty
+``HOME`` (61 min 10 s at ``CI_PARALLEL=2 CI_JOBS=2``, beside run g17 c).
+
+Figures: the 1.40 GHz top 263.23 mW, setup +14.5 ps (SS), hold +2.66 ps
+(FF), drop VDD 1.7226%, 8,156.4 um2 of cells, hold cells 4.82%,
+``rec_ready`` 101.9 ps of setup and 21.0 ps of hold; the grade's top 308.89
+mW, +12.65 ps, +2.067 ps, drop VDD 1.9334%, 8,152.5 um2, hold cells 4.85%,
+``rec_ready`` 54.3 and 18.8 ps. Scan holds 89,273 flops (chain 11: 787).
+
+Known weaknesses of release 1.7:
+
+* The test aims each reset by the bench's model of the two-stage
+  synchronizer, as ``ahb_reset`` does. Sign-off's gate-level runs have no
+  delays, so a reset that falls 15 ps before an edge is not tried against
+  real setup times there.
+* Two of the three new faults first trip the RTL's own assertion in
+  sign-off's bench. The bench alone catches them as well (136 and 126
+  errors with the assertion put back to release 1.6's form), but sign-off's
+  faults check does not show that.
+* Sign-off notes that the twelve bench runs take 51 to 55 s together
+  (release 1.6's took 50 s), over its 40 s guide, which slows its
+  gate-level and mutant checks. The new test makes the ``fabric_reset`` run
+  about a sixth longer (19 us of simulated time against 16 us).
+* At sign-off's default parallelism the top's 15 faults start their bench
+  builds together. In run g17 c that ran the machine out of memory beside
+  the 10.8 GB sign-off process, so the grade's second run uses ``-j 8``.
+* Every weakness of release 1.6 stands for its part.
+
 Release 1.6: the register file holds a transfer over a fabric reset
 -------------------------------------------------------------------
 

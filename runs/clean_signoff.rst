@@ -1,6 +1,72 @@
 Clean make signoff
 ==================
 
+Release 1.7
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+8aae9c7 (release 1.7's layouts) beside the project's checkout, so the lock
+check applies, with an empty build folder, at the pinned thread counts and
+nothing else running on the machine (run ``r17 c``). It took 71 min 7 s and
+ended with ``make signoff: every step passed`` (exit 0)::
+
+    SIGNOFF PASS ddb_tile_r15: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  faults       15 of 15 items passed, 663 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS ddb_top_r17: 33 passed; not applicable: antenna
+    ddb_tile: Verdict: EQUIVALENT (exit 0)
+    ddb_top: Verdict: EQUIVALENT (exit 0)      (against release 1.6's RTL with the ERROR response's patch)
+    PASS  rec_ready setup at SS: worst 101.9 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 100 ps asked (5 endpoints)
+    PASS  rec_ready hold at FF: worst 21.0 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 12 ps asked (5 endpoints)
+    four-state reset RTL: build/ddb_tile_r15/rtl and build/ddb_top/r17_rtl
+    PASS  scan shift: 12 chains, 89273 flops, 19408 cycles
+    make signoff: every step passed
+
+``make -k checks`` printed 72 PASS lines and no FAIL, and ``rec-checks``,
+the scan flush of both levels and the four-state reset check 44 more (the
+log's 179 PASS lines count sign-off's 63 too). The top's report gives
+263.2 mW, setup +14.521 ps (SS), hold +2.66 ps (FF), drop VDD 1.7226% and
+VSS 1.5457%, mutants 28 of 30 and 18 of 20, and coverage 98.87% of lines
+and 98.59% of branches; the tile's, coverage 98.68% and 98.23% and mutants
+28 of 30 and 20 of 20. The new faults were caught in the ``fabric_reset``
+run: ``ahb_error_behind_lost`` by the bench (``BENCH FAIL: 59 errors``),
+``ahb_error_kept_in_reset`` and ``ahb_error_second_dropped`` first by the
+assertion ``error_second_cycle``. Every layout that the run built is byte
+for byte the checkout's (DEF MD5): release 1.7's top (ddb38ef5...), release
+1.6's (c26fbe55...), release 1.5's top (4c963a6c...) and tile
+(f0cdecb9...), the tile of releases 1.0 to 1.2 (7a63e1fe...), release 1.3's
+tile (bd26e8a3...), the top's final layout (57475066...), release 1.1's
+(da865f5d...) and release 1.2's and 1.3's (1c4a0918...).
+
+``make signoff GRADE=1500 SIGNOFF_FLAGS=--release`` ran from another fresh
+clone of commit 8aae9c7 (run ``g17 c``), beside a CI run for its first 61
+minutes. It took 75 min 21 s and did not pass every step: the kernel's
+out-of-memory killer ended the top's sign-off in its faults check, eight
+minutes after CI had ended, when the 15 faults had started their bench
+builds together beside the 10.8 GB sign-off process::
+
+    SIGNOFF PASS ddb_tile_1500: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  goals        5 of 5 items passed, 0 s
+    make[1]: *** [ci.mk:148: signoff-top] Killed
+    Out of memory: Killed process 15543 (python3) total-vm:15464028kB, anon-rss:10824948kB   (kernel log)
+
+The top's 31 other checks had passed (faults and record did not finish).
+Both equivalence proofs, ``make -k checks`` (72 PASS lines, no FAIL) and
+``rec-checks`` (44 more; ``rec_ready`` 54.3 ps of setup at SS and 18.8 ps of
+hold at FF) passed in the same run, and every layout that it built equalled
+the checkout's: the grade's release 1.7 top (30dfd3a7...), its release 1.6
+and 1.4 tops (762e2734..., 0c4271b5...) and its tile (052c9fc2...).
+
+A second run of the grade with ``SIGNOFF_FLAGS="--release -j 8"`` (run
+``g17 c2``, from a fresh clone of 8aae9c7, alone on the machine) had given
+``SIGNOFF PASS ddb_tile_1500: 30 passed`` and passed the top's checks up to
+gatesim when this record was written; its verdict is not recorded here.
+
+CI (``.ci/run``) passed on commit 8aae9c7 in a fresh clone with an empty
+``HOME`` in 61 min 10 s (exit 0), run at ``CI_PARALLEL=2 CI_JOBS=2`` beside
+run g17 c. Its released layouts equal the checkout's (r17_final ddb38ef5...,
+g17_final 30dfd3a7...).
+
 Release 1.6
 -----------
 

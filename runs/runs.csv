@@ -107,3 +107,11 @@ ddb_top,g16 c,g16_final,12.65,0,2.067,0,0,8151.9,4.85,95d4714,grade release 1.6 
 ddb_top,g16 s1,g16_final,12.65,,2.067,0,0,8151.9,4.85,d96e2a4,rec_valid's last XOR back to SLVT in the route step: rec_ready setup 54.3 ps (SS) and hold 18.8 ps (FF); sign-off parasitics/slack/electrical pass; EQUIVALENT
 ddb_top,g16 c2,g16_final,12.65,0,2.067,0,0,8151.9,4.85,d96e2a4,grade release 1.6 clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed); top 32 passed and faults could not run (disk full: No space left on device); equivalence checks and rec-checks pass (rec_ready 54.3 / 18.8 ps); 308.89 mW; VDD 1.9334% VSS 1.8947%
 ddb_top,g16 c3,g16_final,12.65,0,2.067,0,0,8151.9,4.85,6cccb9e,grade release 1.6 clean make signoff GRADE=1500 --release from a fresh clone (layouts of d96e2a4): SIGNOFF PASS ddb_tile_1500 (30 passed) and ddb_top_g16 (33 passed; faults 12 of 12); equivalence checks and rec-checks pass (rec_ready 54.3 / 18.8 ps); 308.89 mW; VDD 1.9334% VSS 1.8947%; every step passed in 62 min 36 s; every layout built byte for byte the checkout's
+ddb_top,r17 a1,r17_final,14.52,,2.66,0,0,8156.4,4.82,8aae9c7,release 1.7 top (ERROR response ECO on r16_final): 2 cells out and 7 in with 1 flop; 0 delay cells; 53 nets routed; router 0 violations; EQUIVALENT; flow check setup 14.5 ps hold 2.7 ps
+ddb_top,g17 a1,g17_final,12.65,,2.067,0,0,8152.5,4.85,8aae9c7,grade release 1.7 top (ERROR response ECO on g16_final): the same cells and nets; router 0 violations; EQUIVALENT
+ddb_top,r17 r1,r17_final,14.52,0,2.66,0,0,8156.4,4.82,8aae9c7,--record runs in the checkout: 25 layout and logic checks passed (goals only missed the bench figure) and design and bench 3 of 3; 263.23 mW; VDD 1.7226%
+ddb_top,g17 r1,g17_final,12.65,0,2.067,0,0,8152.5,4.85,8aae9c7,--record runs in the checkout: 25 layout and logic checks passed (goals only missed the bench figure) and design and bench 3 of 3; 308.89 mW; VDD 1.9334%
+ddb_tile,r17 c,final,13.82,0,5.79,0,0,2911.8,3.41,8aae9c7,release 1.7 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_tile_r15 (30 passed); release 1.5's tile byte for byte
+ddb_top,r17 c,r17_final,14.52,0,2.66,0,0,8156.4,4.82,8aae9c7,release 1.7 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_top_r17 (33 passed; faults 15 of 15); equivalence checks and rec-checks pass (rec_ready 101.9 / 21.0 ps); 263.23 mW; VDD 1.7226% VSS 1.5457%; every step passed in 71 min 7 s; every release's DEF byte for byte the checkout's
+ddb_tile,g17 c,final,26.76,0,4.59,0,0,2926.7,3.52,8aae9c7,grade release 1.7 clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed)
+ddb_top,g17 c,g17_final,12.65,0,2.067,0,0,8152.5,4.85,8aae9c7,grade release 1.7 clean run: top sign-off killed by the out-of-memory killer in faults (15 fault bench builds at once at default parallelism) after 31 checks passed; equivalence checks and rec-checks pass (rec_ready 54.3 / 18.8 ps); every layout built byte for byte the checkout's; make signoff: a step failed in 75 min 21 s

@@ -58,15 +58,24 @@ Both equivalence proofs, the project's checks (72 PASS lines) and
 passed in the same run with no FAIL, and every release's DEF equalled the
 checkout's (r17_final ddb38ef5...).
 
-The grade's release 1.7 is not yet signed off by one whole run. Its first
-clean run (g17 c, default parallelism) gave ``SIGNOFF PASS ddb_tile_1500:
-30 passed``, 31 passing checks of the top, both equivalence proofs, the
-project's checks and ``rec-checks``, and every layout it built equalled the
-checkout's (g17_final 30dfd3a7...), but the out-of-memory killer ended the
-top's sign-off in its faults check, so faults and record were not judged.
-A second run with ``-j 8`` (g17 c2) was under way when these records were
-written. CI passed on commit 8aae9c7 in a fresh clone with an empty
-``HOME`` (61 min 10 s at ``CI_PARALLEL=2 CI_JOBS=2``, beside run g17 c).
+The grade's release 1.7 is signed off on the same layouts by ``make
+signoff GRADE=1500 SIGNOFF_FLAGS="--release -j 8"`` from a fresh clone of
+commit 5899d5e, whose layouts are those of 8aae9c7 (run g17 c3, 112 min
+36 s, alone on the machine)::
+
+    SIGNOFF PASS ddb_tile_1500: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  faults       15 of 15 items passed, 1164 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ddb_top_g17: 33 passed; not applicable: antenna
+
+Both equivalence proofs, the project's checks (72 PASS lines) and
+``rec-checks`` (44 more) passed in the same run with no FAIL, and every
+layout it built equalled the checkout's (g17_final 30dfd3a7...). The
+grade's first clean run (g17 c, default parallelism) had lost the top's
+faults check to the out-of-memory killer, and its second (g17 c2) ended
+unjudged with its session. CI passed on commit 8aae9c7 in a fresh clone
+with an empty ``HOME`` (61 min 10 s at ``CI_PARALLEL=2 CI_JOBS=2``, beside
+run g17 c) and on commit 5899d5e (42 min 36 s).
 
 Figures: the 1.40 GHz top 263.23 mW, setup +14.5 ps (SS), hold +2.66 ps
 (FF), drop VDD 1.7226%, 8,156.4 um2 of cells, hold cells 4.82%,
@@ -84,13 +93,14 @@ Known weaknesses of release 1.7:
   sign-off's bench. The bench alone catches them as well (136 and 126
   errors with the assertion put back to release 1.6's form), but sign-off's
   faults check does not show that.
-* Sign-off notes that the twelve bench runs take 51 to 55 s together
+* Sign-off notes that the twelve bench runs take 48 to 55 s together
   (release 1.6's took 50 s), over its 40 s guide, which slows its
   gate-level and mutant checks. The new test makes the ``fabric_reset`` run
   about a sixth longer (19 us of simulated time against 16 us).
 * At sign-off's default parallelism the top's 15 faults start their bench
   builds together. In run g17 c that ran the machine out of memory beside
-  the 10.8 GB sign-off process, so the grade's second run uses ``-j 8``.
+  the 10.8 GB sign-off process; the grade's passing run g17 c3 used
+  ``-j 8``, and its faults check took 1164 s against r17 c's 663 s.
 * Every weakness of release 1.6 stands for its part.
 
 Release 1.6: the register file holds a transfer over a fabric reset

@@ -58,14 +58,45 @@ the checkout's: the grade's release 1.7 top (30dfd3a7...), its release 1.6
 and 1.4 tops (762e2734..., 0c4271b5...) and its tile (052c9fc2...).
 
 A second run of the grade with ``SIGNOFF_FLAGS="--release -j 8"`` (run
-``g17 c2``, from a fresh clone of 8aae9c7, alone on the machine) had given
+``g17 c2``, from a fresh clone of 8aae9c7, alone on the machine) gave
 ``SIGNOFF PASS ddb_tile_1500: 30 passed`` and passed the top's checks up to
-gatesim when this record was written; its verdict is not recorded here.
+gatesim; it ended with its session, before faults and record, and gave no
+verdict.
+
+A third, the same command from a fresh clone of commit 5899d5e (release
+1.7's records on the layouts of 8aae9c7), with an empty build folder,
+alone on the machine (run ``g17 c3``), took 112 min 36 s and ended with
+``make signoff: every step passed`` (exit 0)::
+
+    SIGNOFF PASS ddb_tile_1500: 30 passed; not applicable: macros, antenna, levels, faults
+    PASS  mutants      2 of 2 items passed, 2524 s
+    PASS  faults       15 of 15 items passed, 1164 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ddb_top_g17: 33 passed; not applicable: antenna
+    PASS  rec_ready setup at SS: worst 54.3 ps at u_merge.record_taken$_SDFF_PP0_/D, at least 52 ps asked (5 endpoints)
+    PASS  rec_ready hold at FF: worst 18.8 ps at u_merge.rec_valid$_DFFE_PP_/D, at least 12 ps asked (5 endpoints)
+    PASS  scan shift: 12 chains, 89273 flops, 19408 cycles
+    make signoff: every step passed
+
+Both equivalence proofs gave ``Verdict: EQUIVALENT``. ``make -k checks``
+printed 72 PASS lines and ``rec-checks`` 44 more, with no FAIL (the log's
+179 PASS lines count sign-off's 63 too). The top's report gives 308.89 mW,
+setup +12.648 ps (SS), hold +2.067 ps (FF), drop VDD 1.9334%, coverage
+98.86% of lines and 98.59% of branches, and mutants 29 of 30 and 18 of 20;
+the tile's, 11.64 mW, setup +26.76 ps, hold +4.59 ps, coverage 98.62% and
+98.21%, and mutants 28 of 30 and 20 of 20. The bench's runs took 48 s. The
+ERROR response's faults were caught in the ``fabric_reset`` run as in r17
+c: ``ahb_error_behind_lost`` by the bench (``BENCH FAIL: 59 errors``),
+``ahb_error_kept_in_reset`` and ``ahb_error_second_dropped`` first by the
+assertion ``error_second_cycle``. Every layout that it built equalled the
+checkout's (DEF MD5): the grade's release 1.7 top (30dfd3a7...), its
+release 1.6 and 1.4 tops (762e2734..., 0c4271b5...) and its tile
+(052c9fc2...).
 
 CI (``.ci/run``) passed on commit 8aae9c7 in a fresh clone with an empty
 ``HOME`` in 61 min 10 s (exit 0), run at ``CI_PARALLEL=2 CI_JOBS=2`` beside
 run g17 c. Its released layouts equal the checkout's (r17_final ddb38ef5...,
-g17_final 30dfd3a7...).
+g17_final 30dfd3a7...). CI passed on commit 5899d5e as well, in 42 min 36 s.
 
 Release 1.6
 -----------

@@ -12,10 +12,10 @@ ddb_top,p7,final,12.1,0,0.2,0,0,8561,4.79,7413659,hold repaired on extracted wir
 ddb_tile,t4,final,21.8,0,2.2,0,0,3024,6.82,fcb2800,shift-mode hold pass; port buffers after hold repair; sign-off slack +25.8/+3.7 ps and electrical pass
 ddb_top,p8,final,21.9,0,5.1,0,0,8245,6.75,fcb2800,tile tree balanced on extracted wires; sign-off setup +0.7 ps but hold -0.3 ps (func FF) and -7.6 ps (shift); insertion 649.5 ps
 ddb_top,p9,final,11.3,0,5.0,0,0,8637,6.03,d5c1ca5,bank registers at tile 0; scan input delay cells; sign-off slack +8.4/+1.2 ps and electrical pass; insertion 610 ps; skew 74 ps
-ddb_tile,t5,final,20.6,0,3.8,0,0,3024,6.83,3d62150,M5 straps at 2.7 um; whole sign-off PASS, drop 0.26%, setup +26.6 ps, hold +3.5 ps (FF)
+ddb_tile,t5,final,20.6,0,3.8,0,0,3024,6.83,3d62150,"M5 straps at 2.7 um; whole sign-off PASS, drop 0.26%, setup +26.6 ps, hold +3.5 ps (FF)"
 ddb_top,p10,final,4.6,0,4.1,0,0,8087,4.72,3d62150,on tile t5; whole sign-off: hold -2.5 ps (func FF) and -6.8 ps (shift FF) from ports; gate-level runs stopped by a tile assertion before reset
 ddb_top,p11,final,1.0,0,7.8,0,0,8091,4.77,dadef7f,hold ECO judged with both corners loaded (74 cells); whole sign-off: hold -0.36 ps at one endpoint
-ddb_top,p12,final,4.6,0,6.4,0,0,8097,4.84,25da6e4,hold ECO one corner a session (173 cells); whole sign-off PASS: setup +12.2 ps, hold +3.2 ps, drop 1.78%
+ddb_top,p12,final,4.6,0,6.4,0,0,8097,4.84,25da6e4,"hold ECO one corner a session (173 cells); whole sign-off PASS: setup +12.2 ps, hold +3.2 ps, drop 1.78%"
 ddb_tile,t6,final,19.9,0,2.9,0,0,2923,3.58,c15ed1b,scan chains regrouped by clock leaf after the tree; whole sign-off PASS (+25.8 ps setup at SS and +1.9 ps hold at FF); withdrawn with the top in c58a3ad
 ddb_top,p13,final,10.0,0,7.7,0,0,,,c15ed1b,on tile t6; the leg's padding passed its target and the insertion delay reached 652.1 ps at SS (limit 650)
 ddb_top,p14,final,24.2,0,7.5,0,0,8183,5.72,84baeb9,on tile t6 with padding that stops short of its target; insertion 629.1 ps; whole sign-off FAIL on IR drop only (VDD 2.22% and VSS 2.12% against 2.1% at the window bank's clock buffers)
@@ -115,3 +115,6 @@ ddb_tile,r17 c,final,13.82,0,5.79,0,0,2911.8,3.41,8aae9c7,release 1.7 clean make
 ddb_top,r17 c,r17_final,14.52,0,2.66,0,0,8156.4,4.82,8aae9c7,release 1.7 clean make signoff --release from a fresh clone: SIGNOFF PASS ddb_top_r17 (33 passed; faults 15 of 15); equivalence checks and rec-checks pass (rec_ready 101.9 / 21.0 ps); 263.23 mW; VDD 1.7226% VSS 1.5457%; every step passed in 71 min 7 s; every release's DEF byte for byte the checkout's
 ddb_tile,g17 c,final,26.76,0,4.59,0,0,2926.7,3.52,8aae9c7,grade release 1.7 clean make signoff GRADE=1500 --release from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed)
 ddb_top,g17 c,g17_final,12.65,0,2.067,0,0,8152.5,4.85,8aae9c7,grade release 1.7 clean run: top sign-off killed by the out-of-memory killer in faults (15 fault bench builds at once at default parallelism) after 31 checks passed; equivalence checks and rec-checks pass (rec_ready 54.3 / 18.8 ps); every layout built byte for byte the checkout's; make signoff: a step failed in 75 min 21 s
+ddb_tile,g17 c2,final,26.76,0,4.59,0,0,2926.7,3.52,8aae9c7,grade release 1.7 clean make signoff GRADE=1500 --release -j 8 from a fresh clone: SIGNOFF PASS ddb_tile_1500 (30 passed); the top's run ended with its session after gatesim and gave no verdict
+ddb_tile,g17 c3,final,26.76,0,4.59,0,0,2926.7,3.52,5899d5e,grade release 1.7 clean make signoff GRADE=1500 --release -j 8 from a fresh clone (layouts of 8aae9c7): SIGNOFF PASS ddb_tile_1500 (30 passed); the grade's tile byte for byte
+ddb_top,g17 c3,g17_final,12.65,0,2.067,0,0,8152.5,4.85,5899d5e,grade release 1.7 clean run: SIGNOFF PASS ddb_top_g17 (33 passed; faults 15 of 15); equivalence checks and rec-checks pass (rec_ready 54.3 / 18.8 ps); 308.89 mW; VDD 1.9334%; every step passed in 112 min 36 s; every layout built byte for byte the checkout's
